@@ -164,8 +164,8 @@ and 15, up to 384), 51 values in all.
      - The buffer holds at least the systematic part and at most N positions
    * - F < fe
      - The filler range lies inside the systematic part
-   * - M >= 16
-     - One stream never repeats a position inside one beat
+   * - M >= 33
+     - A stream never returns to a lane of the word it is filling
 
 A legal block takes B = ceil(E/16) beats. A rejected (illegal) block takes the
 same number of beats from the LLR port, none for E = 0. Its LLRs are
@@ -212,8 +212,9 @@ which are the reference definition used by the model.
      - Local column 0 to 8
 
 Columns 0 and 1 and the filler positions are never written. Within one beat
-the LLRs of one stream lie at consecutive steps, and M >= 16 ensures that a
-stream never meets the same position twice in a beat. Different streams, and
+the LLRs of one stream lie at consecutive steps, and M >= 33 ensures that a
+stream never meets the same position twice while it stays in one word, since a
+word holds at most 32 positions. Different streams, and
 one stream in different beats, can meet the same position. Every such LLR is
 combined.
 

@@ -176,7 +176,7 @@ module rdm_desc_setup (
       fs_lin <= fe_size - {1'b0, filler};
       m_lin <= m_signed[14:0];
       static_legal <= zc_legal && qm_legal && (e != 20'd0) && (fe_size <= ncb) && ({1'b0, ncb} <= n_size)
-                      && ({1'b0, filler} < fe_size) && !m_signed[15] && (m_signed >= 16'd16);
+                      && ({1'b0, filler} < fe_size) && !m_signed[15] && (m_signed >= 16'd33);
     end
   end
 

@@ -37,7 +37,7 @@ def sizes(d):
 def legal(d):
     n, fe = sizes(d)
     return (d.zc in LIFTING_SIZES and d.qm in (1, 2, 4, 6, 8) and d.e >= 1 and d.e % d.qm == 0
-            and fe <= d.ncb <= n and d.filler < fe and d.ncb - d.filler >= 16)
+            and fe <= d.ncb <= n and d.filler < fe and d.ncb - d.filler >= 33)
 
 
 def selection(d):
@@ -136,9 +136,10 @@ def mixed_cases(rng):
     cases.append(Desc(0, 10, 6, 2, 900, 410, 0))
     cases.append(Desc(0, 10, 1, 2, 900, 410, 50))
     # smallest M
-    cases.append(Desc(1, 2, 1, 0, 160, 20, 4))
-    cases.append(Desc(1, 2, 8, 2, 160, 20, 4))
-    cases.append(Desc(1, 2, 6, 3, 96, 24, 8))
+    cases.append(Desc(1, 2, 1, 0, 160, 40, 7))
+    cases.append(Desc(1, 2, 8, 2, 160, 40, 7))
+    cases.append(Desc(1, 2, 6, 3, 96, 41, 8))
+    cases.append(Desc(1, 2, 2, 0, 96, 40, 8))
     # illegal descriptors, one of each kind
     for zc in (0, 1, 17, 19, 385, 400, 448, 511):
         cases.append(Desc(0, zc, 2, 0, 100, 1000, 0))
