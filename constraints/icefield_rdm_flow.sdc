@@ -1,4 +1,6 @@
 set clock_period_ps 1017.25
 source constraints/icefield_rdm.sdc
 
-# scan_en is left free so that repair sees the shift paths too
+# scan_en stays free so that repair sees the shift paths too, but it is a
+# constant in both sign-off modes, so its own fan-out needs only slew repair
+set_false_path -from [get_ports scan_en]

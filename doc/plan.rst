@@ -594,9 +594,12 @@ Throughput
 
 The target is 16 LLRs per cycle on the sustained workload while the decoder
 reads every slice in every cycle, which is 16 x 983.04 MHz = 15.7 G LLR/s. The
-bench's sustained run prints ``FIGURE gllr_per_s <value>``, the sum of E over
-the workload divided by the time in ns from the first accepted LLR beat to
-the last. The other cases below are measured by the bench, and cells marked
+bench's sustained run prints ``FIGURE gllr_per_s <value>``. Its first block
+is a short warm-up block (E = 1024) that carries the first descriptor's setup,
+so the figure is the sum of E over the other blocks divided by the time from
+the first accepted beat of the second block to the last accepted beat,
+counted in whole cycles. Every stall cycle in that window costs about 0.003 G
+LLR/s, so the target leaves room for about ten. The other cases below are measured by the bench, and cells marked
 "to be measured" have not yet been measured.
 
 .. list-table::

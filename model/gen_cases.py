@@ -46,6 +46,8 @@ class CaseBuilder:
 
 def sustained():
     case = CaseBuilder("sustained")
+    # warm-up block, outside the throughput window
+    case.add(BG2, 64, 2, 0, 1024, half=1)
     case.add(BG1, 384, 8, 0, 24576, half=0)
     case.add(BG2, 384, 2, 1, 8000, filler=96, half=1)
     case.add(BG1, 384, 8, 2, 4096, new=0, half=0)

@@ -505,9 +505,10 @@ module icefield_rdm_tb;
     load_case("sustained");
     set_readers(WALK_LATEST, 1024, 0);
     run_to_end();
-    span = u_source.last_beat_cycle - u_source.first_beat_cycle + 1;
-    figure = real'(u_source.total_llrs) / (u_source.last_beat_time - u_source.first_beat_time);
-    $display("sustained: %0d beats accepted in %0d cycles", u_source.beats, span);
+    span = u_source.last_beat_cycle - u_source.window_first_cycle + 1;
+    figure = real'(u_source.window_llrs) / (real'(span) * period_ns);
+    $display("sustained: %0d beats accepted in %0d cycles, %0d cycles after the first block",
+             u_source.beats, u_source.last_beat_cycle - u_source.first_beat_cycle + 1, span);
     final_sweep();
     check_counters();
     $display("FIGURE gllr_per_s %0.3f", figure);

@@ -290,18 +290,22 @@ module rdm_tb_scoreboard (
       pipe_word[0][s] = dec_req_word[4 * s +: 4];
     end
 
-    // halves for the decoder: the newest finished one, and the one being combined
-    if (last_block[0] > last_block[1]) begin
-      latest_half = 0;
-    end else if (last_block[1] > last_block[0]) begin
-      latest_half = 1;
-    end
+    // halves for the decoder: the one being combined, and the newest finished one
     if (completed < accepted) begin
       combining_half = block_half(completed);
     end else if (accepted < blocks) begin
       combining_half = block_half(accepted);
     end else begin
       combining_half = latest_half;
+    end
+
+    // before any block of a half has finished, the decoder reads the other half
+    if (last_block[0] > last_block[1]) begin
+      latest_half = 0;
+    end else if (last_block[1] > last_block[0]) begin
+      latest_half = 1;
+    end else begin
+      latest_half = !combining_half;
     end
   end
 

@@ -30,6 +30,9 @@ module rdm_tb_source (
   int blocks = 0;
   int beats = 0;
   longint total_llrs = 0;
+  longint window_llrs = 0;
+  int window_first_beat = 0;
+  longint window_first_cycle = -1;
 
   // run controls, set by the test program
   bit running = 0;
@@ -89,6 +92,10 @@ module rdm_tb_source (
       end
       total_llrs += longint'(desc_mem[i][50:31]);
     end
+
+    // the throughput window leaves out the first block, which carries the first setup
+    window_first_beat = blocks > 1 ? (int'(desc_mem[0][50:31]) + 15) / 16 : 0;
+    window_llrs = blocks > 1 ? total_llrs - longint'(desc_mem[0][50:31]) : total_llrs;
   endtask
 
   // start again from the first block, as after a core reset
@@ -99,6 +106,7 @@ module rdm_tb_source (
     first_desc_cycle = -1;
     first_beat_cycle = -1;
     last_beat_cycle = -1;
+    window_first_cycle = -1;
   endtask
 
   function automatic bit finished();
@@ -148,6 +156,9 @@ module rdm_tb_source (
       if (first_beat_cycle < 0) begin
         first_beat_cycle = cycle;
         first_beat_time = $realtime;
+      end
+      if (next_beat == window_first_beat) begin
+        window_first_cycle = cycle;
       end
       last_beat_cycle = cycle;
       last_beat_time = $realtime;

@@ -45,7 +45,7 @@ class Committed(unittest.TestCase):
         self.assertEqual({d.rv for d in descs}, {0, 1, 2, 3})
         self.assertEqual({d.bg for d in descs}, {0, 1})
         self.assertEqual({d.e > d.ncb for d in descs}, {False, True})
-        self.assertEqual([d.half for d in descs], [index % 2 for index in range(len(descs))])
+        self.assertEqual([d.half for d in descs], [(index + 1) % 2 for index in range(len(descs))])
         self.assertEqual({d.new for d in descs}, {0, 1})
         self.assertGreater(sum(d.beats for d in descs), 4500)
 
