@@ -281,7 +281,13 @@ that is not an own lane in the same column and word. A lane with local column
 
 With one open slot per stream, at most 8 slots are open in a slice when a
 part arrives, and a part opens at most 8 more, so 16 slots always suffice and
-the credit loop cannot deadlock.
+the credit loop cannot deadlock. The pool holds 20 slots because of the credit
+loop's length. In the aligned case eight slots close and eight open at every
+word boundary, 16 beats apart, and the eight that closed return their credits
+19 cycles after the top released the boundary beat (2 cycles to the slice, 6
+through the reorder bank, 8 packets at one a cycle, 3 back to the top). With
+16 slots every boundary stalled 2 cycles. The four extra slots let the next
+boundary go while up to four credits are still on their way.
 
 Close order
 -----------
@@ -295,7 +301,7 @@ only, so stalls and decoder traffic never change it.
 Credits and outstanding blocks
 ------------------------------
 
-The top keeps a free-slot count free(n) for every slice, 16 after reset. A
+The top keeps a free-slot count free(n) for every slice, 20 after reset. A
 part is sent only when free(n) >= opened(n) in every slice, and free(n) is
 then reduced by opened(n). Every ``sts_credit`` pulse from slice n returns one
 slot. A held part holds its beat and everything behind it, and nothing is
@@ -312,16 +318,18 @@ taking a beat.
 Reorder bank
 ------------
 
-The reorder bank (``rdm_reorder``) holds 16 slots. A slot stores 32 LLRs of
+The reorder bank (``rdm_reorder``) holds 20 slots. A slot stores 32 LLRs of
 6 bits, 32 lane-valid bits, the local column, the word and the half. An LLR is
 written into its stream's open slot at its lane, and lanes not written stay
 invalid. Free slots come from a free list (a FIFO of slot indices, up to 8
-taken per part). Closed slots enter a close-order FIFO, up to 16 per part. The
+taken per part). Closed slots enter a close-order FIFO, up to 16 per part. A
+slot returns to the free list, and ``sts_credit`` is raised, in the cycle in
+which the combine engine takes its packet. The
 slot storage loads rarely and is clock-gated through ``rdm_clock_gate``.
 
 The close-order FIFO also carries two tokens per block. A FIRST token (with
 the half and the new-data flag) goes ahead of the block's first close, and a
-LAST token follows its last close. The FIFO holds at least 16 packets and 4
+LAST token follows its last close. The FIFO holds at least 20 packets and 4
 tokens. A slot returns to the free list when the combine engine takes its
 packet, and the slice then pulses ``sts_credit``.
 

@@ -2,7 +2,9 @@ from dataclasses import dataclass, field
 
 from rate_match import BEAT_LANES, NUM_SLICES, is_legal, positions, tag_of_position
 
-SLOTS = 16
+# slots in a slice's pool, and the most that one part can ever need
+SLOTS = 20
+SLOT_BOUND = 16
 
 # openings allowed in one part, so that open slots (one per stream) plus
 # openings never exceed the pool

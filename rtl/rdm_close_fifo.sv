@@ -23,7 +23,8 @@ module rdm_close_fifo
   localparam int TOKENS = 4;
 
   // packets and tokens carry a sequence number, and the head is the entry
-  // holding the next number; at most 20 entries are ever outstanding
+  // holding the next number; at most SLOTS + TOKENS (24) entries are ever
+  // outstanding, so five bits never alias
   logic [4:0] head_sequence;
   logic [SLOTS-1:0] closed;
   logic [SLOTS-1:0][4:0] sequence_number;

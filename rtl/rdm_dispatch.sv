@@ -53,61 +53,9 @@ module rdm_dispatch
   localparam int KEY_BITS = 11;
   localparam int TAG_BITS = 6 + LANES + 112 + 64 + 80 + 48;
   localparam int MAX_BLOCKS = 2;
+  localparam int FREE_BITS = $clog2(SLOTS + 1);
 
-  // tag store: a tag stays in place from arrival until its last part leaves, so a hold
-  // reaches only pointers, flags and counts, never the 326-bit lane fields
-
-  localparam int STORE_DEPTH = 4;
-
-  logic [TAG_BITS-1:0] tag_store [STORE_DEPTH];
-  logic [2:0] write_ptr;
-  logic [2:0] classify_ptr;
-  logic [2:0] release_ptr;
-  logic [2:0] stored_next;
-  logic tag_push;
-  logic tag_release;
-
-  assign tag_push = tag_valid && tag_ready;
-  assign beat_expected = tag_push && tag_beat;
-  assign stored_next = write_ptr + 3'(tag_push) - release_ptr - 3'(tag_release);
-
-  always_ff @(posedge clk) begin
-    if (tag_push) begin
-      tag_store[write_ptr[1:0]] <= {tag_first, tag_last, tag_reject, tag_beat, tag_half, tag_new,
-                                    tag_lane_valid, tag_col, tag_word, tag_lane, tag_stream};
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      write_ptr <= '0;
-      release_ptr <= '0;
-      tag_ready <= 1'b0;
-    end else begin
-      write_ptr <= write_ptr + 3'(tag_push);
-      release_ptr <= release_ptr + 3'(tag_release);
-      tag_ready <= (stored_next < 3'(STORE_DEPTH));
-    end
-  end
-
-  logic head_valid;
-  logic head_first;
-  logic head_last;
-  logic head_reject;
-  logic head_beat;
-  logic head_half;
-  logic head_new;
-  logic [15:0] head_lane_valid;
-  logic [111:0] head_col;
-  logic [63:0] head_word;
-  logic [79:0] head_lane;
-  logic [47:0] head_stream;
-
-  assign head_valid = (classify_ptr != write_ptr);
-  assign {head_first, head_last, head_reject, head_beat, head_half, head_new,
-          head_lane_valid, head_col, head_word, head_lane, head_stream} = tag_store[classify_ptr[1:0]];
-
-  // opening llrs
+  // opening llrs, found as each tag arrives
 
   logic [KEY_BITS-1:0] state_key [STREAMS];
   logic [STREAMS-1:0] state_seen;
@@ -122,9 +70,9 @@ module rdm_dispatch
 
   always_comb begin
     for (int j = 0; j < LANES; j++) begin
-      lane_valid[j] = head_lane_valid[j] && !head_reject;
-      lane_key[j] = {head_col[7*j +: 7], head_word[4*j +: 4]};
-      lane_stream[j] = head_stream[3*j +: 3];
+      lane_valid[j] = tag_lane_valid[j] && !tag_reject;
+      lane_key[j] = {tag_col[7*j +: 7], tag_word[4*j +: 4]};
+      lane_stream[j] = tag_stream[3*j +: 3];
     end
   end
 
@@ -145,7 +93,7 @@ module rdm_dispatch
         end
       end
       if (!found && j < HALF_LANES) begin
-        same = state_seen[lane_stream[j]] && !head_first && (state_key[lane_stream[j]] == lane_key[j]);
+        same = state_seen[lane_stream[j]] && !tag_first && (state_key[lane_stream[j]] == lane_key[j]);
       end
       lane_open[j] = lane_valid[j] && !same;
     end
@@ -182,35 +130,58 @@ module rdm_dispatch
         key = key | ({KEY_BITS{lane_final[j] && lane_stream[j] == 3'(s)}} & lane_key[j]);
       end
       state_key_next[s] = hit ? key : state_key[s];
-      state_seen_next[s] = hit || (state_seen[s] && !head_first);
+      state_seen_next[s] = hit || (state_seen[s] && !tag_first);
     end
   end
 
-  // classify stage
+  // tag store: a tag stays in place from arrival until its last part leaves, so a hold
+  // reaches only pointers, flags and counts, never the lane fields
 
-  logic c_ready;
-  logic head_move;
+  localparam int STORE_DEPTH = 4;
+  localparam int ENTRY_BITS = TAG_BITS + LANES;
 
-  assign head_move = head_valid && c_ready;
+  logic [ENTRY_BITS-1:0] tag_store [STORE_DEPTH];
+  logic [2:0] write_ptr;
+  logic [2:0] count_ptr;
+  logic [2:0] release_ptr;
+  logic [2:0] stored_next;
+  logic tag_push;
+  logic tag_release;
+
+  assign tag_push = tag_valid && tag_ready;
+  assign beat_expected = tag_push && tag_beat;
+  assign stored_next = write_ptr + 3'(tag_push) - release_ptr - 3'(tag_release);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      classify_ptr <= '0;
-      state_seen <= '0;
-    end else if (head_move) begin
-      classify_ptr <= classify_ptr + 3'd1;
-      state_seen <= state_seen_next;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (head_move) begin
+    if (tag_push) begin
+      tag_store[write_ptr[1:0]] <= {tag_first, tag_last, tag_reject, tag_beat, tag_half, tag_new,
+                                    tag_lane_valid, tag_col, tag_word, tag_lane, tag_stream, lane_open};
       for (int s = 0; s < STREAMS; s++) begin
         state_key[s] <= state_key_next[s];
       end
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_ptr <= '0;
+      release_ptr <= '0;
+      tag_ready <= 1'b0;
+      state_seen <= '0;
+    end else begin
+      write_ptr <= write_ptr + 3'(tag_push);
+      release_ptr <= release_ptr + 3'(tag_release);
+      tag_ready <= (stored_next < 3'(STORE_DEPTH));
+      if (tag_push) begin
+        state_seen <= state_seen_next;
+      end
+    end
+  end
+
+  // count stage, a small copy of the next tag's flags, openings and slices
+
+  logic c_ready;
+  logic c_load;
   logic c_valid;
   logic c_first;
   logic c_last;
@@ -220,31 +191,30 @@ module rdm_dispatch
   logic c_new;
   logic [LANES-1:0] c_open;
   logic [2:0] c_slice [LANES];
+  logic [111:0] store_col;
+
+  assign c_load = (count_ptr != write_ptr) && c_ready;
+  assign store_col = tag_store[count_ptr[1:0]][ENTRY_BITS-23 -: 112];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      count_ptr <= '0;
       c_valid <= 1'b0;
     end else if (c_ready) begin
-      c_valid <= head_move;
+      count_ptr <= count_ptr + 3'(c_load);
+      c_valid <= c_load;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (head_move) begin
-      c_first <= head_first;
-      c_last <= head_last;
-      c_reject <= head_reject;
-      c_beat <= head_beat;
-      c_half <= head_half;
-      c_new <= head_new;
-      c_open <= lane_open;
+    if (c_load) begin
+      {c_first, c_last, c_reject, c_beat, c_half, c_new} <= tag_store[count_ptr[1:0]][ENTRY_BITS-1 -: 6];
+      c_open <= tag_store[count_ptr[1:0]][LANES-1:0];
       for (int j = 0; j < LANES; j++) begin
-        c_slice[j] <= head_col[7*j +: 3];
+        c_slice[j] <= store_col[7*j +: 3];
       end
     end
   end
-
-  // opened slots per slice and part, counted by adder trees
 
   function automatic logic [3:0] count_eight(input logic [7:0] bits);
     logic [1:0] pair [4];
@@ -282,6 +252,7 @@ module rdm_dispatch
   // check stage
 
   logic k_ready;
+  logic k_load;
   logic k_valid;
   logic k_first;
   logic k_last;
@@ -290,9 +261,11 @@ module rdm_dispatch
   logic k_half;
   logic k_new;
   logic k_split;
-  logic [3:0] k_count_first [NUM_SLICES];
-  logic [3:0] k_count_second [NUM_SLICES];
+  logic [3:0] k_count_low [NUM_SLICES];
+  logic [3:0] k_count_high [NUM_SLICES];
+  logic [4:0] k_count_all [NUM_SLICES];
 
+  assign k_load = c_valid && k_ready;
   assign c_ready = !c_valid || k_ready;
 
   always_ff @(posedge clk) begin
@@ -304,7 +277,7 @@ module rdm_dispatch
   end
 
   always_ff @(posedge clk) begin
-    if (c_valid && k_ready) begin
+    if (k_load) begin
       k_first <= c_first;
       k_last <= c_last;
       k_reject <= c_reject;
@@ -313,8 +286,9 @@ module rdm_dispatch
       k_new <= c_new;
       k_split <= split;
       for (int n = 0; n < NUM_SLICES; n++) begin
-        k_count_first[n] <= split ? count_low[n] : count_all[n][3:0];
-        k_count_second[n] <= count_high[n];
+        k_count_low[n] <= count_low[n];
+        k_count_high[n] <= count_high[n];
+        k_count_all[n] <= count_all[n];
       end
     end
   end
@@ -326,15 +300,15 @@ module rdm_dispatch
   logic [79:0] k_lane;
   logic [47:0] k_stream;
 
-  assign {k_lane_valid, k_col, k_word, k_lane, k_stream} = tag_store[release_ptr[1:0]][TAG_BITS-7:0];
+  assign {k_lane_valid, k_col, k_word, k_lane, k_stream} = tag_store[release_ptr[1:0]][ENTRY_BITS-7:LANES];
 
   // credits and outstanding blocks
 
-  logic [4:0] free [NUM_SLICES];
+  logic [FREE_BITS-1:0] free [NUM_SLICES];
   logic [NUM_SLICES-1:0] credit_q;
   logic [1:0] outstanding;
   logic part_second;
-  logic [3:0] opened [NUM_SLICES];
+  logic [FREE_BITS-1:0] opened [NUM_SLICES];
   logic credit_ok;
   logic room;
   logic consume;
@@ -344,23 +318,40 @@ module rdm_dispatch
   logic send;
   logic more;
 
-  // both parts are compared, and the part select comes last on the credit loop
-  logic first_ok;
-  logic second_ok;
+  // every count is compared, and the part select comes last on the credit loop
+  logic low_ok;
+  logic high_ok;
+  logic all_ok;
 
   always_comb begin
-    first_ok = 1'b1;
-    second_ok = 1'b1;
+    low_ok = 1'b1;
+    high_ok = 1'b1;
+    all_ok = 1'b1;
     for (int n = 0; n < NUM_SLICES; n++) begin
-      opened[n] = part_second ? k_count_second[n] : k_count_first[n];
-      if (free[n] < 5'(k_count_first[n])) begin
-        first_ok = 1'b0;
+      if (part_second) begin
+        opened[n] = FREE_BITS'(k_count_high[n]);
+      end else if (k_split) begin
+        opened[n] = FREE_BITS'(k_count_low[n]);
+      end else begin
+        opened[n] = FREE_BITS'(k_count_all[n]);
       end
-      if (free[n] < 5'(k_count_second[n])) begin
-        second_ok = 1'b0;
+      if (free[n] < FREE_BITS'(k_count_low[n])) begin
+        low_ok = 1'b0;
+      end
+      if (free[n] < FREE_BITS'(k_count_high[n])) begin
+        high_ok = 1'b0;
+      end
+      if (free[n] < FREE_BITS'(k_count_all[n])) begin
+        all_ok = 1'b0;
       end
     end
-    credit_ok = part_second ? second_ok : first_ok;
+    if (part_second) begin
+      credit_ok = high_ok;
+    end else if (k_split) begin
+      credit_ok = low_ok;
+    end else begin
+      credit_ok = all_ok;
+    end
   end
 
   // the llr beat joins its tag here, straight from the buffer head
@@ -383,7 +374,7 @@ module rdm_dispatch
       outstanding <= '0;
       part_second <= 1'b0;
       for (int n = 0; n < NUM_SLICES; n++) begin
-        free[n] <= 5'(SLOTS);
+        free[n] <= FREE_BITS'(SLOTS);
       end
     end else begin
       credit_q <= sts_credit;
@@ -393,9 +384,9 @@ module rdm_dispatch
       end
       for (int n = 0; n < NUM_SLICES; n++) begin
         if (send) begin
-          free[n] <= free[n] - 5'(opened[n]) + 5'(credit_q[n]);
+          free[n] <= free[n] - opened[n] + FREE_BITS'(credit_q[n]);
         end else begin
-          free[n] <= free[n] + 5'(credit_q[n]);
+          free[n] <= free[n] + FREE_BITS'(credit_q[n]);
         end
       end
     end

@@ -9,7 +9,7 @@ package rdm_pkg;
   localparam int WORD_BITS = WORD_LANES * SOFT_WIDTH;
 
   // reorder bank
-  localparam int SLOTS = 16;
+  localparam int SLOTS = 20;
   localparam int STREAMS = 8;
 
   // sizing parameter: 32 or 16 lanes combined per pass

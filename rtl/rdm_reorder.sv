@@ -28,6 +28,7 @@ module rdm_reorder
 );
 
   localparam int LANES = BEAT_LANES;
+  localparam int SLOT_BITS = $clog2(SLOTS);
 
   // a slot stores its LLRs at (stream step + stream offset) mod 32, not at
   // their lane; these offsets keep the streams of one part apart for every
@@ -347,13 +348,13 @@ module rdm_reorder
 
   // stage c: slot allocation and close order
 
-  logic [7:0][3:0] free_window;
+  logic [7:0][SLOT_BITS-1:0] free_window;
   logic free_push;
-  logic [3:0] free_slot;
-  logic [STREAMS-1:0][3:0] held_slot;
+  logic [SLOT_BITS-1:0] free_slot;
+  logic [STREAMS-1:0][SLOT_BITS-1:0] held_slot;
   logic [4:0] sequence_next;
 
-  logic [LANES-1:0][3:0] slot;
+  logic [LANES-1:0][SLOT_BITS-1:0] slot;
   logic [STREAMS-1:0][4:0] pre_sequence;
   logic [LANES-1:0][4:0] lane_offset;
   logic first_token;
@@ -408,7 +409,7 @@ module rdm_reorder
 
   // a stream ending on its own lane keeps that lane's slot open
   logic [STREAMS-1:0] held_update;
-  logic [STREAMS-1:0][3:0] held_next;
+  logic [STREAMS-1:0][SLOT_BITS-1:0] held_next;
 
   always_comb begin
     for (int s = 0; s < STREAMS; s++) begin
@@ -418,7 +419,7 @@ module rdm_reorder
         logic hit;
         hit = b_tail_own[j] && (b_stream[j] == 3'(s));
         held_update[s] = held_update[s] | hit;
-        held_next[s] = held_next[s] | (slot[j] & {4{hit}});
+        held_next[s] = held_next[s] | (slot[j] & {SLOT_BITS{hit}});
       end
     end
   end
@@ -443,7 +444,7 @@ module rdm_reorder
   logic [LANES-1:0] c_own;
   logic [LANES-1:0] c_opens;
   logic [LANES-1:0] c_closing;
-  logic [LANES-1:0][3:0] c_slot;
+  logic [LANES-1:0][SLOT_BITS-1:0] c_slot;
   logic [LANES-1:0][4:0] c_position;
   logic [LANES-1:0][4:0] c_rotation;
   logic [LANES-1:0][7:0] c_place;
@@ -451,7 +452,7 @@ module rdm_reorder
   logic [LANES-1:0][4:0] c_lane_offset;
   logic [LANES-1:0][LLR_WIDTH-1:0] c_llr;
   logic [STREAMS-1:0] c_pre_close;
-  logic [STREAMS-1:0][3:0] c_pre_slot;
+  logic [STREAMS-1:0][SLOT_BITS-1:0] c_pre_slot;
   logic [STREAMS-1:0][4:0] c_pre_sequence;
 
   always_ff @(posedge clk) begin
@@ -500,15 +501,14 @@ module rdm_reorder
     end
   endfunction
 
-  function automatic logic [15:0] decode_slot(input logic [3:0] value);
+  function automatic logic [SLOTS-1:0] decode_slot(input logic [SLOT_BITS-1:0] value);
     logic [3:0] low;
-    logic [3:0] high;
+    logic [(1 << (SLOT_BITS - 2))-1:0] high;
     low = 4'(1) << value[1:0];
-    high = 4'(1) << value[3:2];
-    for (int h = 0; h < 4; h++) begin
-      for (int l = 0; l < 4; l++) begin
-        decode_slot[4*h + l] = high[h] && low[l];
-      end
+    high = '0;
+    high[value[SLOT_BITS-1:2]] = 1'b1;
+    for (int k = 0; k < SLOTS; k++) begin
+      decode_slot[k] = high[k / 4] && low[k % 4];
     end
   endfunction
 
@@ -517,7 +517,7 @@ module rdm_reorder
   logic [STREAMS-1:0][SLOTS-1:0] held_slot_hit;
   logic [LANES-1:0][4:0] lane_sequence;
   logic [WORD_LANES-1:0][LLR_WIDTH-1:0] row_llr;
-  logic [WORD_LANES-1:0][3:0] row_slot;
+  logic [WORD_LANES-1:0][SLOT_BITS-1:0] row_slot;
   logic [WORD_LANES-1:0] row_valid;
   logic [SLOTS-1:0][WORD_LANES-1:0] write_enable;
   logic [SLOTS-1:0] slot_open;
@@ -544,7 +544,7 @@ module rdm_reorder
       row_valid[r] = 1'b0;
       for (int j = 0; j < LANES; j++) begin
         row_llr[r] = row_llr[r] | (c_llr[j] & {LLR_WIDTH{lane_position[j][r]}});
-        row_slot[r] = row_slot[r] | (c_slot[j] & {4{lane_position[j][r]}});
+        row_slot[r] = row_slot[r] | (c_slot[j] & {SLOT_BITS{lane_position[j][r]}});
         row_valid[r] = row_valid[r] | lane_position[j][r];
       end
     end
@@ -596,7 +596,7 @@ module rdm_reorder
   logic head_half;
   logic head_new;
   logic advance;
-  logic [3:0] pkt_slot;
+  logic [SLOT_BITS-1:0] pkt_slot;
 
   rdm_slot_store u_slot_store (
     .clk (clk),
@@ -655,12 +655,12 @@ module rdm_reorder
     rotated = stage;
   end
 
-  logic [3:0] head_index;
+  logic [SLOT_BITS-1:0] head_index;
 
   always_comb begin
     head_index = '0;
     for (int k = 0; k < SLOTS; k++) begin
-      head_index = head_index | (4'(k) & {4{head_slot[k]}});
+      head_index = head_index | (SLOT_BITS'(k) & {SLOT_BITS{head_slot[k]}});
     end
   end
 
@@ -669,14 +669,12 @@ module rdm_reorder
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pkt_valid <= 1'b0;
-      credit <= 1'b0;
     end else begin
       if (advance) begin
         pkt_valid <= 1'b1;
       end else if (pkt_ready) begin
         pkt_valid <= 1'b0;
       end
-      credit <= free_push;
     end
   end
 
@@ -698,5 +696,8 @@ module rdm_reorder
   // a packet taken returns its slot
   assign free_push = pkt_valid && pkt_ready && (pkt_kind == KIND_PACKET);
   assign free_slot = pkt_slot;
+
+  // the credit leaves unregistered because the slice registers it at its pin
+  assign credit = free_push;
 
 endmodule

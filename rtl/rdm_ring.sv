@@ -18,6 +18,7 @@ module rdm_ring (
   output logic ctrl_snap_req
 );
 
+  // ENABLE is preset in the shift register too, so an update straight after a ring reset keeps the defaults
   localparam logic [71:0] SHIFT_DEFAULT = 72'h01_0000_0000_0000_0000;
 
   logic ring_reset_n;

@@ -10,6 +10,7 @@ from reorder import (  # noqa: E402
     KIND_FIRST,
     KIND_LAST,
     PART_OPENINGS,
+    SLOT_BOUND,
     SLOTS,
     Packet,
     SlotLaneConflict,
@@ -74,14 +75,14 @@ class Parts(unittest.TestCase):
         self.assertEqual([part.llrs for part in halves], [list(range(256, 264)), list(range(264, 272))])
         self.assertEqual(halves[0].opened[2], 8)
         self.assertEqual(halves[1].opened[2], 1)
-        self.assertEqual(halves[0].slots_needed[2], SLOTS)
-        self.assertEqual(plan.max_slots_needed, SLOTS)
+        self.assertEqual(halves[0].slots_needed[2], SLOT_BOUND)
+        self.assertEqual(plan.max_slots_needed, SLOT_BOUND)
 
     def test_c1_full_repetition(self):
         desc = Descriptor(bg=BG1, zc=384, qm=8, rv=0, e=8 * 21537, ncb=21537, filler=0)
         self.assertEqual(desc.e, 8 * desc.m)
         plan = plan_block(desc)
-        self.assertLessEqual(plan.max_slots_needed, SLOTS)
+        self.assertLessEqual(plan.max_slots_needed, SLOT_BOUND)
 
     def test_split_lanes(self):
         desc = Descriptor(bg=BG1, zc=18, qm=8, rv=1, e=3464, ncb=1155, filler=0)
@@ -103,7 +104,8 @@ class Parts(unittest.TestCase):
             splits += len(plan.split_beats)
             for part in plan.parts:
                 self.assertLessEqual(max(part.opened), PART_OPENINGS, desc)
-        self.assertLessEqual(worst, SLOTS)
+        self.assertLessEqual(worst, SLOT_BOUND)
+        self.assertLess(SLOT_BOUND, SLOTS)
         self.assertGreaterEqual(splits, 2)
 
 

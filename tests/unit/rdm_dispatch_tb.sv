@@ -327,7 +327,7 @@ module rdm_dispatch_tb;
         for (int n = 0; n < 8; n++) begin
           held[n] += p.opened[n];
           if (held[n] > max_held) max_held = held[n];
-          if (held[n] > 16) fail($sformatf("slice %0d holds %0d slots", n, held[n]));
+          if (held[n] > SLOTS) fail($sformatf("slice %0d holds %0d slots", n, held[n]));
         end
         if (bc_first) begin
           blocks_open++;
@@ -378,7 +378,7 @@ module rdm_dispatch_tb;
     end
     repeat (4) @(posedge clk);
     for (int n = 0; n < 8; n++) begin
-      if (u_dut.free[n] != 5'd16) fail($sformatf("slice %0d free %0d after drain", n, u_dut.free[n]));
+      if (u_dut.free[n] != SLOTS) fail($sformatf("slice %0d free %0d after drain", n, u_dut.free[n]));
     end
   endtask
 
@@ -424,7 +424,7 @@ module rdm_dispatch_tb;
     end
     repeat (60) @(posedge clk);
     $display("credit hold: %0d parts sent, free %0d, held %0d, idle %0d", parts_seen, u_dut.free[3], held[3], idle_cycles);
-    if (u_dut.free[3] != 5'd0 || held[3] != 16 || idle_cycles < 40) fail("credit hold");
+    if (u_dut.free[3] != 0 || held[3] != SLOTS || idle_cycles < 40) fail("credit hold");
     credit_on = 1'b1;
     wait_drained(200);
     wait_quiet();

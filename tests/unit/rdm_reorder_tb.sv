@@ -2,6 +2,8 @@
 
 module rdm_reorder_tb;
 
+  import rdm_pkg::SLOTS;
+
   localparam int MAX_PARTS = 40000;
   localparam int MAX_PACKETS = 40000;
 
@@ -67,7 +69,7 @@ module rdm_reorder_tb;
   int received;
   int free_slots;
   int open_blocks;
-  int fewest_free = 16;
+  int fewest_free = SLOTS;
   int errors;
   int idle_percent;
   int stall_percent;
@@ -115,7 +117,7 @@ module rdm_reorder_tb;
     if (!rst_n) begin
       bc_beat <= 1'b0;
       sent <= 0;
-      free_slots <= 16;
+      free_slots <= SLOTS;
       open_blocks <= 0;
     end else begin
       part = parts[sent];
@@ -149,11 +151,25 @@ module rdm_reorder_tb;
   end
 
   // packets against the reference, lanes outside the mask ignored
+  // every 256 cycles the engine also stops until all slots are in use or 192
+  // cycles have passed, as under a decoder that holds its bank, so that every
+  // slot index gets allocated
+  logic [7:0] ready_phase;
+  logic engine_hold;
+
   always @(posedge clk) begin
     if (!rst_n) begin
       pkt_ready <= 1'b0;
       received <= 0;
+      ready_phase <= '0;
+      engine_hold <= 1'b0;
     end else begin
+      ready_phase <= ready_phase + 8'd1;
+      if (ready_phase == 8'd0) begin
+        engine_hold <= 1'b1;
+      end else if (free_slots == 0 || ready_phase == 8'd192) begin
+        engine_hold <= 1'b0;
+      end
       if (pkt_valid && pkt_ready) begin
         if (received >= packet_count) begin
           $display("ERROR extra packet kind %0d col %0d word %0d", pkt_kind, pkt_col, pkt_word);
@@ -179,7 +195,7 @@ module rdm_reorder_tb;
         end
         received <= received + 1;
       end
-      pkt_ready <= $urandom_range(99) >= stall_percent;
+      pkt_ready <= !engine_hold && ($urandom_range(99) >= stall_percent);
     end
   end
 
@@ -218,7 +234,7 @@ module rdm_reorder_tb;
     if (rst_n && free_slots < fewest_free) begin
       fewest_free <= free_slots;
     end
-    if (rst_n && (free_slots < 0 || free_slots > 16)) begin
+    if (rst_n && (free_slots < 0 || free_slots > SLOTS)) begin
       $display("ERROR slot credits out of range: %0d", free_slots);
       errors++;
     end
@@ -239,14 +255,14 @@ module rdm_reorder_tb;
       $display("ERROR timeout: sent %0d of %0d parts, received %0d of %0d packets", sent, part_count, received, packet_count);
       errors++;
     end
-    if (free_slots != 16) begin
-      $display("ERROR %0d slot credits outstanding at the end", 16 - free_slots);
+    if (free_slots != SLOTS) begin
+      $display("ERROR %0d slot credits outstanding at the end", SLOTS - free_slots);
       errors++;
     end
     if (errors != 0) begin
       $fatal(1, "FAIL %0d errors, %0d parts, %0d packets", errors, part_count, packet_count);
     end
-    $display("PASS %0d parts, %0d packets, %0d cycles, at most %0d slots in use", part_count, packet_count, cycles, 16 - fewest_free);
+    $display("PASS %0d parts, %0d packets, %0d cycles, at most %0d slots in use", part_count, packet_count, cycles, SLOTS - fewest_free);
     $finish;
   end
 
