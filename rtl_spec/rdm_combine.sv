@@ -1,0 +1,471 @@
+module rdm_combine
+  import rdm_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+  input  logic scan_en,
+
+  // head of the close-order fifo
+  input  logic pkt_valid,
+  output logic pkt_ready,
+  input  logic [1:0] pkt_kind,
+  input  logic pkt_half,
+  input  logic pkt_new,
+  input  logic [3:0] pkt_col,
+  input  logic [3:0] pkt_word,
+  input  logic [WORD_LANES*LLR_WIDTH-1:0] pkt_llr,
+  input  logic [WORD_LANES-1:0] pkt_mask,
+
+  // decoder request after the pin register
+  input  logic dec_req_valid,
+  input  logic dec_req_half,
+  input  logic [3:0] dec_req_col,
+  input  logic [3:0] dec_req_word,
+  output logic dec_rd_valid,
+  output logic [WORD_BITS-1:0] dec_rd_data,
+
+  output logic done,
+  output logic saturated,
+  output logic range_error
+);
+
+  localparam int LLR_BITS = WORD_LANES * LLR_WIDTH;
+  localparam int BUFFER_DEPTH = 3;
+
+  // the two-pass 16-lane mode is not built, so elaboration stops on a missing module
+  if (COMBINE_LANES != WORD_LANES) begin : g_lanes_check
+    rdm_combine_lanes_unsupported u_unsupported ();
+  end
+
+  logic pkt_take;
+  logic [8:0] pkt_address;
+  logic [1:0] pkt_bank;
+  logic [5:0] pkt_line;
+
+  logic skid_valid;
+  logic skid_load;
+  logic skid_clk;
+  logic [1:0] skid_kind;
+  logic skid_new;
+  logic [8:0] skid_address;
+  logic [1:0] skid_bank;
+  logic [5:0] skid_line;
+  logic [LLR_BITS-1:0] skid_llr;
+  logic [WORD_LANES-1:0] skid_mask;
+
+  logic issue_valid;
+  logic issue_advance;
+  logic issue_load;
+  logic issue_clk;
+  logic [1:0] issue_kind;
+  logic issue_new;
+  logic [8:0] issue_address;
+  logic [1:0] issue_bank;
+  logic [5:0] issue_line;
+  logic [LLR_BITS-1:0] issue_llr;
+  logic [WORD_LANES-1:0] issue_mask;
+  logic issue_word_valid;
+  logic issue_packet;
+  logic token_waits;
+  logic token_pass;
+  logic clear_valid;
+
+  logic fetch_valid;
+  logic fetch_clk;
+  logic [8:0] fetch_address;
+  logic [1:0] fetch_bank;
+  logic [5:0] fetch_line;
+  logic [LLR_BITS-1:0] fetch_llr;
+  logic [WORD_LANES-1:0] fetch_mask;
+  logic fetch_word_valid;
+  logic [WORD_BITS-1:0] fetch_old;
+
+  logic add_valid;
+  logic add_clk;
+  logic [8:0] add_address;
+  logic [1:0] add_bank;
+  logic [5:0] add_line;
+  logic [LLR_BITS-1:0] add_llr;
+  logic [WORD_LANES-1:0] add_mask;
+  logic [WORD_BITS-1:0] add_old;
+  logic add_follows;
+  logic [WORD_BITS-1:0] add_base;
+  logic [WORD_BITS-1:0] add_result;
+  logic [WORD_LANES-1:0] add_clipped;
+
+  logic write_valid;
+  logic write_west_clk;
+  logic write_east_clk;
+  logic [8:0] write_address;
+  logic [1:0] write_bank;
+  logic [5:0] write_line;
+  logic write_clipped;
+  logic write_blocked;
+  logic write_direct;
+  logic [WORD_BITS-1:0] write_result_west;
+  logic [WORD_BITS-1:0] write_result_east;
+
+  logic [BUFFER_DEPTH-1:0] buffer_valid;
+  logic [BUFFER_DEPTH-1:0] buffer_shifted;
+  logic [BUFFER_DEPTH-1:0] buffer_fill;
+  logic buffer_push;
+  logic buffer_retire;
+  logic buffer_clk;
+  logic [8:0] buffer_address [BUFFER_DEPTH];
+  logic [1:0] buffer_bank [BUFFER_DEPTH];
+  logic [5:0] buffer_line [BUFFER_DEPTH];
+  logic [WORD_BITS-1:0] buffer_data [BUFFER_DEPTH];
+  logic [WORD_BITS-1:0] buffer_forward;
+
+  logic [2:0] pending;
+  logic read_grant;
+
+  logic dec_access;
+  logic [1:0] dec_bank;
+  logic [5:0] dec_line;
+  logic dec_word_valid;
+
+  logic [BANKS-1:0] ram_enable;
+  logic [BANKS-1:0] ram_write;
+  logic [BANKS-1:0][5:0] ram_line;
+  logic [BANKS-1:0][WORD_BITS-1:0] ram_write_data;
+  logic [BANKS-1:0][WORD_BITS-1:0] ram_read_data;
+
+  // input stage with a skid register, so that pkt_ready is a flop
+  assign pkt_address = {pkt_half, pkt_col, pkt_word};
+  assign pkt_bank = {pkt_half, pkt_col[0] ^ pkt_word[0]};
+  assign pkt_line = {pkt_col, 2'b00} + {1'b0, pkt_col, 1'b0} + {3'b000, pkt_word[3:1]};
+  assign pkt_ready = !skid_valid;
+  assign pkt_take = pkt_valid && !skid_valid;
+  assign skid_load = pkt_take && !issue_advance;
+  assign issue_load = issue_advance && (skid_valid || pkt_take);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      skid_valid <= 1'b0;
+      issue_valid <= 1'b0;
+    end else begin
+      skid_valid <= skid_valid ? !issue_advance : skid_load;
+      if (issue_advance) begin
+        issue_valid <= skid_valid || pkt_take;
+      end
+    end
+  end
+
+  rdm_clock_gate u_skid_gate (
+    .clk (clk),
+    .enable (skid_load),
+    .scan_en (scan_en),
+    .gated_clk (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_kind <= pkt_kind;
+    skid_new <= pkt_new;
+    skid_address <= pkt_address;
+    skid_bank <= pkt_bank;
+    skid_line <= pkt_line;
+    skid_llr <= pkt_llr;
+    skid_mask <= pkt_mask;
+  end
+
+  rdm_clock_gate u_issue_gate (
+    .clk (clk),
+    .enable (issue_load),
+    .scan_en (scan_en),
+    .gated_clk (issue_clk)
+  );
+
+  always_ff @(posedge issue_clk) begin
+    if (skid_valid) begin
+      issue_kind <= skid_kind;
+      issue_new <= skid_new;
+      issue_address <= skid_address;
+      issue_bank <= skid_bank;
+      issue_line <= skid_line;
+      issue_llr <= skid_llr;
+      issue_mask <= skid_mask;
+    end else begin
+      issue_kind <= pkt_kind;
+      issue_new <= pkt_new;
+      issue_address <= pkt_address;
+      issue_bank <= pkt_bank;
+      issue_line <= pkt_line;
+      issue_llr <= pkt_llr;
+      issue_mask <= pkt_mask;
+    end
+  end
+
+  // block tokens
+  assign issue_packet = issue_valid && (issue_kind == KIND_PACKET);
+  assign token_waits = (issue_kind == KIND_LAST) || ((issue_kind == KIND_FIRST) && issue_new);
+  assign token_pass = issue_valid && !issue_packet && (pending == 3'd0 || !token_waits);
+  assign clear_valid = token_pass && (issue_kind == KIND_FIRST) && issue_new;
+  assign done = token_pass && (issue_kind == KIND_LAST);
+
+  assign issue_advance = !issue_valid || token_pass || read_grant;
+
+  // every packet past the read stage holds a write-buffer reservation until its write
+  always_comb begin
+    pending = 3'(fetch_valid) + 3'(add_valid) + 3'(write_valid);
+    for (int entry = 0; entry < BUFFER_DEPTH; entry++) begin
+      pending = pending + 3'(buffer_valid[entry]);
+    end
+  end
+
+  // fetch stage, bank output arrives
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fetch_valid <= 1'b0;
+    end else begin
+      fetch_valid <= read_grant;
+    end
+  end
+
+  rdm_clock_gate u_fetch_gate (
+    .clk (clk),
+    .enable (read_grant),
+    .scan_en (scan_en),
+    .gated_clk (fetch_clk)
+  );
+
+  always_ff @(posedge fetch_clk) begin
+    fetch_address <= issue_address;
+    fetch_bank <= issue_bank;
+    fetch_line <= issue_line;
+    fetch_llr <= issue_llr;
+    fetch_mask <= issue_mask;
+    fetch_word_valid <= issue_word_valid;
+  end
+
+  // a write that reaches the bank in this cycle was missed by the read
+  always_comb begin
+    if (buffer_retire && buffer_address[0] == fetch_address) begin
+      fetch_old = buffer_data[0];
+    end else if (write_direct && write_address == fetch_address) begin
+      fetch_old = write_result_east;
+    end else if (fetch_word_valid) begin
+      fetch_old = ram_read_data[fetch_bank];
+    end else begin
+      fetch_old = '0;
+    end
+  end
+
+  // add stage
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      add_valid <= 1'b0;
+    end else begin
+      add_valid <= fetch_valid;
+    end
+  end
+
+  rdm_clock_gate u_add_gate (
+    .clk (clk),
+    .enable (fetch_valid),
+    .scan_en (scan_en),
+    .gated_clk (add_clk)
+  );
+
+  // the match with the packet ahead is taken a cycle early for the accumulate loop
+  always_ff @(posedge add_clk) begin
+    add_address <= fetch_address;
+    add_bank <= fetch_bank;
+    add_line <= fetch_line;
+    add_llr <= fetch_llr;
+    add_mask <= fetch_mask;
+    add_old <= fetch_old;
+    add_follows <= add_valid && (add_address == fetch_address);
+  end
+
+  // newest buffered write to the same word
+  always_comb begin
+    buffer_forward = add_old;
+    for (int entry = 0; entry < BUFFER_DEPTH; entry++) begin
+      if (buffer_valid[entry] && buffer_address[entry] == add_address) begin
+        buffer_forward = buffer_data[entry];
+      end
+    end
+  end
+
+  assign add_base = add_follows ? write_result_west : buffer_forward;
+
+  for (genvar lane = 0; lane < WORD_LANES; lane++) begin : g_lane
+    rdm_lane_add u_lane_add (
+      .old (add_base[lane*SOFT_WIDTH +: SOFT_WIDTH]),
+      .llr (add_llr[lane*LLR_WIDTH +: LLR_WIDTH]),
+      .enable (add_mask[lane]),
+      .result (add_result[lane*SOFT_WIDTH +: SOFT_WIDTH]),
+      .clipped (add_clipped[lane])
+    );
+  end
+
+  // write stage, result register duplicated for the west and east banks
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_valid <= 1'b0;
+    end else begin
+      write_valid <= add_valid;
+    end
+  end
+
+  // each copy has its own clock gate, which also keeps synthesis from merging the copies
+  rdm_clock_gate u_write_west_gate (
+    .clk (clk),
+    .enable (add_valid),
+    .scan_en (scan_en),
+    .gated_clk (write_west_clk)
+  );
+
+  rdm_clock_gate u_write_east_gate (
+    .clk (clk),
+    .enable (add_valid),
+    .scan_en (scan_en),
+    .gated_clk (write_east_clk)
+  );
+
+  always_ff @(posedge write_west_clk) begin
+    write_result_west <= add_result;
+  end
+
+  always_ff @(posedge write_east_clk) begin
+    write_address <= add_address;
+    write_bank <= add_bank;
+    write_line <= add_line;
+    write_clipped <= |add_clipped;
+    write_result_east <= add_result;
+  end
+
+  assign saturated = write_valid && write_clipped;
+
+  // a write behind a buffered write to the same bank keeps write order, and the oldest
+  // buffered write holds the data mux of its edge
+  always_comb begin
+    write_blocked = buffer_valid[0] && (buffer_bank[0][0] == write_bank[0]);
+    for (int entry = 0; entry < BUFFER_DEPTH; entry++) begin
+      if (buffer_valid[entry] && buffer_bank[entry] == write_bank) begin
+        write_blocked = 1'b1;
+      end
+    end
+  end
+
+  // write buffer, entry 0 is the oldest
+  assign buffer_push = write_valid && !write_direct;
+  assign buffer_shifted = buffer_retire ? (buffer_valid >> 1) : buffer_valid;
+
+  always_comb begin
+    for (int entry = 0; entry < BUFFER_DEPTH; entry++) begin
+      if (entry == 0) begin
+        buffer_fill[entry] = buffer_push && !buffer_shifted[entry];
+      end else begin
+        buffer_fill[entry] = buffer_push && !buffer_shifted[entry] && buffer_shifted[entry-1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      buffer_valid <= '0;
+    end else begin
+      buffer_valid <= buffer_shifted | buffer_fill;
+    end
+  end
+
+  rdm_clock_gate u_buffer_gate (
+    .clk (clk),
+    .enable (buffer_push || buffer_retire),
+    .scan_en (scan_en),
+    .gated_clk (buffer_clk)
+  );
+
+  always_ff @(posedge buffer_clk) begin
+    for (int entry = 0; entry < BUFFER_DEPTH; entry++) begin
+      if (buffer_fill[entry]) begin
+        buffer_address[entry] <= write_address;
+        buffer_bank[entry] <= write_bank;
+        buffer_line[entry] <= write_line;
+        buffer_data[entry] <= write_result_east;
+      end else if (buffer_retire && entry < BUFFER_DEPTH - 1) begin
+        buffer_address[entry] <= buffer_address[entry+1];
+        buffer_bank[entry] <= buffer_bank[entry+1];
+        buffer_line[entry] <= buffer_line[entry+1];
+        buffer_data[entry] <= buffer_data[entry+1];
+      end
+    end
+  end
+
+  // banks
+  rdm_bank_arbiter #(
+    .BUFFER_DEPTH (BUFFER_DEPTH)
+  ) u_arbiter (
+    .dec_access (dec_access),
+    .dec_bank (dec_bank),
+    .dec_line (dec_line),
+    .buffer_valid (buffer_valid[0]),
+    .buffer_bank (buffer_bank[0]),
+    .buffer_line (buffer_line[0]),
+    .buffer_data (buffer_data[0]),
+    .write_valid (write_valid),
+    .write_blocked (write_blocked),
+    .write_bank (write_bank),
+    .write_line (write_line),
+    .write_data_west (write_result_west),
+    .write_data_east (write_result_east),
+    .read_request (issue_packet),
+    .read_bank (issue_bank),
+    .read_line (issue_line),
+    .pending (pending),
+    .buffer_retire (buffer_retire),
+    .write_direct (write_direct),
+    .read_grant (read_grant),
+    .ram_enable (ram_enable),
+    .ram_write (ram_write),
+    .ram_line (ram_line),
+    .ram_write_data (ram_write_data)
+  );
+
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
+    rdm_bank u_bank (
+      .clk (clk),
+      .enable (ram_enable[bank]),
+      .write (ram_write[bank]),
+      .line (ram_line[bank]),
+      .write_data (ram_write_data[bank]),
+      .read_data (ram_read_data[bank])
+    );
+  end
+
+  rdm_valid_bits u_valid_bits (
+    .clk (clk),
+    .rst_n (rst_n),
+    .set_buffered (buffer_retire),
+    .set_buffered_address (buffer_address[0]),
+    .set_direct (write_direct),
+    .set_direct_address (write_address),
+    .clear (clear_valid),
+    .clear_half (issue_address[8]),
+    .combine_address (issue_address),
+    .combine_valid (issue_word_valid),
+    .decoder_address ({dec_req_half, dec_req_col, dec_req_word}),
+    .decoder_valid (dec_word_valid)
+  );
+
+  rdm_dec_read u_dec_read (
+    .clk (clk),
+    .rst_n (rst_n),
+    .scan_en (scan_en),
+    .request_valid (dec_req_valid),
+    .request_half (dec_req_half),
+    .request_col (dec_req_col),
+    .request_word (dec_req_word),
+    .request_word_valid (dec_word_valid),
+    .access (dec_access),
+    .access_bank (dec_bank),
+    .access_line (dec_line),
+    .bank_data (ram_read_data),
+    .read_valid (dec_rd_valid),
+    .read_data (dec_rd_data),
+    .range_error (range_error)
+  );
+
+endmodule

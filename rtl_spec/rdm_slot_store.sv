@@ -1,0 +1,91 @@
+module rdm_slot_store
+  import rdm_pkg::*;
+(
+  input  logic clk,
+  input  logic scan_en,
+  input  logic [SLOTS-1:0][WORD_LANES-1:0] write_enable,
+  input  logic [WORD_LANES-1:0][LLR_WIDTH-1:0] row_llr,
+  input  logic [SLOTS-1:0] slot_open,
+  input  logic [SLOTS-1:0][7:0] open_place,
+  input  logic [SLOTS-1:0][4:0] open_rotation,
+  input  logic open_half,
+  input  logic [SLOTS-1:0] read_select,
+  output logic [WORD_LANES-1:0][LLR_WIDTH-1:0] read_llr,
+  output logic [WORD_LANES-1:0] read_mask,
+  output logic [7:0] read_place,
+  output logic [4:0] read_rotation,
+  output logic read_half
+);
+
+  logic [SLOTS-1:0][WORD_LANES-1:0][LLR_WIDTH-1:0] llr;
+  logic [SLOTS-1:0][WORD_LANES-1:0] mask;
+  logic [SLOTS-1:0][7:0] place;
+  logic [SLOTS-1:0][4:0] rotation;
+  logic [SLOTS-1:0] half;
+
+  // one gate per slot position, so the storage needs no load mux
+  for (genvar k = 0; k < SLOTS; k++) begin : g_slot
+    logic meta_clk;
+
+    rdm_clock_gate u_meta_gate (
+      .clk (clk),
+      .enable (slot_open[k]),
+      .scan_en (scan_en),
+      .gated_clk (meta_clk)
+    );
+
+    logic [7:0] stored_place;
+    logic [4:0] stored_rotation;
+    logic stored_half;
+
+    always_ff @(posedge meta_clk) begin
+      stored_place <= open_place[k];
+      stored_rotation <= open_rotation[k];
+      stored_half <= open_half;
+    end
+
+    assign place[k] = stored_place;
+    assign rotation[k] = stored_rotation;
+    assign half[k] = stored_half;
+
+    for (genvar r = 0; r < WORD_LANES; r++) begin : g_position
+      logic lane_clk;
+
+      // opening a slot clears its mask, so the gate also opens on slot_open
+      rdm_clock_gate u_lane_gate (
+        .clk (clk),
+        .enable (write_enable[k][r] | slot_open[k]),
+        .scan_en (scan_en),
+        .gated_clk (lane_clk)
+      );
+
+      logic [LLR_WIDTH-1:0] stored_llr;
+      logic stored_mask;
+
+      always_ff @(posedge lane_clk) begin
+        stored_llr <= row_llr[r];
+        stored_mask <= write_enable[k][r];
+      end
+
+      assign llr[k][r] = stored_llr;
+      assign mask[k][r] = stored_mask;
+    end
+  end
+
+  // read port, one-hot select
+  always_comb begin
+    read_llr = '0;
+    read_mask = '0;
+    read_place = '0;
+    read_rotation = '0;
+    read_half = 1'b0;
+    for (int k = 0; k < SLOTS; k++) begin
+      read_llr = read_llr | (llr[k] & {(WORD_LANES * LLR_WIDTH){read_select[k]}});
+      read_mask = read_mask | (mask[k] & {WORD_LANES{read_select[k]}});
+      read_place = read_place | (place[k] & {8{read_select[k]}});
+      read_rotation = read_rotation | (rotation[k] & {5{read_select[k]}});
+      read_half = read_half | (half[k] & read_select[k]);
+    end
+  end
+
+endmodule
