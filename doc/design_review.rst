@@ -4,9 +4,12 @@ Design review
 
 The plan was reviewed by reading it against the requirements, first in full
 (findings R1 to R8) and then again after the first fixes (cases C1 to C5).
-Every finding was fixed in the specification. The table gives the failing
-case, the fix and the bench run (``test=<name>``) or model test that covers
-it.
+Every finding was fixed in the specification. Cases D1 and D2 came up
+during implementation, from the model's slot tests and from the sustained
+run, and were handled the same way. The table gives the failing case, the fix
+and the bench run (``test=<name>``) or model test that covers it. The status
+column refers to the bench and model tests at the specification RTL freeze
+(all eleven runs pass at both levels under the sign-off command).
 
 .. list-table::
    :header-rows: 1
@@ -30,7 +33,7 @@ it.
        setup.
      - model/tests, lane walker against a direct bit selection and
        interleaver. ``test=qm6``
-     - fixed in the specification; test written, not yet run
+     - closed: model tests and ``test=qm6`` pass
    * - R2
      - In the aligned case (Qm = 8, E = 24576, Zc = 384) all eight streams
        lie in one slice and close eight packets in one beat every 16 beats.
@@ -39,10 +42,10 @@ it.
        either never releases after reset or overflows.
      - high
      - No packet queue and no threshold. Each slice has a shared pool of 16
-       slots with a close-order FIFO, and the top holds a beat until every
+       (now 20, see D2) slots with a close-order FIFO, and the top holds a beat until every
        slice has the slots it opens (credits).
      - ``test=aligned``, ``test=sustained``
-     - fixed in the specification; test written, not yet run
+     - closed: ``test=aligned`` and ``test=sustained`` pass with no slot overrun
    * - R3
      - Packet P0 writes bank 2h while P2 reads it. The write wins, the whole
        pipeline holds and P0 never leaves the write stage (deadlock). With
@@ -55,7 +58,7 @@ it.
        covered by forwarding (enlarged by C2). A refused read holds only its
        packet and those behind it.
      - ``test=conflict``
-     - fixed in the specification; test written, not yet run
+     - closed: ``test=conflict`` passes
    * - R4
      - With bank = 2h + w[0], every packet of the aligned cases lands in one
        bank, which is then busy in every cycle. At Zc <= 32 every column has
@@ -66,7 +69,7 @@ it.
        one.
      - ``test=aligned``, ``test=smallzc``, with the throughput figures
        entered in the specification
-     - fixed in the specification; test written, not yet run
+     - closed: ``test=aligned`` and ``test=smallzc`` pass, smallzc at 15.00 LLRs per cycle
    * - R5
      - Block A (rv0, Qm = 1, E = Ncb - F + 32) wraps into word 0 of slice 2.
        The next block B has new data in the same half. B's first token
@@ -78,7 +81,7 @@ it.
        until every older write has reached its bank, then clears, and no
        forwarding crosses it.
      - ``test=newdata``
-     - fixed in the specification; test written, not yet run
+     - closed: ``test=newdata`` passes
    * - R6
      - The ring requests a snapshot and the core acknowledges. A core reset
        then clears the snapshot and the acknowledge while the request is
@@ -88,7 +91,7 @@ it.
      - The snapshot and the core side of the handshake have no reset
        (completed by C3).
      - ``test=snapshot_reset``
-     - fixed in the specification; test written, not yet run
+     - closed: ``test=snapshot_reset`` passes
    * - R7
      - The stages named in the plan (request register, bank, pin register)
        put the read data on the port three cycles after the request, not
@@ -97,7 +100,7 @@ it.
      - A decoder read register follows the bank mux, and the south pin
        register follows it, so the data is on the port in cycle c + 4.
      - Latency check in every bench run, under load in ``test=conflict``
-     - fixed in the specification; test written, not yet run
+     - closed: every run checks the latency
    * - R8
      - Storage alone (broadcast registers, 16 slots, an eight-entry queue,
        datapath, valid bits) is about 7,700 scan flops. With 2,100 to 5,300
@@ -110,7 +113,7 @@ it.
        the measured cell area.
      - Cell count by unit from the first synthesis, hold buffer count after
        clock tree synthesis
-     - fixed in the specification; not yet measured
+     - open: the slice has 63,815 cells after the scan swap, against 22,000 planned; hold buffers not yet counted
    * - C1
      - A stream keeps an open slot in every slice it visits, and a slice
        closes it only when a later beat arrives, so a beat can need more
@@ -124,10 +127,11 @@ it.
      - Each stream has at most one open slot in the whole block, which closes
        when its next LLR goes to another word in any slice. A beat that opens
        more than 8 slots in a slice is sent as two parts of 8 lanes. At most 8
-       open slots and 8 openings per part always fit in 16 slots.
+       open slots and 8 openings per part always fit in 16 slots (the pool
+       holds 20, see D2).
      - model/tests, slot rule and parts against the 16-slot bound.
        ``test=aligned``, ``test=smallzc``, ``test=sustained``
-     - fixed in the specification; test written, not yet run
+     - closed: model tests and the three runs pass
    * - C2
      - The decoder reads bank 0 in two consecutive cycles while two combine
        writes to bank 0 reach the write stage in the same cycles. The first
@@ -139,7 +143,7 @@ it.
        stages from read grant to write, and a combine read is granted only
        with a buffer entry reserved for its write.
      - ``test=conflict``
-     - fixed in the specification; test written, not yet run
+     - closed: ``test=conflict`` passes
    * - C3
      - The ring raises SNAP_REQ and a core reset arrives before the core has
        acknowledged. After the reset the core waits to see the request low
@@ -150,7 +154,7 @@ it.
        acknowledge follows the synchronized request (four-phase), and the
        snapshot is taken on the request's rising edge.
      - ``test=snapshot_reset``, ``test=core_reset``
-     - fixed in the specification; test written, not yet run
+     - closed: ``test=snapshot_reset`` and ``test=core_reset`` pass
    * - C4
      - With ``COMBINE_LANES`` = 16, every packet of the aligned case fills
        32 lanes and takes two passes. Eight packets every 16 beats keep the
@@ -161,7 +165,7 @@ it.
      - ``COMBINE_LANES`` is fixed at 32, and the aligned case is part of the
        sustained run.
      - ``test=sustained``, ``test=aligned``
-     - fixed in the specification; test written, not yet run
+     - closed: sustained 15.724 G LLR/s with the aligned block in the window
    * - C5
      - The plan does not say what happens to the LLRs of a rejected
        descriptor. With Qm = 6 and E = 1000 (not a multiple of 6) the
@@ -172,12 +176,25 @@ it.
        and clears nothing, and completes in order with ``dec_done_error``
        = 1.
      - ``test=illegal``
-     - fixed in the specification; test written, not yet run
-
-The following were checked and found without fault: the broadcast trunk
-(about 345 ps over 430 um at SS, and about 450 wires against 983 M4 and M6
-tracks in the 27 um strip), the long paths through the accumulate loop, the
-decoder request and the lane walker (350 to 650 ps at SS), the pin counts on
-every edge, the capacity of the bank mapping, the alignment of k0, and the
-2% IR-drop share of the top, which is reached only with each bump modelled
-as points spread under its footprint.
+     - closed: ``test=illegal`` passes
+   * - D1
+     - With Ncb = fe and fs <= 32, every non-filler position lies in word 0
+       of column 2 (M <= 32). A stream that takes more than M steps comes
+       back to a lane of its own open slot without leaving the word, so one
+       LLR overwrites another (BG2, Zc = 32, Ncb = 256, F = 236, E = 48).
+     - medium
+     - Legality asks for M >= 33. A word holds at most 32 positions, so a
+       stream always leaves its word before it can return to a position.
+     - model/tests (single-word buffer refused, M = 33 planned), the lane
+       tags unit test at M = 33 and M = 32
+     - closed: tests pass
+   * - D2
+     - In the aligned case eight slots close at every word boundary and
+       return 19 cycles after the top released that beat, while the next
+       boundary follows 16 beats later. With 16 slots every boundary stalled
+       2 cycles, and the sustained run measured 15.235 G LLR/s.
+     - medium
+     - The pool holds 20 slots, and a slot's credit is raised in the cycle
+       in which the combine engine takes its packet.
+     - ``test=sustained`` figure
+     - closed: 15.724 G LLR/s, no stall in the window
