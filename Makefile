@@ -1,0 +1,156 @@
+THREADS ?= 4
+PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
+PYTHON ?= python3
+YOSYS ?= yosys
+OPENROAD ?= openroad
+SIGNOFF ?= signoff
+KLAYOUT ?= klayout
+
+BUILD := build
+SLICE := rdm_slice
+TOP := icefield_rdm
+
+SLICE_JSON ?= designs/$(SLICE).json
+TOP_JSON ?= designs/$(TOP).json
+SLICE_SDC ?= constraints/$(SLICE)_flow.sdc
+TOP_SDC ?= constraints/$(TOP)_flow.sdc
+
+export TMPDIR ?= /tmp
+
+.PHONY: all synth-slice place-slice abstract-slice synth-top place-top place cases bench ci libs clean FORCE
+.DELETE_ON_ERROR:
+
+all: place
+
+# liberty
+
+VT_LIST := LVT RVT SLVT
+NLDM := $(PLATFORM_DIR)/lib/NLDM
+lib_sources = $(foreach vt,$(VT_LIST), \
+  $(NLDM)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(NLDM)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(NLDM)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(NLDM)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(NLDM)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+lib_unzipped = $(patsubst $(NLDM)/%,build/lib/%,$(patsubst %.gz,%,$(1)))
+
+SLOW_SOURCES := $(call lib_sources,SS)
+FAST_SOURCES := $(call lib_sources,FF)
+SLOW_LIBS := $(call lib_unzipped,$(SLOW_SOURCES))
+FAST_LIBS := $(call lib_unzipped,$(FAST_SOURCES))
+RAM_LIB := $(NLDM)/fakeram7_64x256.lib
+RAM_LEF := $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+
+libs: $(SLOW_LIBS) $(FAST_LIBS)
+
+build/lib/%.lib: $(NLDM)/%.lib.gz
+	@mkdir -p $(@D)
+	gzip -dc $< >$@
+
+build/lib/%.lib: $(NLDM)/%.lib
+	@mkdir -p $(@D)
+	cp $< $@
+
+export PLATFORM_DIR THREADS
+export SLICE_DIR := $(BUILD)/$(SLICE)
+export SLOW_LIBS FAST_LIBS RAM_LIB RAM_LEF
+
+IMAGE_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach flavour,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) $(RAM_LEF)
+
+# every stage reruns only when the content of its inputs changes
+
+STAMP := scripts/stamp.sh
+OPENROAD_RUN = $(OPENROAD) -exit -no_init -threads $(THREADS)
+
+rtl_files = $(shell $(PYTHON) scripts/design_files.py $(1) 2>/dev/null)
+SLICE_RTL = $(call rtl_files,$(SLICE_JSON))
+TOP_RTL = $(call rtl_files,$(TOP_JSON))
+
+# level template: design, floorplan kind, design JSON, RTL, SDC, black boxes, extra floorplan inputs, extra LEF
+define level
+$(BUILD)/$(1)/synth.hash: FORCE
+	@$(STAMP) $$@ $(3) $(4) flow/synth.tcl flow/settings_$(2).tcl scripts/design_files.py scripts/cell_report.py \
+	  $(SLOW_SOURCES) $(RAM_LIB) -s "$(6)"
+
+$(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.hash | $(SLOW_LIBS)
+	DESIGN=$(1) KIND=$(2) OUT_DIR=$(BUILD)/$(1) RTL_FILES="$(4)" BLACK_BOXES="$(6)" \
+	  $(YOSYS) -q -l $(BUILD)/$(1)/synth.log -c flow/synth.tcl
+	$(PYTHON) scripts/cell_report.py $(BUILD)/$(1)/synth.v --top $(1) >$(BUILD)/$(1)/synth_cells.txt \
+	  || (cat $(BUILD)/$(1)/synth_cells.txt; false)
+	cat $(BUILD)/$(1)/synth_cells.txt
+
+$(BUILD)/$(1)/floorplan.hash: $(BUILD)/$(1)/synth.v $(7) FORCE
+	@$(STAMP) $$@ $(BUILD)/$(1)/synth.v $(5) $$(wildcard constraints/$(1)*.sdc) flow/floorplan_$(2).tcl flow/settings_$(2).tcl flow/lefs.tcl flow/libs.tcl $(7)
+
+$(BUILD)/$(1)/floorplan.odb: $(BUILD)/$(1)/floorplan.hash | $(SLOW_LIBS) $(FAST_LIBS)
+	DESIGN=$(1) KIND=$(2) OUT_DIR=$(BUILD)/$(1) SDC_FILE=$(5) \
+	  $(OPENROAD_RUN) -log $(BUILD)/$(1)/floorplan.log flow/floorplan_$(2).tcl
+
+$(BUILD)/$(1)/scan.hash: $(BUILD)/$(1)/floorplan.odb FORCE
+	@$(STAMP) $$@ $(BUILD)/$(1)/floorplan.odb flow/scan.tcl flow/libs.tcl
+
+$(BUILD)/$(1)/scan.odb: $(BUILD)/$(1)/scan.hash
+	DESIGN=$(1) KIND=$(2) OUT_DIR=$(BUILD)/$(1) \
+	  $(OPENROAD_RUN) -log $(BUILD)/$(1)/scan.log flow/scan.tcl
+
+$(BUILD)/$(1)/pdn.hash: $(BUILD)/$(1)/scan.odb FORCE
+	@$(STAMP) $$@ $(BUILD)/$(1)/scan.odb flow/pdn_$(2).tcl flow/settings_$(2).tcl
+
+$(BUILD)/$(1)/pdn.odb: $(BUILD)/$(1)/pdn.hash
+	DESIGN=$(1) KIND=$(2) OUT_DIR=$(BUILD)/$(1) \
+	  $(OPENROAD_RUN) -log $(BUILD)/$(1)/pdn.log flow/pdn_$(2).tcl
+
+$(BUILD)/$(1)/place.hash: $(BUILD)/$(1)/pdn.odb FORCE
+	@$(STAMP) $$@ $(BUILD)/$(1)/pdn.odb $(5) $$(wildcard constraints/$(1)*.sdc) flow/place.tcl flow/settings_$(2).tcl flow/libs.tcl \
+	  scripts/scan_stitch.tcl scripts/check_scan.py scripts/cell_report.py scripts/layout_image.py
+
+$(BUILD)/$(1)/place.odb: $(BUILD)/$(1)/place.hash
+	DESIGN=$(1) KIND=$(2) OUT_DIR=$(BUILD)/$(1) SDC_FILE=$(5) \
+	  $(OPENROAD_RUN) -log $(BUILD)/$(1)/place.log flow/place.tcl
+	$(PYTHON) scripts/check_scan.py $(BUILD)/$(1)/place.v --top $(1) --settings flow/settings_$(2).tcl >$(BUILD)/$(1)/place_scan.txt \
+	  || (cat $(BUILD)/$(1)/place_scan.txt; false)
+	tail -3 $(BUILD)/$(1)/place_scan.txt
+	$(PYTHON) scripts/cell_report.py $(BUILD)/$(1)/place.v --top $(1) >$(BUILD)/$(1)/place_cells.txt \
+	  || (cat $(BUILD)/$(1)/place_cells.txt; false)
+	cat $(BUILD)/$(1)/place_cells.txt
+	$(KLAYOUT) -zz -r scripts/layout_image.py -rd layout=$(BUILD)/$(1)/place.def \
+	  -rd lefs="$(IMAGE_LEFS) $(8)" -rd png=$(BUILD)/$(1)/place.png
+endef
+
+SLICE_VIEWS := $(BUILD)/$(SLICE)/$(SLICE).lef $(BUILD)/$(SLICE)/$(SLICE)_slow.lib $(BUILD)/$(SLICE)/$(SLICE)_fast.lib
+
+$(eval $(call level,$(SLICE),slice,$(SLICE_JSON),$(SLICE_RTL),$(SLICE_SDC),,))
+$(eval $(call level,$(TOP),top,$(TOP_JSON),$(TOP_RTL),$(TOP_SDC),$(SLICE),$(SLICE_VIEWS),$(BUILD)/$(SLICE)/$(SLICE).lef))
+
+# slice views for the top, one session a corner
+
+$(BUILD)/$(SLICE)/abstract.hash: $(BUILD)/$(SLICE)/place.odb FORCE
+	@$(STAMP) $@ $(BUILD)/$(SLICE)/place.odb $(wildcard constraints/$(SLICE)*.sdc) flow/abstract.tcl flow/libs.tcl
+
+$(SLICE_VIEWS) &: $(BUILD)/$(SLICE)/abstract.hash
+	for corner in slow fast; do \
+	  DESIGN=$(SLICE) KIND=slice OUT_DIR=$(BUILD)/$(SLICE) SDC_FILE=$(SLICE_SDC) CORNER=$$corner \
+	    $(OPENROAD_RUN) -log $(BUILD)/$(SLICE)/abstract_$$corner.log flow/abstract.tcl || exit 1; \
+	done
+
+# targets
+
+synth-slice: $(BUILD)/$(SLICE)/synth.v
+place-slice: $(BUILD)/$(SLICE)/place.odb
+abstract-slice: $(SLICE_VIEWS)
+synth-top: $(BUILD)/$(TOP)/synth.v
+place-top: $(BUILD)/$(TOP)/place.odb
+place: place-slice place-top
+
+cases:
+	$(PYTHON) model/gen_cases.py
+
+bench:
+	$(SIGNOFF) run signoff/$(SLICE).toml --only design,bench
+	$(SIGNOFF) run signoff/$(TOP).toml --only design,bench
+
+ci: place-slice
+
+clean:
+	rm -rf $(BUILD)/$(SLICE) $(BUILD)/$(TOP) build/lib

@@ -1,0 +1,36 @@
+# outline, um: 118 x 142 held 103% of the first RTL's cells after the scan
+# swap; this one gives about 52% over the core less the banks and halos,
+# and keeps the top at 6:1
+set die_width 146.0
+set die_height 179.0
+
+# four banks, flush west and east, two stacked each side
+set ram_master fakeram7_64x256
+set ram_halo 2.0
+set south_band 10.0
+set ram_gap 0.1
+
+# bank order: lower west, lower east, upper west, upper east
+# the west pair is mirrored so that every pin edge faces the channel, and the
+# upper pair is flipped so that all clock and address pins meet mid-height
+set ram_orient {MY R0 R180 MX}
+
+# pins
+set pin_north {bc_* sts_* clk rst_n scan_*}
+set pin_south {dec_*}
+
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# synthesis
+set synth_keep_modules {rdm_lane_add rdm_reorder rdm_combine rdm_slot_store rdm_close_fifo rdm_free_list rdm_bank_arbiter rdm_valid_bits rdm_dec_read rdm_bank}
+set synth_keep_min_cost 2000
+
+# placement; the timing-driven mode spent over seven minutes in its first
+# rebuffering pass on the first slice RTL without finishing, so it is off and
+# repair_design follows global placement
+set place_timing_driven 0
+set place_density 0.60
+
+# scan: chain ports by clock
+set scan_chains {clk {0 1 2 3}}

@@ -1,0 +1,38 @@
+# outline follows the slice's abstract: eight slices with 10 um channels,
+# and the strip on top
+set slice_master rdm_slice
+set slice_channel 10.0
+set slice_halo 1.0
+
+# top logic strip along the north edge
+set strip_height 27.0
+
+# regions, um from the west edge, by instance name
+set centre_width 560.0
+set centre_instances {u_desc_queue* u_lane_tags* u_llr_buffer* u_dispatch* u_completion*}
+set ring_width 60.0
+set ring_instances {u_ring* u_ctrl_sync* u_snapshot*}
+
+# pins
+set pin_centre {llr_* desc_* clk rst_n}
+set pin_centre_width 300.0
+set pin_west {ring_*}
+set pin_north {scan_*}
+
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# synthesis
+set synth_keep_modules {rdm_desc_queue rdm_lane_tags rdm_desc_setup rdm_lane_walker rdm_llr_buffer rdm_dispatch rdm_completion rdm_counters rdm_ring rdm_snapshot}
+# black boxes carry no cost, so only the named modules stay
+set synth_keep_min_cost 0
+
+# placement; the timing-driven mode spent over seven minutes in its first
+# rebuffering pass on the first slice RTL without finishing, so it is off and
+# repair_design follows global placement
+set place_timing_driven 0
+set place_density 0.55
+
+# scan: chain ports by clock, then four chains through each slice
+set scan_chains {clk {32 33 34 35} ring_clk {36}}
+set scan_slice_chains 4
