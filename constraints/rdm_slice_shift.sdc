@@ -1,5 +1,9 @@
 set clock_period_ps 10000.0
 source constraints/rdm_slice.sdc
 
+# clock drivers; the flow's own SDC leaves them out, since a timing view
+# written with them counts the driver into every arc
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {clk}]
+
 # scan shift at 100 MHz
 set_case_analysis 1 [get_ports scan_en]

@@ -33,3 +33,66 @@ reason = "scan chains are stitched by placement after synthesis"
 
 [power]
 workload = "test=sustained"
+
+# every port: a buffer of the neighbouring block and a short wire
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 2.0
+
+# scan ports in the functional mode, where scan_en holds them out of use
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.406]
+output_ns = [0.0, 0.406]
+
+# shift mode at 100 MHz: scan at 4 ns, the others at their shares of the period
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "llr_*"
+modes = ["shift"]
+input_ns = [0.0, 4.52]
+output_ns = [0.0, 5.01]
+
+[[timing.port]]
+name = "desc_*"
+modes = ["shift"]
+input_ns = [0.0, 4.52]
+output_ns = [0.0, 5.01]
+
+[[timing.port]]
+name = "dec_*"
+modes = ["shift"]
+input_ns = [0.0, 4.03]
+output_ns = [0.0, 4.03]
+
+[[timing.port]]
+name = "ring_in"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "ring_shift"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "ring_capture"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "ring_update"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "ring_out"
+modes = ["shift"]
+output_ns = [0.0, 5.0]
