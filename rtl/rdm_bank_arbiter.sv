@@ -4,15 +4,18 @@ module rdm_bank_arbiter
   parameter int BUFFER_DEPTH = 3
 ) (
   // decoder, never refused
-  input  logic dec_access,
-  input  logic [1:0] dec_bank,
+  input  logic [BANKS-1:0] dec_busy,
   input  logic [5:0] dec_line,
 
   // oldest write-buffer entry
   input  logic buffer_valid,
   input  logic [1:0] buffer_bank,
   input  logic [5:0] buffer_line,
-  input  logic [WORD_BITS-1:0] buffer_data,
+
+  // write-buffer entries and the registered data select of each edge
+  input  logic [WORD_BITS-1:0] entry_data [BUFFER_DEPTH],
+  input  logic [1:0][BUFFER_DEPTH-1:0] side_entry,
+  input  logic [1:0] side_write,
 
   // write stage of the pipeline
   input  logic write_valid,
@@ -38,18 +41,15 @@ module rdm_bank_arbiter
   output logic [BANKS-1:0][WORD_BITS-1:0] ram_write_data
 );
 
-  logic [BANKS-1:0] dec_busy;
   logic [BANKS-1:0] buffer_selected;
   logic [BANKS-1:0] write_selected;
   logic [BANKS-1:0] read_selected;
   logic [BANKS-1:0][5:0] engine_line;
-  logic [1:0] retired;
   logic [1:0][WORD_BITS-1:0] side_data;
   logic room;
 
   always_comb begin
     for (int bank = 0; bank < BANKS; bank++) begin
-      dec_busy[bank] = dec_access && (dec_bank == 2'(bank));
       buffer_selected[bank] = buffer_valid && (buffer_bank == 2'(bank));
       write_selected[bank] = write_valid && !write_blocked && (write_bank == 2'(bank));
       read_selected[bank] = read_request && (read_bank == 2'(bank));
@@ -60,9 +60,17 @@ module rdm_bank_arbiter
   assign buffer_retire = buffer_valid && !dec_busy[buffer_bank];
   assign write_direct = write_valid && !write_blocked && !dec_busy[write_bank];
 
-  // a read needs a free buffer entry for its own write
-  assign retired = {1'b0, buffer_retire} + {1'b0, write_direct};
-  assign room = {1'b0, pending} < 4'(BUFFER_DEPTH) + {2'b00, retired};
+  // a read needs a free buffer entry for its own write, and the decoder's
+  // decisions enter after the count compare
+  always_comb begin
+    room = pending < 3'(BUFFER_DEPTH);
+    if (pending == 3'(BUFFER_DEPTH) && (buffer_retire || write_direct)) begin
+      room = 1'b1;
+    end
+    if (pending == 3'(BUFFER_DEPTH + 1) && buffer_retire && write_direct) begin
+      room = 1'b1;
+    end
+  end
 
   assign read_grant = read_request && room && !dec_busy[read_bank] && !buffer_selected[read_bank] && !write_selected[read_bank];
 
@@ -84,13 +92,11 @@ module rdm_bank_arbiter
 
   // banks 0 and 2 stand on the west edge, 1 and 3 on the east edge, with one data mux per edge
   always_comb begin
+    side_data[0] = write_data_west & {WORD_BITS{side_write[0]}};
+    side_data[1] = write_data_east & {WORD_BITS{side_write[1]}};
     for (int side = 0; side < 2; side++) begin
-      if (buffer_valid && buffer_bank[0] == side[0]) begin
-        side_data[side] = buffer_data;
-      end else if (side == 0) begin
-        side_data[side] = write_data_west;
-      end else begin
-        side_data[side] = write_data_east;
+      for (int entry = 0; entry < BUFFER_DEPTH; entry++) begin
+        side_data[side] = side_data[side] | (entry_data[entry] & {WORD_BITS{side_entry[side][entry]}});
       end
     end
     for (int bank = 0; bank < BANKS; bank++) begin

@@ -99,29 +99,53 @@ module rdm_combine
   logic [8:0] write_address;
   logic [1:0] write_bank;
   logic [5:0] write_line;
-  logic write_clipped;
+  logic [WORD_LANES-1:0] write_clipped;
   logic write_blocked;
   logic write_direct;
   logic [WORD_BITS-1:0] write_result_west;
   logic [WORD_BITS-1:0] write_result_east;
 
+  logic [BUFFER_DEPTH-1:0] entry_valid;
+  logic [BUFFER_DEPTH-1:0] entry_clk;
+  logic [8:0] entry_address [BUFFER_DEPTH];
+  logic [1:0] entry_bank [BUFFER_DEPTH];
+  logic [5:0] entry_line [BUFFER_DEPTH];
+  logic [WORD_BITS-1:0] entry_data [BUFFER_DEPTH];
+  logic [BUFFER_DEPTH-1:0] entry_valid_next;
+  logic [1:0] entry_bank_next [BUFFER_DEPTH];
+  logic [BUFFER_DEPTH-1:0] buffer_head;
+  logic [BUFFER_DEPTH-1:0] buffer_head_next;
+  logic [BUFFER_DEPTH-1:0] buffer_tail;
+  logic [1:0][BUFFER_DEPTH-1:0] side_entry;
+  logic [1:0][BUFFER_DEPTH-1:0] side_entry_next;
+  logic [1:0] side_write;
   logic [BUFFER_DEPTH-1:0] buffer_valid;
-  logic [BUFFER_DEPTH-1:0] buffer_shifted;
-  logic [BUFFER_DEPTH-1:0] buffer_fill;
-  logic buffer_push;
-  logic buffer_retire;
-  logic buffer_clk;
   logic [8:0] buffer_address [BUFFER_DEPTH];
   logic [1:0] buffer_bank [BUFFER_DEPTH];
-  logic [5:0] buffer_line [BUFFER_DEPTH];
-  logic [WORD_BITS-1:0] buffer_data [BUFFER_DEPTH];
-  logic [WORD_BITS-1:0] buffer_forward;
+  logic head_valid;
+  logic head_valid_next;
+  logic [1:0] head_bank;
+  logic [1:0] head_bank_next;
+  logic [5:0] head_line;
+  logic [WORD_BITS-1:0] head_data;
+  logic buffer_push;
+  logic buffer_retire;
+
+  logic [BUFFER_DEPTH-1:0] fetch_match;
+  logic fetch_head_match;
+  logic fetch_write_match;
+  logic fetch_follows;
+  logic [BUFFER_DEPTH-1:0] fetch_newest;
+  logic [BUFFER_DEPTH-1:0] fetch_pick;
+  logic [BUFFER_DEPTH-1:0] add_use_buffer;
+  logic add_use_old;
 
   logic [2:0] pending;
   logic read_grant;
 
   logic dec_access;
   logic [1:0] dec_bank;
+  logic [BANKS-1:0] dec_busy;
   logic [5:0] dec_line;
   logic dec_word_valid;
 
@@ -209,7 +233,7 @@ module rdm_combine
   always_comb begin
     pending = 3'(fetch_valid) + 3'(add_valid) + 3'(write_valid);
     for (int entry = 0; entry < BUFFER_DEPTH; entry++) begin
-      pending = pending + 3'(buffer_valid[entry]);
+      pending = pending + 3'(entry_valid[entry]);
     end
   end
 
@@ -238,11 +262,25 @@ module rdm_combine
     fetch_word_valid <= issue_word_valid;
   end
 
-  // a write that reaches the bank in this cycle was missed by the read
+  // fetched word in the buffer and the write stage
   always_comb begin
-    if (buffer_retire && buffer_address[0] == fetch_address) begin
-      fetch_old = buffer_data[0];
-    end else if (write_direct && write_address == fetch_address) begin
+    for (int entry = 0; entry < BUFFER_DEPTH; entry++) begin
+      fetch_match[entry] = entry_valid[entry] && (entry_address[entry] == fetch_address);
+    end
+  end
+
+  assign fetch_head_match = |(fetch_match & buffer_head);
+  assign fetch_write_match = write_valid && (write_address == fetch_address);
+  assign fetch_follows = add_valid && (add_address == fetch_address);
+
+  // A write that reaches the bank in this cycle was missed by the read. The
+  // match selects without waiting for the decoder's retire and direct-write
+  // decisions, because a matching write that stays buffered overrides this
+  // value at the add stage.
+  always_comb begin
+    if (fetch_head_match) begin
+      fetch_old = head_data;
+    end else if (fetch_write_match) begin
       fetch_old = write_result_east;
     end else if (fetch_word_valid) begin
       fetch_old = ram_read_data[fetch_bank];
@@ -267,7 +305,25 @@ module rdm_combine
     .gated_clk (add_clk)
   );
 
-  // the match with the packet ahead is taken a cycle early for the accumulate loop
+  // newest matching entry, by age from the tail
+  always_comb begin
+    fetch_newest = '0;
+    for (int tail = 0; tail < BUFFER_DEPTH; tail++) begin
+      if (buffer_tail[tail]) begin
+        for (int age = BUFFER_DEPTH; age >= 1; age--) begin
+          if (fetch_match[(tail + BUFFER_DEPTH - age) % BUFFER_DEPTH]) begin
+            fetch_newest = '0;
+            fetch_newest[(tail + BUFFER_DEPTH - age) % BUFFER_DEPTH] = 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  // entry holding the newest write to the word after this cycle's push and retire
+  assign fetch_pick = (buffer_push && fetch_write_match) ? buffer_tail : (fetch_newest & ~(buffer_head & {BUFFER_DEPTH{buffer_retire}}));
+
+  // forward source chosen a cycle early, the accumulate loop sees a one-hot select
   always_ff @(posedge add_clk) begin
     add_address <= fetch_address;
     add_bank <= fetch_bank;
@@ -275,20 +331,18 @@ module rdm_combine
     add_llr <= fetch_llr;
     add_mask <= fetch_mask;
     add_old <= fetch_old;
-    add_follows <= add_valid && (add_address == fetch_address);
+    add_follows <= fetch_follows;
+    add_use_buffer <= fetch_follows ? '0 : fetch_pick;
+    add_use_old <= !fetch_follows && !(|fetch_pick);
   end
 
-  // newest buffered write to the same word
   always_comb begin
-    buffer_forward = add_old;
+    add_base = add_old & {WORD_BITS{add_use_old}};
+    add_base = add_base | (write_result_west & {WORD_BITS{add_follows}});
     for (int entry = 0; entry < BUFFER_DEPTH; entry++) begin
-      if (buffer_valid[entry] && buffer_address[entry] == add_address) begin
-        buffer_forward = buffer_data[entry];
-      end
+      add_base = add_base | (entry_data[entry] & {WORD_BITS{add_use_buffer[entry]}});
     end
   end
-
-  assign add_base = add_follows ? write_result_west : buffer_forward;
 
   for (genvar lane = 0; lane < WORD_LANES; lane++) begin : g_lane
     rdm_lane_add u_lane_add (
@@ -332,65 +386,119 @@ module rdm_combine
     write_address <= add_address;
     write_bank <= add_bank;
     write_line <= add_line;
-    write_clipped <= |add_clipped;
+    write_clipped <= add_clipped;
     write_result_east <= add_result;
   end
 
-  assign saturated = write_valid && write_clipped;
+  // lane flags are registered and reduced after the flop, off the accumulate loop
+  assign saturated = write_valid && (|write_clipped);
 
   // a write behind a buffered write to the same bank keeps write order, and the oldest
   // buffered write holds the data mux of its edge
   always_comb begin
-    write_blocked = buffer_valid[0] && (buffer_bank[0][0] == write_bank[0]);
+    write_blocked = head_valid && (head_bank[0] == write_bank[0]);
     for (int entry = 0; entry < BUFFER_DEPTH; entry++) begin
-      if (buffer_valid[entry] && buffer_bank[entry] == write_bank) begin
+      if (entry_valid[entry] && entry_bank[entry] == write_bank) begin
         write_blocked = 1'b1;
       end
     end
   end
 
-  // write buffer, entry 0 is the oldest
+  // write buffer, a ring of entries between head (oldest) and tail (next free)
   assign buffer_push = write_valid && !write_direct;
-  assign buffer_shifted = buffer_retire ? (buffer_valid >> 1) : buffer_valid;
 
+  assign entry_valid_next = (entry_valid & ~(buffer_head & {BUFFER_DEPTH{buffer_retire}})) | (buffer_tail & {BUFFER_DEPTH{buffer_push}});
+  assign buffer_head_next = buffer_retire ? {buffer_head[BUFFER_DEPTH-2:0], buffer_head[BUFFER_DEPTH-1]} : buffer_head;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      entry_valid <= '0;
+      buffer_head <= BUFFER_DEPTH'(1);
+      buffer_tail <= BUFFER_DEPTH'(1);
+    end else begin
+      entry_valid <= entry_valid_next;
+      buffer_head <= buffer_head_next;
+      if (buffer_push) begin
+        buffer_tail <= {buffer_tail[BUFFER_DEPTH-2:0], buffer_tail[BUFFER_DEPTH-1]};
+      end
+    end
+  end
+
+  // The oldest entry's valid and bank, and the edge data selects that follow
+  // its side, are registered from the next buffer state, so the arbiter and
+  // the wide mux in front of the macros start at flops.
   always_comb begin
+    head_valid_next = 1'b0;
+    head_bank_next = '0;
     for (int entry = 0; entry < BUFFER_DEPTH; entry++) begin
-      if (entry == 0) begin
-        buffer_fill[entry] = buffer_push && !buffer_shifted[entry];
-      end else begin
-        buffer_fill[entry] = buffer_push && !buffer_shifted[entry] && buffer_shifted[entry-1];
+      entry_bank_next[entry] = (write_valid && buffer_tail[entry]) ? write_bank : entry_bank[entry];
+      side_entry_next[0][entry] = buffer_head_next[entry] && entry_valid_next[entry] && !entry_bank_next[entry][0];
+      side_entry_next[1][entry] = buffer_head_next[entry] && entry_valid_next[entry] && entry_bank_next[entry][0];
+      if (buffer_head_next[entry]) begin
+        head_valid_next = entry_valid_next[entry];
+        head_bank_next = entry_bank_next[entry];
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      buffer_valid <= '0;
+      head_valid <= 1'b0;
+      side_entry <= '0;
+      side_write <= '1;
     end else begin
-      buffer_valid <= buffer_shifted | buffer_fill;
+      head_valid <= head_valid_next;
+      side_entry <= side_entry_next;
+      side_write[0] <= !(|side_entry_next[0]);
+      side_write[1] <= !(|side_entry_next[1]);
     end
   end
 
-  rdm_clock_gate u_buffer_gate (
-    .clk (clk),
-    .enable (buffer_push || buffer_retire),
-    .scan_en (scan_en),
-    .gated_clk (buffer_clk)
-  );
+  always_ff @(posedge clk) begin
+    head_bank <= head_bank_next;
+  end
 
-  always_ff @(posedge buffer_clk) begin
-    for (int entry = 0; entry < BUFFER_DEPTH; entry++) begin
-      if (buffer_fill[entry]) begin
-        buffer_address[entry] <= write_address;
-        buffer_bank[entry] <= write_bank;
-        buffer_line[entry] <= write_line;
-        buffer_data[entry] <= write_result_east;
-      end else if (buffer_retire && entry < BUFFER_DEPTH - 1) begin
-        buffer_address[entry] <= buffer_address[entry+1];
-        buffer_bank[entry] <= buffer_bank[entry+1];
-        buffer_line[entry] <= buffer_line[entry+1];
-        buffer_data[entry] <= buffer_data[entry+1];
+  // Every write is copied into the tail entry before the decoder has decided
+  // whether it goes to its bank, so the wide registers load from early
+  // signals. The tail entry is free whenever the write stage is valid,
+  // because reservations hold the pipeline and the buffer to three writes.
+  for (genvar entry = 0; entry < BUFFER_DEPTH; entry++) begin : g_entry
+    rdm_clock_gate u_entry_gate (
+      .clk (clk),
+      .enable (write_valid && buffer_tail[entry]),
+      .scan_en (scan_en),
+      .gated_clk (entry_clk[entry])
+    );
+
+    always_ff @(posedge entry_clk[entry]) begin
+      entry_address[entry] <= write_address;
+      entry_bank[entry] <= write_bank;
+      entry_line[entry] <= write_line;
+      entry_data[entry] <= write_result_east;
+    end
+  end
+
+  // entries in age order, position 0 is the oldest
+  always_comb begin
+    head_line = '0;
+    head_data = '0;
+    for (int position = 0; position < BUFFER_DEPTH; position++) begin
+      buffer_valid[position] = 1'b0;
+      buffer_address[position] = '0;
+      buffer_bank[position] = '0;
+    end
+    for (int head = 0; head < BUFFER_DEPTH; head++) begin
+      if (buffer_head[head]) begin
+        for (int position = 0; position < BUFFER_DEPTH; position++) begin
+          buffer_valid[position] = entry_valid[(head + position) % BUFFER_DEPTH];
+          buffer_address[position] = entry_address[(head + position) % BUFFER_DEPTH];
+          buffer_bank[position] = entry_bank[(head + position) % BUFFER_DEPTH];
+        end
+        head_line = entry_line[head];
       end
+    end
+    for (int entry = 0; entry < BUFFER_DEPTH; entry++) begin
+      head_data = head_data | (entry_data[entry] & {WORD_BITS{buffer_head[entry]}});
     end
   end
 
@@ -398,13 +506,14 @@ module rdm_combine
   rdm_bank_arbiter #(
     .BUFFER_DEPTH (BUFFER_DEPTH)
   ) u_arbiter (
-    .dec_access (dec_access),
-    .dec_bank (dec_bank),
+    .dec_busy (dec_busy),
     .dec_line (dec_line),
-    .buffer_valid (buffer_valid[0]),
-    .buffer_bank (buffer_bank[0]),
-    .buffer_line (buffer_line[0]),
-    .buffer_data (buffer_data[0]),
+    .buffer_valid (head_valid),
+    .buffer_bank (head_bank),
+    .buffer_line (head_line),
+    .entry_data (entry_data),
+    .side_entry (side_entry),
+    .side_write (side_write),
     .write_valid (write_valid),
     .write_blocked (write_blocked),
     .write_bank (write_bank),
@@ -438,10 +547,11 @@ module rdm_combine
   rdm_valid_bits u_valid_bits (
     .clk (clk),
     .rst_n (rst_n),
-    .set_buffered (buffer_retire),
+    .set_buffered (head_valid),
     .set_buffered_address (buffer_address[0]),
-    .set_direct (write_direct),
+    .set_direct (write_valid && !write_blocked),
     .set_direct_address (write_address),
+    .bank_busy (dec_busy),
     .clear (clear_valid),
     .clear_half (issue_address[8]),
     .combine_address (issue_address),
@@ -461,6 +571,7 @@ module rdm_combine
     .request_word_valid (dec_word_valid),
     .access (dec_access),
     .access_bank (dec_bank),
+    .access_busy (dec_busy),
     .access_line (dec_line),
     .bank_data (ram_read_data),
     .read_valid (dec_rd_valid),

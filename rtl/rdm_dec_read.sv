@@ -15,6 +15,7 @@ module rdm_dec_read
   // bank access in the cycle after the pin register
   output logic access,
   output logic [1:0] access_bank,
+  output logic [BANKS-1:0] access_busy,
   output logic [5:0] access_line,
   input  logic [BANKS-1:0][WORD_BITS-1:0] bank_data,
 
@@ -38,6 +39,13 @@ module rdm_dec_read
   assign in_range = (request_col < 4'(LOCAL_COLS)) && (request_word < 4'(COL_WORDS));
   assign access = request_valid && in_range;
   assign access_bank = {request_half, request_col[0] ^ request_word[0]};
+
+  always_comb begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      access_busy[bank] = access && (access_bank == 2'(bank));
+    end
+  end
+
   assign access_line = {request_col, 2'b00} + {1'b0, request_col, 1'b0} + {3'b000, request_word[3:1]};
 
   always_ff @(posedge clk) begin

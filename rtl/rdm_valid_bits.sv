@@ -4,11 +4,12 @@ module rdm_valid_bits
   input  logic clk,
   input  logic rst_n,
 
-  // writes that reach a bank this cycle
+  // writes that reach a bank this cycle unless the decoder holds it
   input  logic set_buffered,
   input  logic [8:0] set_buffered_address,
   input  logic set_direct,
   input  logic [8:0] set_direct_address,
+  input  logic [BANKS-1:0] bank_busy,
 
   // new-data token
   input  logic clear,
@@ -21,19 +22,31 @@ module rdm_valid_bits
 );
 
   logic [1:0][LOCAL_COLS-1:0][COL_WORDS-1:0] bits;
+  logic [1:0][LOCAL_COLS-1:0][COL_WORDS-1:0] set;
+
+  // every bit has a fixed bank, so the decoder's bank decode gates each bit last
+  always_comb begin
+    for (int half = 0; half < 2; half++) begin
+      for (int col = 0; col < LOCAL_COLS; col++) begin
+        for (int word = 0; word < COL_WORDS; word++) begin
+          set[half][col][word] = !bank_busy[2 * half + ((col ^ word) & 1)]
+            && ((set_buffered && set_buffered_address == {1'(half), 4'(col), 4'(word)})
+            || (set_direct && set_direct_address == {1'(half), 4'(col), 4'(word)}));
+        end
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       bits <= '0;
     end else begin
-      if (set_buffered) begin
-        bits[set_buffered_address[8]][set_buffered_address[7:4]][set_buffered_address[3:0]] <= 1'b1;
-      end
-      if (set_direct) begin
-        bits[set_direct_address[8]][set_direct_address[7:4]][set_direct_address[3:0]] <= 1'b1;
-      end
-      if (clear) begin
-        bits[clear_half] <= '0;
+      for (int half = 0; half < 2; half++) begin
+        if (clear && clear_half == 1'(half)) begin
+          bits[half] <= '0;
+        end else begin
+          bits[half] <= bits[half] | set[half];
+        end
       end
     end
   end
