@@ -12,6 +12,7 @@
     "rtl/rdm_slot_store.sv",
     "rtl/rdm_free_list.sv",
     "rtl/rdm_close_fifo.sv",
+    "rtl/rdm_head_copy.sv",
     "rtl/rdm_reorder.sv",
     "rtl/rdm_slice.sv"
   ],
@@ -64,7 +65,8 @@
       "+test=core_reset",
       "+test=ring_reset",
       "+test=snapshot_reset",
-      "+test=ring_regs"
+      "+test=ring_regs",
+      "+test=order"
     ],
     "timescale": "1ns/1ps"
   },

@@ -38,6 +38,27 @@ module rdm_reorder
     return 5'(8 * (s % 4) + 4 * (s / 4));
   endfunction
 
+  // balanced adder tree, so the counts stay shallow
+  function automatic logic [5:0] count_ones(input logic [31:0] bits);
+    logic [15:0][1:0] pairs;
+    logic [7:0][2:0] quads;
+    logic [3:0][3:0] octets;
+    logic [1:0][4:0] halves;
+    for (int i = 0; i < 16; i++) begin
+      pairs[i] = {1'b0, bits[2*i]} + {1'b0, bits[2*i + 1]};
+    end
+    for (int i = 0; i < 8; i++) begin
+      quads[i] = {1'b0, pairs[2*i]} + {1'b0, pairs[2*i + 1]};
+    end
+    for (int i = 0; i < 4; i++) begin
+      octets[i] = {1'b0, quads[2*i]} + {1'b0, quads[2*i + 1]};
+    end
+    for (int i = 0; i < 2; i++) begin
+      halves[i] = {1'b0, octets[2*i]} + {1'b0, octets[2*i + 1]};
+    end
+    return {1'b0, halves[0]} + {1'b0, halves[1]};
+  endfunction
+
   // stage a: lane relations within the part
 
   logic [LANES-1:0] in_present;
@@ -48,9 +69,7 @@ module rdm_reorder
   logic [LANES-1:0] in_later;
   logic [LANES-1:0] in_lead;
   logic [LANES-1:0] in_link;
-  logic [LANES-1:0][3:0] in_rank;
   logic [STREAMS-1:0] in_has;
-  logic [STREAMS-1:0][4:0] in_count;
   logic [STREAMS-1:0] in_tail_own;
   logic [STREAMS-1:0][7:0] in_tail_place;
 
@@ -77,26 +96,23 @@ module rdm_reorder
   localparam int DISTANCES = 5;
   localparam int DISTANCE [DISTANCES] = '{1, 2, 4, 6, 8};
 
+  // the place compares run beside the stream compares, not behind them
   always_comb begin
     for (int j = 0; j < LANES; j++) begin
       logic found;
-      logic previous_own;
-      logic [7:0] previous_place;
+      logic same_place;
       found = 1'b0;
-      previous_own = 1'b0;
-      previous_place = '0;
+      same_place = 1'b0;
       for (int d = 0; d < DISTANCES; d++) begin
         if (j >= DISTANCE[d]) begin
           logic hit;
           hit = in_earlier[j][j - DISTANCE[d]] && !found;
-          previous_own = previous_own | (hit && in_own[j - DISTANCE[d]]);
-          previous_place = previous_place | (in_place[j - DISTANCE[d]] & {8{hit}});
+          same_place = same_place | (hit && in_own[j - DISTANCE[d]] && (in_place[j - DISTANCE[d]] == in_place[j]));
           found = found | in_earlier[j][j - DISTANCE[d]];
         end
       end
       in_lead[j] = in_present[j] && !(|in_earlier[j]);
-      in_link[j] = in_own[j] && previous_own && (previous_place == in_place[j]);
-      in_rank[j] = 4'($countones(in_earlier[j]));
+      in_link[j] = in_own[j] && same_place;
       in_later[j] = 1'b0;
       for (int k = 0; k < LANES; k++) begin
         in_later[j] = in_later[j] | in_earlier[k][j];
@@ -105,18 +121,18 @@ module rdm_reorder
   end
 
   // last lane of each stream
+  logic [STREAMS-1:0][LANES-1:0] in_member;
+
   always_comb begin
     for (int s = 0; s < STREAMS; s++) begin
-      logic [LANES-1:0] member;
       for (int j = 0; j < LANES; j++) begin
-        member[j] = in_present[j] && (in_stream[j] == 3'(s));
+        in_member[s][j] = in_present[j] && (in_stream[j] == 3'(s));
       end
-      in_has[s] = |member;
-      in_count[s] = 5'($countones(member));
-      in_tail_own[s] = |(member & ~in_later & in_own);
+      in_has[s] = |in_member[s];
+      in_tail_own[s] = |(in_member[s] & ~in_later & in_own);
       in_tail_place[s] = '0;
       for (int j = 0; j < LANES; j++) begin
-        in_tail_place[s] = in_tail_place[s] | (in_place[j] & {8{member[j] && !in_later[j]}});
+        in_tail_place[s] = in_tail_place[s] | (in_place[j] & {8{in_member[s][j] && !in_later[j]}});
       end
     end
   end
@@ -170,13 +186,12 @@ module rdm_reorder
   logic [LANES-1:0] a_continues;
   logic [LANES-1:0] a_later;
   logic [LANES-1:0][LANES-1:0] a_earlier;
-  logic [LANES-1:0][3:0] a_rank;
   logic [LANES-1:0][2:0] a_stream;
   logic [LANES-1:0][7:0] a_place;
   logic [LANES-1:0][4:0] a_lane;
   logic [LANES-1:0][LLR_WIDTH-1:0] a_llr;
   logic [STREAMS-1:0] a_open;
-  logic [STREAMS-1:0][4:0] a_count;
+  logic [STREAMS-1:0][LANES-1:0] a_member;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -196,19 +211,22 @@ module rdm_reorder
     a_continues <= in_continues;
     a_later <= in_later;
     a_earlier <= in_earlier;
-    a_rank <= in_rank;
     a_stream <= in_stream;
     a_place <= in_place;
     a_lane <= bc_lane;
     a_llr <= bc_llr;
     a_open <= open_now;
-    a_count <= in_count;
+    a_member <= in_member;
   end
 
   // stage b: runs, closes and slot positions
 
   logic [STREAMS-1:0][4:0] stream_step;
   logic [STREAMS-1:0][4:0] step_now;
+  logic [STREAMS-1:0][4:0] count;
+  logic [LANES-1:0][3:0] rank;
+  logic [LANES-1:0][LANES-1:0] ahead;
+  logic [LANES-1:0][STREAMS-1:0] held_ahead;
   logic [STREAMS-1:0] pre_close;
   logic [LANES-1:0] opens;
   logic [LANES-1:0] breaks;
@@ -217,18 +235,26 @@ module rdm_reorder
   logic [LANES-1:0][3:0] head_lane;
   logic [LANES-1:0][2:0] open_index;
   logic [3:0] open_total;
-  logic [LANES-1:0][3:0] inner;
   logic [LANES-1:0][4:0] position;
   logic [LANES-1:0] tail;
 
+  // lane ranks and stream sizes are counted here, where the slack is
   always_comb begin
     for (int s = 0; s < STREAMS; s++) begin
       step_now[s] = a_first ? stream_offset(s) : stream_step[s];
+      count[s] = 5'(count_ones(32'(a_member[s])));
     end
     for (int j = 0; j < LANES; j++) begin
+      rank[j] = 4'(count_ones(32'(a_earlier[j])));
       opens[j] = a_own[j] && !a_continues[j];
       breaks[j] = a_present[j] && !a_continues[j];
-      position[j] = step_now[a_stream[j]] + 5'(a_rank[j]);
+      position[j] = step_now[a_stream[j]] + 5'(rank[j]);
+      for (int i = 0; i < LANES; i++) begin
+        ahead[j][i] = (a_stream[i] < a_stream[j]) || ((a_stream[i] == a_stream[j]) && (i < j));
+      end
+      for (int s = 0; s < STREAMS; s++) begin
+        held_ahead[j][s] = 3'(s) <= a_stream[j];
+      end
       tail[j] = a_present[j] && !a_later[j];
     end
   end
@@ -269,6 +295,18 @@ module rdm_reorder
     end
   end
 
+  // held closes up to and including each stream, counted here so that the
+  // wide counts of stage c start from the closing lanes alone
+  logic [STREAMS-1:0][3:0] pre_upto;
+
+  always_comb begin
+    for (int s = 0; s < STREAMS; s++) begin
+      logic [STREAMS-1:0] upto;
+      upto = (STREAMS'(2) << s) - STREAMS'(1);
+      pre_upto[s] = 4'(count_ones(32'(pre_close & upto)));
+    end
+  end
+
   // only the last run of a stream can stay open, so the closes ahead of a
   // run in its stream are the openings ahead of it
   always_comb begin
@@ -281,16 +319,15 @@ module rdm_reorder
       end
       closing[i] = opens[i] && (a_last || later_break);
       below = (LANES'(1) << i) - LANES'(1);
-      open_index[i] = 3'($countones(opens & below));
-      inner[i] = 4'($countones(a_earlier[i] & opens));
+      open_index[i] = 3'(count_ones(32'(opens & below)));
     end
-    open_total = 4'($countones(opens));
+    open_total = 4'(count_ones(32'(opens)));
   end
 
   always_ff @(posedge clk) begin
     if (a_valid) begin
       for (int s = 0; s < STREAMS; s++) begin
-        stream_step[s] <= step_now[s] + a_count[s];
+        stream_step[s] <= step_now[s] + count[s];
       end
     end
   end
@@ -308,13 +345,15 @@ module rdm_reorder
   logic [LANES-1:0][3:0] b_head_lane;
   logic [LANES-1:0][2:0] b_open_index;
   logic [3:0] b_open_total;
-  logic [LANES-1:0][3:0] b_inner;
+  logic [LANES-1:0][LANES-1:0] b_ahead;
+  logic [LANES-1:0][STREAMS-1:0] b_held_ahead;
   logic [LANES-1:0][2:0] b_stream;
   logic [LANES-1:0][4:0] b_position;
   logic [LANES-1:0][4:0] b_lane;
   logic [LANES-1:0][7:0] b_place;
   logic [LANES-1:0][LLR_WIDTH-1:0] b_llr;
   logic [STREAMS-1:0] b_pre_close;
+  logic [STREAMS-1:0][3:0] b_pre_upto;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -337,13 +376,15 @@ module rdm_reorder
     b_head_lane <= head_lane;
     b_open_index <= open_index;
     b_open_total <= open_total;
-    b_inner <= inner;
+    b_ahead <= ahead;
+    b_held_ahead <= held_ahead;
     b_stream <= a_stream;
     b_position <= position;
     b_lane <= a_lane;
     b_place <= a_place;
     b_llr <= a_llr;
     b_pre_close <= pre_close;
+    b_pre_upto <= pre_upto;
   end
 
   // stage c: slot allocation and close order
@@ -352,14 +393,12 @@ module rdm_reorder
   logic free_push;
   logic [SLOT_BITS-1:0] free_slot;
   logic [STREAMS-1:0][SLOT_BITS-1:0] held_slot;
-  logic [4:0] sequence_next;
 
   logic [LANES-1:0][SLOT_BITS-1:0] slot;
-  logic [STREAMS-1:0][4:0] pre_sequence;
-  logic [LANES-1:0][4:0] lane_offset;
   logic first_token;
   logic last_token;
-  logic [4:0] close_base;
+  logic [STREAMS-1:0][4:0] pre_index;
+  logic [LANES-1:0][4:0] lane_index;
   logic [4:0] close_total;
 
   rdm_free_list u_free_list (
@@ -379,31 +418,30 @@ module rdm_reorder
     end
   end
 
-  // close sequence numbers: stream by stream, the held slot first
+  // close order within the part: stream by stream, the held slot first,
+  // then the closing lanes in lane order; these count from the part's first
+  // close, which stage d adds
   always_comb begin
     first_token = b_valid && b_first;
     last_token = b_valid && b_last;
-    close_base = sequence_next + {4'd0, first_token};
     for (int s = 0; s < STREAMS; s++) begin
-      logic [STREAMS-1:0] lower_streams;
       logic [LANES-1:0] lower_lanes;
-      lower_streams = (STREAMS'(1) << s) - STREAMS'(1);
+      logic [3:0] held_below;
       for (int j = 0; j < LANES; j++) begin
         lower_lanes[j] = b_stream[j] < 3'(s);
       end
-      pre_sequence[s] = close_base + 5'($countones({b_pre_close & lower_streams, b_closing & lower_lanes}));
+      held_below = (s == 0) ? 4'd0 : b_pre_upto[(s + STREAMS - 1) % STREAMS];
+      pre_index[s] = 5'(held_below) + 5'(count_ones(32'(b_closing & lower_lanes)));
     end
-    close_total = 5'($countones({b_pre_close, b_closing}));
-    for (int j = 0; j < LANES; j++) begin
-      lane_offset[j] = 5'(b_inner[j]) + {4'd0, b_pre_close[b_stream[j]]};
-    end
+    close_total = 5'(b_pre_upto[STREAMS-1]) + 5'(count_ones(32'(b_closing)));
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      sequence_next <= '0;
-    end else if (b_valid) begin
-      sequence_next <= close_base + close_total + {4'd0, last_token};
+  // a closing lane opened its run, so the closes ahead of it in its own
+  // stream are the closing lanes ahead of it; the order of lanes and held
+  // slots by stream comes registered from stage b
+  always_comb begin
+    for (int j = 0; j < LANES; j++) begin
+      lane_index[j] = 5'(count_ones(32'({b_pre_close & b_held_ahead[j], b_closing & b_ahead[j]})));
     end
   end
 
@@ -434,13 +472,42 @@ module rdm_reorder
     end
   end
 
+  // rotation of each held slot; a slot opened by the part in stage d is
+  // taken from the write, because storage has it only after this edge
+  logic [SLOTS-1:0][4:0] stored_rotation;
+  logic [SLOTS-1:0] slot_open;
+  logic [SLOTS-1:0][4:0] open_rotation;
+  logic [STREAMS-1:0][4:0] pre_rotation;
+
+  function automatic logic [SLOTS-1:0] decode_slot(input logic [SLOT_BITS-1:0] value);
+    logic [3:0] low;
+    logic [(1 << (SLOT_BITS - 2))-1:0] high;
+    low = 4'(1) << value[1:0];
+    high = '0;
+    high[value[SLOT_BITS-1:2]] = 1'b1;
+    for (int k = 0; k < SLOTS; k++) begin
+      decode_slot[k] = high[k / 4] && low[k % 4];
+    end
+  endfunction
+
+  always_comb begin
+    for (int s = 0; s < STREAMS; s++) begin
+      logic [SLOTS-1:0] held_select;
+      held_select = decode_slot(held_slot[s]);
+      pre_rotation[s] = '0;
+      for (int k = 0; k < SLOTS; k++) begin
+        logic [4:0] value;
+        value = slot_open[k] ? open_rotation[k] : stored_rotation[k];
+        pre_rotation[s] = pre_rotation[s] | (value & {5{held_select[k]}});
+      end
+    end
+  end
+
   logic c_valid;
   logic c_half;
   logic c_new;
   logic c_first_token;
   logic c_last_token;
-  logic [4:0] c_first_sequence;
-  logic [4:0] c_last_sequence;
   logic [LANES-1:0] c_own;
   logic [LANES-1:0] c_opens;
   logic [LANES-1:0] c_closing;
@@ -448,12 +515,13 @@ module rdm_reorder
   logic [LANES-1:0][4:0] c_position;
   logic [LANES-1:0][4:0] c_rotation;
   logic [LANES-1:0][7:0] c_place;
-  logic [LANES-1:0][2:0] c_stream;
-  logic [LANES-1:0][4:0] c_lane_offset;
+  logic [LANES-1:0][4:0] c_lane_index;
   logic [LANES-1:0][LLR_WIDTH-1:0] c_llr;
   logic [STREAMS-1:0] c_pre_close;
   logic [STREAMS-1:0][SLOT_BITS-1:0] c_pre_slot;
-  logic [STREAMS-1:0][4:0] c_pre_sequence;
+  logic [STREAMS-1:0][4:0] c_pre_index;
+  logic [STREAMS-1:0][4:0] c_pre_rotation;
+  logic [4:0] c_total;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -468,8 +536,6 @@ module rdm_reorder
     c_new <= b_new;
     c_first_token <= first_token;
     c_last_token <= last_token;
-    c_first_sequence <= sequence_next;
-    c_last_sequence <= close_base + close_total;
     c_own <= b_own & {LANES{b_valid}};
     c_opens <= b_opens & {LANES{b_valid}};
     c_closing <= b_closing & {LANES{b_valid}};
@@ -479,12 +545,13 @@ module rdm_reorder
       c_rotation[j] <= b_position[j] - b_lane[j];
     end
     c_place <= b_place;
-    c_stream <= b_stream;
-    c_lane_offset <= lane_offset;
+    c_lane_index <= lane_index;
     c_llr <= b_llr;
     c_pre_close <= b_pre_close & {STREAMS{b_valid}};
     c_pre_slot <= held_slot;
-    c_pre_sequence <= pre_sequence;
+    c_pre_index <= pre_index;
+    c_pre_rotation <= pre_rotation;
+    c_total <= close_total;
   end
 
   // stage d: shared row, slot writes and closes
@@ -501,39 +568,39 @@ module rdm_reorder
     end
   endfunction
 
-  function automatic logic [SLOTS-1:0] decode_slot(input logic [SLOT_BITS-1:0] value);
-    logic [3:0] low;
-    logic [(1 << (SLOT_BITS - 2))-1:0] high;
-    low = 4'(1) << value[1:0];
-    high = '0;
-    high[value[SLOT_BITS-1:2]] = 1'b1;
-    for (int k = 0; k < SLOTS; k++) begin
-      decode_slot[k] = high[k / 4] && low[k % 4];
-    end
-  endfunction
-
+  logic [4:0] close_base;
   logic [LANES-1:0][WORD_LANES-1:0] lane_position;
   logic [LANES-1:0][SLOTS-1:0] lane_slot;
   logic [STREAMS-1:0][SLOTS-1:0] held_slot_hit;
   logic [LANES-1:0][4:0] lane_sequence;
+  logic [STREAMS-1:0][4:0] pre_sequence;
   logic [WORD_LANES-1:0][LLR_WIDTH-1:0] row_llr;
   logic [WORD_LANES-1:0][SLOT_BITS-1:0] row_slot;
   logic [WORD_LANES-1:0] row_valid;
   logic [SLOTS-1:0][WORD_LANES-1:0] write_enable;
-  logic [SLOTS-1:0] slot_open;
   logic [SLOTS-1:0][7:0] open_place;
-  logic [SLOTS-1:0][4:0] open_rotation;
   logic [SLOTS-1:0] slot_close;
   logic [SLOTS-1:0][4:0] close_sequence;
+
+  // sequence number of the first close of the part in stage d; a first
+  // token takes the number before it
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      close_base <= '0;
+    end else begin
+      close_base <= close_base + (c_total & {5{c_valid}}) + {4'd0, c_last_token} + {4'd0, first_token};
+    end
+  end
 
   always_comb begin
     for (int j = 0; j < LANES; j++) begin
       lane_position[j] = decode_position(c_position[j]) & {WORD_LANES{c_own[j]}};
       lane_slot[j] = decode_slot(c_slot[j]);
-      lane_sequence[j] = c_pre_sequence[c_stream[j]] + c_lane_offset[j];
+      lane_sequence[j] = close_base + c_lane_index[j];
     end
     for (int s = 0; s < STREAMS; s++) begin
       held_slot_hit[s] = decode_slot(c_pre_slot[s]) & {SLOTS{c_pre_close[s]}};
+      pre_sequence[s] = close_base + c_pre_index[s];
     end
   end
 
@@ -577,17 +644,18 @@ module rdm_reorder
       end
       for (int s = 0; s < STREAMS; s++) begin
         slot_close[k] = slot_close[k] | held_slot_hit[s][k];
-        close_sequence[k] = close_sequence[k] | (c_pre_sequence[s] & {5{held_slot_hit[s][k]}});
+        close_sequence[k] = close_sequence[k] | (pre_sequence[s] & {5{held_slot_hit[s][k]}});
       end
     end
   end
 
   // storage, close order and packet register
 
+  localparam int COPIES = 8;
+
   logic [WORD_LANES-1:0][LLR_WIDTH-1:0] read_llr;
   logic [WORD_LANES-1:0] read_mask;
   logic [7:0] read_place;
-  logic [4:0] read_rotation;
   logic read_half;
   logic head_valid;
   logic [SLOTS-1:0] head_slot;
@@ -597,8 +665,87 @@ module rdm_reorder
   logic head_new;
   logic advance;
   logic [SLOT_BITS-1:0] pkt_slot;
+  logic [SLOTS-1:0] following_slot;
+  logic [SLOTS-1:0] slot_stay;
+  logic [SLOTS-1:0] slot_move;
+  logic [COPIES-1:0][SLOTS-1:0] copy_select;
+  logic [COPIES-1:0][4:0] copy_rotation;
 
-  rdm_slot_store u_slot_store (
+  // next head among this cycle's closes: offset 0 holds the head's sequence
+  // number and offset 1 the one after it, counted from close_base
+  logic [1:0][4:0] head_offset;
+  logic [1:0][SLOTS-1:0] close_hit;
+  logic [1:0] close_any;
+  logic [1:0][4:0] close_rotation;
+  logic [1:0] first_hit;
+  logic [1:0] last_hit;
+  logic [4:0] rotation_stay;
+  logic [4:0] rotation_move;
+
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      close_hit[p] = '0;
+      close_any[p] = 1'b0;
+      close_rotation[p] = '0;
+      for (int s = 0; s < STREAMS; s++) begin
+        logic hit;
+        hit = c_pre_close[s] && (c_pre_index[s] == head_offset[p]);
+        close_hit[p] = close_hit[p] | (held_slot_hit[s] & {SLOTS{hit}});
+        close_any[p] = close_any[p] | hit;
+        close_rotation[p] = close_rotation[p] | (c_pre_rotation[s] & {5{hit}});
+      end
+      for (int j = 0; j < LANES; j++) begin
+        logic hit;
+        hit = c_closing[j] && (c_lane_index[j] == head_offset[p]);
+        close_hit[p] = close_hit[p] | (lane_slot[j] & {SLOTS{hit}});
+        close_any[p] = close_any[p] | hit;
+        close_rotation[p] = close_rotation[p] | (c_rotation[j] & {5{hit}});
+      end
+      first_hit[p] = head_offset[p] == 5'h1f;
+      last_hit[p] = c_total == head_offset[p];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_offset[0] <= 5'd0;
+      head_offset[1] <= 5'd1;
+    end else begin
+      for (int p = 0; p < 2; p++) begin
+        head_offset[p] <= head_offset[p] + {4'd0, advance} - (c_total & {5{c_valid}}) - {4'd0, c_last_token} - {4'd0, first_token};
+      end
+    end
+  end
+
+  // rotation of the next head: a waiting head keeps its own, closed slots
+  // give theirs from storage, this cycle's closes from stage c
+  always_comb begin
+    rotation_move = close_rotation[1];
+    for (int k = 0; k < SLOTS; k++) begin
+      rotation_move = rotation_move | (stored_rotation[k] & {5{following_slot[k]}});
+    end
+    rotation_stay = head_valid ? copy_rotation[0] : close_rotation[0];
+  end
+
+  for (genvar g = 0; g < COPIES; g++) begin : g_copy
+    rdm_head_copy u_head_copy (
+      .clk (clk),
+      .rst_n (rst_n),
+      .head_valid (head_valid),
+      .pkt_valid (pkt_valid),
+      .pkt_ready (pkt_ready),
+      .select_stay (slot_stay),
+      .select_move (slot_move),
+      .rotation_stay (rotation_stay),
+      .rotation_move (rotation_move),
+      .select (copy_select[g]),
+      .rotation (copy_rotation[g])
+    );
+  end
+
+  rdm_slot_store #(
+    .READ_COPIES (COPIES)
+  ) u_slot_store (
     .clk (clk),
     .scan_en (scan_en),
     .write_enable (write_enable),
@@ -607,12 +754,12 @@ module rdm_reorder
     .open_place (open_place),
     .open_rotation (open_rotation),
     .open_half (c_half),
-    .read_select (head_slot),
+    .read_select (copy_select),
     .read_llr (read_llr),
     .read_mask (read_mask),
     .read_place (read_place),
-    .read_rotation (read_rotation),
-    .read_half (read_half)
+    .read_half (read_half),
+    .rotation (stored_rotation)
   );
 
   rdm_close_fifo u_close_fifo (
@@ -620,13 +767,20 @@ module rdm_reorder
     .rst_n (rst_n),
     .slot_close (slot_close),
     .close_sequence (close_sequence),
+    .close_hit (close_hit),
+    .close_any (close_any),
     .first_push (c_valid && c_first_token),
-    .first_sequence (c_first_sequence),
+    .first_sequence (close_base - 5'd1),
+    .first_hit (first_hit),
     .last_push (c_valid && c_last_token),
-    .last_sequence (c_last_sequence),
+    .last_sequence (close_base + c_total),
+    .last_hit (last_hit),
     .token_half (c_half),
     .token_new (c_new),
     .advance (advance),
+    .following_slot (following_slot),
+    .slot_stay (slot_stay),
+    .slot_move (slot_move),
     .head_valid (head_valid),
     .head_slot (head_slot),
     .head_token (head_token),
@@ -635,7 +789,8 @@ module rdm_reorder
     .head_new (head_new)
   );
 
-  // back to lane order: lane l sits at position l + rotation
+  // back to lane order: lane l sits at position l + rotation; each group of
+  // lanes switches on its own copy of the rotation
   logic [WORD_LANES-1:0][LLR_WIDTH:0] rotated;
 
   always_comb begin
@@ -646,11 +801,9 @@ module rdm_reorder
     for (int b = 0; b < 5; b++) begin
       logic [WORD_LANES-1:0][LLR_WIDTH:0] shifted;
       for (int l = 0; l < WORD_LANES; l++) begin
-        shifted[l] = stage[(l + (1 << b)) % WORD_LANES];
+        shifted[l] = copy_rotation[l * COPIES / WORD_LANES][b] ? stage[(l + (1 << b)) % WORD_LANES] : stage[l];
       end
-      if (read_rotation[b]) begin
-        stage = shifted;
-      end
+      stage = shifted;
     end
     rotated = stage;
   end

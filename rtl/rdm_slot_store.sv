@@ -1,5 +1,8 @@
 module rdm_slot_store
   import rdm_pkg::*;
+#(
+  parameter int READ_COPIES = 8
+)
 (
   input  logic clk,
   input  logic scan_en,
@@ -9,18 +12,17 @@ module rdm_slot_store
   input  logic [SLOTS-1:0][7:0] open_place,
   input  logic [SLOTS-1:0][4:0] open_rotation,
   input  logic open_half,
-  input  logic [SLOTS-1:0] read_select,
+  input  logic [READ_COPIES-1:0][SLOTS-1:0] read_select,
   output logic [WORD_LANES-1:0][LLR_WIDTH-1:0] read_llr,
   output logic [WORD_LANES-1:0] read_mask,
   output logic [7:0] read_place,
-  output logic [4:0] read_rotation,
-  output logic read_half
+  output logic read_half,
+  output logic [SLOTS-1:0][4:0] rotation
 );
 
   logic [SLOTS-1:0][WORD_LANES-1:0][LLR_WIDTH-1:0] llr;
   logic [SLOTS-1:0][WORD_LANES-1:0] mask;
   logic [SLOTS-1:0][7:0] place;
-  logic [SLOTS-1:0][4:0] rotation;
   logic [SLOTS-1:0] half;
 
   // one gate per slot position, so the storage needs no load mux
@@ -72,19 +74,22 @@ module rdm_slot_store
     end
   end
 
-  // read port, one-hot select
+  // read port, one-hot select; each copy of the select drives its own
+  // group of positions
   always_comb begin
-    read_llr = '0;
-    read_mask = '0;
     read_place = '0;
-    read_rotation = '0;
     read_half = 1'b0;
+    for (int r = 0; r < WORD_LANES; r++) begin
+      read_llr[r] = '0;
+      read_mask[r] = 1'b0;
+      for (int k = 0; k < SLOTS; k++) begin
+        read_llr[r] = read_llr[r] | (llr[k][r] & {LLR_WIDTH{read_select[r * READ_COPIES / WORD_LANES][k]}});
+        read_mask[r] = read_mask[r] | (mask[k][r] & read_select[r * READ_COPIES / WORD_LANES][k]);
+      end
+    end
     for (int k = 0; k < SLOTS; k++) begin
-      read_llr = read_llr | (llr[k] & {(WORD_LANES * LLR_WIDTH){read_select[k]}});
-      read_mask = read_mask | (mask[k] & {WORD_LANES{read_select[k]}});
-      read_place = read_place | (place[k] & {8{read_select[k]}});
-      read_rotation = read_rotation | (rotation[k] & {5{read_select[k]}});
-      read_half = read_half | (half[k] & read_select[k]);
+      read_place = read_place | (place[k] & {8{read_select[0][k]}});
+      read_half = read_half | (half[k] & read_select[0][k]);
     end
   end
 
