@@ -530,8 +530,9 @@ Completion
 For every descriptor taken, ``dec_done_valid`` is high for exactly one cycle,
 with ``dec_done_half`` = the block's half and ``dec_done_error`` = 1 if the
 block was rejected. Completions come in the order of the descriptors. There
-is no ready signal. ``dec_done_half`` and ``dec_done_error`` are not defined
-when ``dec_done_valid`` is low.
+is no ready signal. Between completions ``dec_done_half`` and
+``dec_done_error`` hold the values of the last completion, and a core reset
+sets both to 0.
 
 
 Broadcast and status (slice ports)

@@ -144,6 +144,23 @@ def short():
     return case.blocks
 
 
+def order():
+    case = CaseBuilder("order")
+    # Qm 8 keeps stream 6 open across parts, in slice 3 among others
+    case.add(BG1, 384, 8, 0, 4608, half=0)
+
+    # one-part blocks into one slice each (rv 0 and 3 in slice 2, rv 1 in slice 3), one rejected
+    case.add(BG1, 384, 1, 0, 16, half=1)
+    case.add(BG1, 384, 2, 1, 16, new=0, half=1)
+    case.add(BG1, 32, 3, 0, 48, half=1)
+    case.add(BG1, 384, 2, 3, 16, new=0, half=0)
+
+    # every slice opens a slot in every beat, then a long block
+    case.add(BG1, 2, 1, 0, 1024, new=0, half=0)
+    case.add(BG2, 256, 4, 1, 2048, new=0, half=1)
+    return case.blocks
+
+
 CASES = {
     "sustained": sustained,
     "conflict": conflict,
@@ -153,6 +170,7 @@ CASES = {
     "newdata": newdata,
     "illegal": illegal,
     "short": short,
+    "order": order,
 }
 
 

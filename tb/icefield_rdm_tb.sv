@@ -12,6 +12,7 @@ module icefield_rdm_tb;
   localparam logic [2:0] RANDOM_COMBINING = 3'd3;
   localparam logic [2:0] RANDOM_ANY = 3'd4;
   localparam logic [2:0] SWEEP = 3'd5;
+  localparam logic [2:0] ONE_BANK = 3'd6;
   localparam logic [1:0] MUST_ANSWER = 2'd0;
   localparam logic [1:0] MUST_IGNORE = 2'd1;
 
@@ -22,6 +23,7 @@ module icefield_rdm_tb;
   localparam int RING_RESET_DELAY = 3;
 
   localparam real RING_PERIOD_NS = 10.0;
+  localparam real TARGET_GLLR_PER_S = 15.7;
   localparam int ERROR_LIMIT = 20;
 
   logic clk = 0;
@@ -145,6 +147,11 @@ module icefield_rdm_tb;
   logic [1:0] policy;
   bit check_enable = 0;
 
+  // slices whose decoder reads one bank of the half being combined
+  logic [7:0] one_bank_slices = '0;
+  logic bank_parity = 0;
+  int one_bank_rate = 1024;
+
   rdm_tb_source u_source (
     .clk (clk),
     .cycle (cycle),
@@ -174,11 +181,12 @@ module icefield_rdm_tb;
     ) u_reader (
       .clk (clk),
       .cycle (cycle),
-      .mode (read_mode),
-      .rate (read_rate),
+      .mode (one_bank_slices[s] ? ONE_BANK : read_mode),
+      .rate (one_bank_slices[s] ? one_bank_rate : read_rate),
       .range_rate (range_rate),
       .latest_half (latest_half),
       .combining_half (combining_half),
+      .bank_parity (bank_parity),
       .policy (policy),
       .check_enable (check_enable),
       .rd_valid (dec_rd_valid[s]),
@@ -231,6 +239,23 @@ module icefield_rdm_tb;
 
   // a request is answered only if rst_n was high in each of the four cycles before it
   assign policy = reset_history[3:0] == 0 ? MUST_ANSWER : MUST_IGNORE;
+
+  // cycles in which a beat was offered and not taken
+  longint llr_waits = 0;
+  int llr_wait_run = 0;
+  int llr_wait_longest = 0;
+
+  always @(posedge clk) begin
+    if (llr_valid && !llr_ready) begin
+      llr_waits <= llr_waits + 1;
+      llr_wait_run <= llr_wait_run + 1;
+      if (llr_wait_run + 1 > llr_wait_longest) begin
+        llr_wait_longest <= llr_wait_run + 1;
+      end
+    end else begin
+      llr_wait_run <= 0;
+    end
+  end
 
   // port rules
   int errors = 0;
@@ -512,17 +537,52 @@ module icefield_rdm_tb;
     final_sweep();
     check_counters();
     $display("FIGURE gllr_per_s %0.3f", figure);
+    if (figure < TARGET_GLLR_PER_S) begin
+      fail($sformatf("sustained throughput %0.3f G LLR/s, below the target of %0.1f", figure, TARGET_GLLR_PER_S));
+    end
+  endtask
+
+  task automatic wait_completed(input int count);
+    while (!case_finished() && u_scoreboard.completed < count) begin
+      @(negedge clk);
+    end
+  endtask
+
+  // Decoders on one bank of the half being combined for busy cycles, which backs the packets
+  // up, then 32 cycles on the two banks in turn, swapped every 1 to 4 cycles. When the swap
+  // period matches the engine's delay from read to write, a packet's bank is free for its
+  // read and busy for its write, so the backed-up packets' writes go through the buffer.
+  task automatic one_bank_reads(input logic [7:0] slices, input int busy, input int until_completed);
+    int burst;
+    int run;
+    burst = 0;
+    one_bank_slices = slices;
+    one_bank_rate = 1024;
+    while (!case_finished() && u_scoreboard.completed < until_completed) begin
+      run = 1 + burst % 4;
+      for (int step = 0; step < busy + 32 && !case_finished(); step++) begin
+        bank_parity = burst % 2 ^ (step < busy ? 0 : ((step - busy) / run) % 2);
+        @(negedge clk);
+      end
+      burst++;
+    end
+    one_bank_slices = '0;
   endtask
 
   task automatic test_conflict();
+    longint waits_before;
     load_case("conflict");
     set_readers(WALK_COMBINING, 1024, 0);
     fork
       run_to_end();
       begin
-        while (!case_finished() && u_scoreboard.completed < u_source.blocks / 2) begin
-          @(negedge clk);
-        end
+        wait_completed(u_source.blocks / 3);
+        $display("cycle %0d: every decoder on one bank of the half being combined", cycle);
+        waits_before = llr_waits;
+        one_bank_reads('1, 48, 2 * u_source.blocks / 3);
+        $display("cycle %0d: LLR port held for %0d cycles during the bank reads, longest %0d", cycle,
+                 llr_waits - waits_before, llr_wait_longest);
+
         set_readers(RANDOM_COMBINING, 1024, 0);
         $display("cycle %0d: random reads of the half being combined", cycle);
       end
@@ -542,6 +602,32 @@ module icefield_rdm_tb;
     span = u_source.last_beat_cycle - u_source.first_beat_cycle + 1;
     $display("smallzc: %0.2f LLRs per cycle (%0d LLRs, %0d cycles)", real'(u_source.total_llrs) / real'(span),
              u_source.total_llrs, span);
+  endtask
+
+  // Four slices' decoders on one bank while short and long blocks alternate, so that their slot
+  // pools fill and the other slices finish later blocks first. The case runs three times
+  // without a reset to take the tokens of every block through every token entry.
+  task automatic test_order();
+    load_case("order");
+    set_readers(WALK_LATEST, 512, 0);
+    u_source.beat_rate = 768;
+    for (int pass = 0; pass < 3; pass++) begin
+      // reads made while the last block was outstanding are answered before the rewind
+      if (pass > 0) begin
+        cycles(8);
+        u_scoreboard.rewind();
+        u_source.restart();
+      end
+      fork
+        run_to_end();
+        one_bank_reads(8'b0010_1011, 96, u_source.blocks);
+      join
+      $display("cycle %0d: pass %0d of the order case done, LLR port held for %0d cycles, longest %0d",
+               cycle, pass, llr_waits, llr_wait_longest);
+    end
+    u_source.beat_rate = 1024;
+    final_sweep();
+    check_counters();
   endtask
 
   // core reset in mid-traffic, then the case again from its start
@@ -803,6 +889,7 @@ module icefield_rdm_tb;
       "ring_reset": test_ring_reset();
       "snapshot_reset": test_snapshot_reset();
       "ring_regs": test_ring_regs();
+      "order": test_order();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -8,6 +8,7 @@ module rdm_tb_reader #(
   input  int range_rate,
   input  logic latest_half,
   input  logic combining_half,
+  input  logic bank_parity,
   input  logic [1:0] policy,
   input  logic check_enable,
   input  logic rd_valid,
@@ -27,6 +28,7 @@ module rdm_tb_reader #(
   localparam logic [2:0] RANDOM_COMBINING = 3'd3;
   localparam logic [2:0] RANDOM_ANY = 3'd4;
   localparam logic [2:0] SWEEP = 3'd5;
+  localparam logic [2:0] ONE_BANK = 3'd6;
 
   // answer rules for a request, from the core reset timing
   localparam logic [1:0] MUST_ANSWER = 2'd0;
@@ -89,6 +91,15 @@ module rdm_tb_reader #(
         if ($urandom_range(1023) < rate) begin
           req_valid = 1;
           pick_random(mode == RANDOM_ANY ? 1'($urandom_range(1)) : combining_half);
+        end
+      end
+      // words of bank 2h + bank_parity only, since the bank is c[0] xor w[0]
+      ONE_BANK: begin
+        if ($urandom_range(1023) < rate) begin
+          req_valid = 1;
+          req_half = combining_half;
+          req_col = 4'($urandom_range(8));
+          req_word = 4'($urandom_range(5) * 2) | 4'(req_col[0] ^ bank_parity);
         end
       end
       SWEEP: begin

@@ -39,6 +39,7 @@ module rdm_tb_scoreboard (
 
   int blocks = 0;
   int history_entries = 0;
+  int passes = 1;
 
   // block progress since the last core reset
   int accepted = 0;
@@ -75,6 +76,7 @@ module rdm_tb_scoreboard (
       counters_mem[i] = '1;
     end
     $readmemh({dir, "/count.hex"}, count_mem);
+    passes = 1;
     blocks = int'(count_mem[0]);
     history_entries = int'(count_mem[2]);
     ok = blocks > 0 && blocks <= MAX_BLOCKS && history_entries <= MAX_HISTORY;
@@ -145,6 +147,14 @@ module rdm_tb_scoreboard (
     end
   endtask
 
+  // the case again without a reset; the last block of each half keeps its index, which holds
+  // because every half is first written by a block with new data
+  task automatic rewind();
+    accepted = 0;
+    completed = 0;
+    passes++;
+  endtask
+
   function automatic logic [255:0] image_word(input int block, input int slice, input int col, input int word);
     if (block < 0) begin
       return '0;
@@ -161,7 +171,9 @@ module rdm_tb_scoreboard (
   endfunction
 
   function automatic logic [15:0] expected_counter(input int index);
-    return counters_mem[index][15:0];
+    longint total;
+    total = longint'(counters_mem[index][15:0]) * passes;
+    return total > 16'hffff ? 16'hffff : 16'(total);
   endfunction
 
   function automatic bit pending_on(input logic half, input int first);

@@ -41,5 +41,6 @@ History lines are grouped by block and then by slice. For a legal block with new
 | `newdata` | 6 | 1292 | combining and new data into one half, a block that wraps into word 0 of column 2 |
 | `illegal` | 11 | 110 | every kind of rejected descriptor, E = 0, between legal blocks |
 | `short` | 3 | 300 | reset and ring runs |
+| `order` | 7 | 486 | one-part blocks that reach one slice, a rejected block, long blocks followed by one-part blocks, FIRST tokens with and without new data; the bench runs it three times without a reset, so it starts each half with new data |
 
 The model refuses a legal block whose non-filler positions all lie in one word while a stream takes more than Ncb - F steps (`SlotLaneConflict`), because the slot rule would then write a lane of an open slot twice. No case contains such a block.
