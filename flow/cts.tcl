@@ -1,0 +1,210 @@
+set start [clock seconds]
+source flow/settings_$::env(KIND).tcl
+source flow/settings_backend.tcl
+source flow/libs_backend.tcl
+source flow/stage_report.tcl
+set out $::env(OUT_DIR)
+set platform $::env(PLATFORM_DIR)
+set_thread_count $::env(THREADS)
+
+read_db $out/place.odb
+read_sdc $::env(SDC_FILE)
+source $platform/setRC.tcl
+if {$::env(KIND) eq "top"} {
+  set_layer_rc -layer M8 -resistance 8.4e-3
+  set_layer_rc -layer M9 -resistance 8.9e-3
+}
+set_wire_rc -clock -layer $clock_wire_layer
+set_dont_use $dont_use
+set block [ord::get_db_block]
+
+# banks off the clock while the tree is built; the builder would otherwise
+# put them on a macro tree of their own, far from the registers' arrival
+set banks {}
+if {[info exists ram_master]} {
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $ram_master} {
+      set iterm [$inst findITerm clk]
+      lappend banks [list $inst [[$iterm getNet] getName]]
+      $iterm disconnect
+    }
+  }
+}
+
+# no double-spaced rule on the tree's nets, since global routing of the slice
+# dropped it on its own to clear overflow
+repair_clock_inverters
+clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
+  -sink_clustering_enable -repair_clock_nets -apply_ndr none
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# arrival of a rising clock at a pin, seconds by corner
+proc clock_arrival_at {pin clock} {
+  set vertex [lindex [[sta::get_port_pin_error pin $pin] vertices] 0]
+  set times [::clock_arrival::at_vertex $vertex rise 1]
+  if {![dict exists $times $clock]} {
+    return {}
+  }
+  return [dict get $times $clock]
+}
+
+lassign [::clock_arrival::measure clk] clock_name register_pins register_mean
+set report [open $out/cts_clock.txt w]
+dict for {corner time} $register_mean {
+  puts $report [format "register mean arrival %s %.1f ps" $corner [expr {1e12 * $time}]]
+}
+
+# the banks go back on the ungated tree, each behind a buffer of its own,
+# since a leaf buffer slows by tens of ps under a bank's 25 fF clock pin; the
+# buffer's input goes to the nearest of the latest tree nets that still let
+# the bank lead the registers' mean by bank_clock_lead at the fast corner,
+# where the driving registers' clock to output is least
+if {[llength $banks]} {
+  set target [expr {[dict get $register_mean fast] - 1e-12 * $bank_clock_lead}]
+  set taps {}
+  set nets [list [$block findNet [lindex $banks 0 1]]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set output [$inst findITerm Y]
+      if {[$output getNet] eq "NULL"} {
+        continue
+      }
+      set arrival [dict get [clock_arrival_at [$output getName] clk] fast]
+      lassign [$output getAvgXY] found x y
+      lappend taps [list [$output getNet] $arrival $x $y]
+      lappend nets [$output getNet]
+    }
+  }
+
+  set master [[ord::get_db] findMaster $bank_clock_buffer]
+  set delays {}
+  foreach bank $banks {
+    set inst [lindex $bank 0]
+    set index [lsearch $banks $bank]
+    set net [odb::dbNet_create $block bank_clock_$index]
+    $net setSigType CLOCK
+    set buffer [odb::dbInst_create $block $master bank_clock_$index]
+    lassign [[$inst findITerm clk] getAvgXY] found x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm Y] connect $net
+    [$inst findITerm clk] connect $net
+    lappend delays [expr {1e-12 * $bank_buffer_delay}]
+  }
+
+  # twice: first with the expected delay of buffer and wire, then with the
+  # delay measured behind the first choice
+  for {set pass 0} {$pass < 2} {incr pass} {
+    foreach bank $banks delay $delays {
+      set index [lsearch $banks $bank]
+      set buffer [$block findInst bank_clock_$index]
+      lassign [[$buffer findITerm A] getAvgXY] found bank_x bank_y
+      set latest 0.0
+      foreach tap $taps {
+        if {[lindex $tap 1] + $delay <= $target} {
+          set latest [expr {max($latest, [lindex $tap 1])}]
+        }
+      }
+      set best {}
+      set best_distance 1e30
+      foreach tap $taps {
+        lassign $tap net arrival x y
+        if {$arrival + $delay > $target || $arrival < $latest - 10e-12} {
+          continue
+        }
+        set distance [expr {abs($x - $bank_x) + abs($y - $bank_y)}]
+        if {$distance < $best_distance} {
+          set best_distance $distance
+          set best $net
+        }
+      }
+      [$buffer findITerm A] connect $best
+    }
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set delays {}
+    foreach bank $banks {
+      set index [lsearch $banks $bank]
+      set input [clock_arrival_at bank_clock_$index/A clk]
+      set output [clock_arrival_at [[lindex $bank 0] getName]/clk clk]
+      lappend delays [expr {[dict get $output fast] - [dict get $input fast]}]
+    }
+  }
+
+  foreach bank $banks {
+    set name [[lindex $bank 0] getName]
+    set arrival [clock_arrival_at $name/clk clk]
+    foreach corner {slow fast} {
+      puts $report [format "bank %s %s arrival %.1f ps lead %.1f ps" $name $corner \
+        [expr {1e12 * [dict get $arrival $corner]}] \
+        [expr {1e12 * ([dict get $register_mean $corner] - [dict get $arrival $corner])}]]
+    }
+  }
+}
+
+# registers on functional port paths against the mean
+set clock_pin_of {}
+dict for {clock_pin corners} $register_pins {
+  dict set clock_pin_of [sta::get_full_name [$clock_pin instance]] $clock_pin
+}
+set port_registers {}
+foreach pin [concat \
+    [get_fanout -flat -endpoints_only -from [delete_from_list [all_inputs] [get_ports -quiet {clk ring_clk scan_*}]]] \
+    [get_fanin -flat -startpoints_only -to [delete_from_list [all_outputs] [get_ports -quiet scan_*]]]] {
+  set instance [sta::get_full_name [$pin instance]]
+  if {[dict exists $clock_pin_of $instance]} {
+    dict set port_registers $instance [dict get $clock_pin_of $instance]
+  }
+}
+foreach corner {slow fast} {
+  set worst 0.0
+  dict for {instance clock_pin} $port_registers {
+    set time [dict get $register_pins $clock_pin $corner]
+    set worst [expr {max($worst, abs($time - [dict get $register_mean $corner]))}]
+  }
+  puts $report [format "port registers %d, %s, farthest from the mean %.1f ps" \
+    [dict size $port_registers] $corner [expr {1e12 * $worst}]]
+}
+# hardened blocks: clock pin arrival, to add to the block's own latency
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] || ([info exists ram_master] && [$master getName] eq $ram_master)} {
+    continue
+  }
+  set arrival [clock_arrival_at [$inst getName]/clk clk]
+  foreach corner {slow fast} {
+    puts $report [format "block %s %s clock pin arrival %.1f ps" [$inst getName] $corner \
+      [expr {1e12 * [dict get $arrival $corner]}]]
+  }
+}
+close $report
+puts [exec cat $out/cts_clock.txt]
+
+# port budgets now count from the built tree
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+estimate_parasitics -placement
+
+if {"setup" in $timing_repair} {
+  repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent
+}
+if {"hold" in $timing_repair} {
+  repair_timing -hold -hold_margin $hold_margin
+}
+detailed_placement
+check_placement
+estimate_parasitics -placement
+
+write_stage_timing cts
+report_clock_skew -digits 1
+report_wns -digits 1
+report_tns -digits 1
+write_db $out/cts.odb
+write_stage_summary cts $start

@@ -1,0 +1,43 @@
+# cells the repair and the tree may use, as in placement
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL*}
+
+# clock tree
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set cts_root_buffer BUFx16f_ASAP7_75t_L
+set clock_wire_layer M5
+
+# the banks are clocked ahead of their drivers to pay the SRAM hold, ps
+set bank_clock_lead 45.0
+set bank_clock_buffer BUFx8_ASAP7_75t_L
+set bank_buffer_delay 20.0
+
+# timing repair, ps; the hold margin covers the multi-corner estimate against
+# sign-off's one corner a session and the block's flat timing at the top
+set setup_margin 0.0
+set hold_margin 10.0
+set repair_tns_percent 100
+
+# TIMING_REPAIR names the repairs to run, setup and hold by default; while
+# the RTL still misses by hundreds of ps, setup repair's first pass had not
+# ended after three minutes, and hold repair's first pass took over two
+set timing_repair [expr {[info exists ::env(TIMING_REPAIR)] ? $::env(TIMING_REPAIR) : {setup hold}}]
+
+# routing
+set min_signal_layer M2
+set min_clock_layer M4
+set layer_adjustment 0.25
+set congestion_iterations 20
+set route_end_iteration 64
+
+# fill, one of each flavour, since the filler must match its neighbours'
+# implant
+set fill_cells {}
+foreach flavour {L R SL} {
+  lappend fill_cells FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}
+
+# extraction
+set rcx_rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+
+# top layer for signals and clocks; the top's supply goes on to M9
+set max_signal_layer [dict get {slice M6 top M7} $::env(KIND)]

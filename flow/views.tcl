@@ -1,0 +1,33 @@
+source flow/settings_$::env(KIND).tcl
+set out $::env(OUT_DIR)
+set corner $::env(CORNER)
+set design $::env(DESIGN)
+
+# one corner a session, or every view gets the slow clock to output
+suppress_message STA 1111
+suppress_message STA 1212
+suppress_message STA 1140
+define_corners $corner
+set libs [dict get [list SS $::env(SLOW_LIBS) TT $::env(TYPICAL_LIBS) FF $::env(FAST_LIBS)] $corner]
+foreach lib $libs {
+  read_liberty $lib
+}
+read_liberty $::env(RAM_LIB)
+if {$::env(KIND) eq "top"} {
+  read_liberty $::env(SLICE_DIR)/views/rdm_slice_$corner.lib
+}
+
+# the flow SDC keeps scan_en free, so the shift paths get arcs too, and it
+# puts no driving cell on the clock, which would go into every arc
+read_db $out/6_final.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+read_spef $out/6_final.spef
+
+write_timing_model -library_name ${design}_$corner -cell_name $design $out/views/${design}_$corner.lib
+if {$corner eq "SS"} {
+  write_abstract_lef -bloat_occupied_layers $out/views/$design.lef
+  write_sdc $out/views/$design.sdc
+}
+report_wns -digits 1
+report_worst_slack -min -digits 1
