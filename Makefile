@@ -154,3 +154,81 @@ ci: place-slice
 
 clean:
 	rm -rf $(BUILD)/$(SLICE) $(BUILD)/$(TOP) build/lib
+
+# back end: clock tree, global and detailed routing, fill, layout and views
+
+ROUTE_THREADS ?= 8
+TYPICAL_LIBS := $(call lib_unzipped,$(call lib_sources,TT))
+BACKEND_TCL := flow/settings_backend.tcl flow/libs_backend.tcl flow/stage_report.tcl
+SLICE_FINAL_VIEWS := $(foreach corner,SS TT FF,$(BUILD)/$(SLICE)/views/$(SLICE)_$(corner).lib) $(BUILD)/$(SLICE)/views/$(SLICE).lef
+export TYPICAL_LIBS
+
+# level template: design, kind, SDC, extra inputs, extra LEFs, extra GDS
+define backend
+$(BUILD)/$(1)/cts.hash: $(BUILD)/$(1)/place.odb $(4) FORCE
+	@$(STAMP) $$@ $(BUILD)/$(1)/place.odb $(3) $$(wildcard constraints/$(1)*.sdc) flow/cts.tcl flow/settings_$(2).tcl $(BACKEND_TCL) $(4) \
+	  -s "$(TIMING_REPAIR)"
+
+$(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/cts.hash | $(SLOW_LIBS) $(FAST_LIBS)
+	DESIGN=$(1) KIND=$(2) OUT_DIR=$(BUILD)/$(1) SDC_FILE=$(3) \
+	  $(OPENROAD_RUN) -log $(BUILD)/$(1)/cts.log flow/cts.tcl
+
+$(BUILD)/$(1)/grt.hash: $(BUILD)/$(1)/cts.odb FORCE
+	@$(STAMP) $$@ $(BUILD)/$(1)/cts.odb flow/grt.tcl flow/settings_$(2).tcl $(BACKEND_TCL) -s "$(TIMING_REPAIR)"
+
+$(BUILD)/$(1)/grt.odb: $(BUILD)/$(1)/grt.hash
+	DESIGN=$(1) KIND=$(2) OUT_DIR=$(BUILD)/$(1) SDC_FILE=$(3) \
+	  $(OPENROAD_RUN) -log $(BUILD)/$(1)/grt.log flow/grt.tcl
+
+$(BUILD)/$(1)/route.hash: $(BUILD)/$(1)/grt.odb FORCE
+	@$(STAMP) $$@ $(BUILD)/$(1)/grt.odb flow/route.tcl flow/settings_$(2).tcl $(BACKEND_TCL)
+
+$(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.hash
+	DESIGN=$(1) KIND=$(2) OUT_DIR=$(BUILD)/$(1) SDC_FILE=$(3) THREADS=$(ROUTE_THREADS) \
+	  $(OPENROAD) -exit -no_init -threads $(ROUTE_THREADS) -log $(BUILD)/$(1)/route.log flow/route.tcl
+	$(KLAYOUT) -zz -r scripts/layout_image.py -rd layout=$(BUILD)/$(1)/route.def \
+	  -rd lefs="$(IMAGE_LEFS) $(5)" -rd png=$(BUILD)/$(1)/route.png
+
+$(BUILD)/$(1)/final.hash: $(BUILD)/$(1)/route.odb FORCE
+	@$(STAMP) $$@ $(BUILD)/$(1)/route.odb flow/final.tcl flow/settings_$(2).tcl $(BACKEND_TCL) scripts/check_fill.tcl
+
+$(BUILD)/$(1)/6_final.odb: $(BUILD)/$(1)/final.hash
+	DESIGN=$(1) KIND=$(2) OUT_DIR=$(BUILD)/$(1) SDC_FILE=$(3) \
+	  $(OPENROAD_RUN) -log $(BUILD)/$(1)/final.log flow/final.tcl
+	DB=$$@ $(OPENROAD) -exit -no_init scripts/check_fill.tcl | tee $(BUILD)/$(1)/final_fill.txt | tail -1 | grep -q '^PASS'
+
+$(BUILD)/$(1)/6_final.gds: $(BUILD)/$(1)/6_final.odb scripts/stream_gds.py $(6)
+	$(KLAYOUT) -zz -r scripts/stream_gds.py -rd design=$(1) -rd layout=$(BUILD)/$(1)/6_final.def \
+	  -rd lefs="$(IMAGE_LEFS) $(5)" -rd gds="$(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
+	  $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds $(6)" \
+	  -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd black_boxes=$(notdir $(basename $(RAM_LEF))) \
+	  -rd out=$$@ >$(BUILD)/$(1)/gds.log 2>&1 || (cat $(BUILD)/$(1)/gds.log; false)
+	tail -3 $(BUILD)/$(1)/gds.log
+
+$(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/synth.v
+	cp $$< $$@
+
+$(BUILD)/$(1)/views.hash: $(BUILD)/$(1)/6_final.odb FORCE
+	@$(STAMP) $$@ $(BUILD)/$(1)/6_final.odb $(3) flow/views.tcl flow/settings_$(2).tcl
+
+$(BUILD)/$(1)/views/$(1).lef $(foreach corner,SS TT FF,$(BUILD)/$(1)/views/$(1)_$(corner).lib) &: $(BUILD)/$(1)/views.hash | $(SLOW_LIBS) $(FAST_LIBS) $(TYPICAL_LIBS)
+	@mkdir -p $$(@D)
+	for corner in SS TT FF; do \
+	  DESIGN=$(1) KIND=$(2) OUT_DIR=$(BUILD)/$(1) SDC_FILE=$(3) CORNER=$$$$corner \
+	    $(OPENROAD_RUN) -log $(BUILD)/$(1)/views_$$$$corner.log flow/views.tcl || exit 1; \
+	done
+	cp $(BUILD)/$(1)/6_final.v $(BUILD)/$(1)/6_final.spef $$(@D)/
+
+cts-$(2): $(BUILD)/$(1)/cts.odb
+grt-$(2): $(BUILD)/$(1)/grt.odb
+route-$(2): $(BUILD)/$(1)/route.odb
+final-$(2): $(BUILD)/$(1)/6_final.gds $(BUILD)/$(1)/1_synth.v
+views-$(2): $(BUILD)/$(1)/views/$(1).lef
+endef
+
+$(eval $(call backend,$(SLICE),slice,$(SLICE_SDC),,,))
+$(eval $(call backend,$(TOP),top,$(TOP_SDC),$(SLICE_FINAL_VIEWS),$(BUILD)/$(SLICE)/views/$(SLICE).lef,$(BUILD)/$(SLICE)/6_final.gds))
+
+.PHONY: cts-slice grt-slice route-slice final-slice views-slice cts-top grt-top route-top final-top views-top gds views
+gds: final-slice final-top
+views: views-slice views-top

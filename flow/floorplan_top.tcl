@@ -108,8 +108,30 @@ set left_pins [expr {$centre - $pin_centre_width / 2}]
 set right_pins [expr {$centre + $pin_centre_width / 2}]
 set channel_left [expr {($count / 2 - 1) * $pitch + $slice_width}]
 set_io_pin_constraint -pin_names [get_ports $pin_centre] -region top:$left_pins-$right_pins
-set_io_pin_constraint -pin_names [get_ports $pin_north] -region top:*
-set_io_pin_constraint -pin_names [get_ports $pin_west] -region left:[expr {$slice_height + $slice_halo}]-[expr {$height - $margin}]
+
+# the top's own chains are stitched only at placement, so their ports have
+# no loads yet and are kept near their flops, the core chains at the centre
+# and the ring chain at the west end
+set chain_ports {}
+foreach {clock chains} $scan_chains {
+  set ports {}
+  foreach chain $chains {
+    lappend ports "scan_in\[$chain\]" "scan_out\[$chain\]"
+  }
+  if {$clock eq "clk"} {
+    set_io_pin_constraint -pin_names [get_ports $ports] -region top:$left_pins-$right_pins
+  } else {
+    set_io_pin_constraint -pin_names [get_ports $ports] -region top:0-$ring_width
+  }
+  lappend chain_ports {*}$ports
+}
+set north {}
+foreach port [get_ports $pin_north] {
+  if {[get_full_name $port] ni $chain_ports} {
+    lappend north $port
+  }
+}
+set_io_pin_constraint -pin_names $north -region top:*
 set_io_pin_constraint -pin_names [get_ports dec_done_*] -region bottom:$channel_left-[expr {$channel_left + $slice_channel}]
 place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2 -min_distance 0.096
 

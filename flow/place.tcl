@@ -12,6 +12,53 @@ if {$::env(KIND) eq "top"} {
 }
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL*}
 
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# the scan swap recreates every flop outside its fence, so the members are
+# found again by name
+if {$::env(KIND) eq "top"} {
+  foreach region [$block getRegions] {
+    set group [lindex [$region getGroups] 0]
+    set patterns [set [$region getName]_instances]
+    foreach inst [$block getInsts] {
+      if {[$inst getGroup] ne "NULL"} {
+        continue
+      }
+      foreach pattern $patterns {
+        if {[string match $pattern [$inst getName]]} {
+          $group addInst $inst
+          break
+        }
+      }
+    }
+    puts "fence [$region getName]: [llength [$group getInsts]] instances"
+  }
+}
+
+# the legalizer keeps cells without a group out of every fence, so a cell
+# that global placement or repair left within a fence's span joins its group
+# by x alone, because the fences fill the strip's height and some cells are
+# left just below the lowest row
+proc join_fences {block} {
+  set joined 0
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || [$inst isFixed]} {
+      continue
+    }
+    set x [lindex [$inst getLocation] 0]
+    foreach region [$block getRegions] {
+      foreach box [$region getBoundaries] {
+        if {$x >= [$box xMin] && $x < [$box xMax]} {
+          [lindex [$region getGroups] 0] addInst $inst
+          incr joined
+        }
+      }
+    }
+  }
+  return $joined
+}
+
 # global placement, pins of the slice follow the cells
 global_placement -skip_io -density $place_density
 if {$::env(KIND) eq "slice"} {
@@ -28,14 +75,113 @@ if {$place_timing_driven} {
 # scan chains by location
 source scripts/scan_stitch.tcl
 
+# broadcast trunk: every net from the top into the slices gets one repeater
+# above each slice between its driver and its farthest pin, at that slice's
+# pin position, so each stage spans one slice pitch along the strip
+if {$::env(KIND) eq "top"} {
+  set slice_origin {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      regexp {([0-9]+)$} [$inst getName] -> index
+      dict set slice_origin $index [lindex [$inst getLocation] 0]
+      set trunk_y [expr {[[$inst getBBox] yMax] + [ord::microns_to_dbu $trunk_offset]}]
+    }
+  }
+  set trunk_master [$db findMaster $trunk_buffer]
+  set trunk_nets {}
+  foreach net [$block getNets] {
+    set driver NULL
+    set pins {}
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        if {[$iterm isInputSignal]} {
+          lappend pins $iterm
+        }
+      } elseif {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver ne "NULL" && [llength $pins] > 0} {
+      lappend trunk_nets $net $driver $pins
+    }
+  }
+
+  set repeaters 0
+  foreach {net driver pins} $trunk_nets {
+    set source_x [lindex [$driver getLocation] 0]
+    set pin_by_slice {}
+    foreach iterm $pins {
+      regexp {([0-9]+)$} [[$iterm getInst] getName] -> index
+      dict set pin_by_slice $index $iterm
+      set box [$iterm getBBox]
+      set offset [expr {([$box xMin] + [$box xMax]) / 2 - [dict get $slice_origin $index]}]
+    }
+    set west {}
+    set east {}
+    foreach index [lsort -integer [dict keys $slice_origin]] {
+      set x [expr {[dict get $slice_origin $index] + $offset}]
+      if {$x < $source_x} {
+        set west [linsert $west 0 [list $index $x]]
+      } else {
+        lappend east [list $index $x]
+      }
+    }
+    foreach side [list $west $east] {
+      set last -1
+      set position 0
+      foreach stop $side {
+        if {[dict exists $pin_by_slice [lindex $stop 0]]} {
+          set last $position
+        }
+        incr position
+      }
+      set upstream $net
+      foreach stop [lrange $side 0 $last] {
+        lassign $stop index x
+        set name trunk_$repeaters
+        set repeater [odb::dbInst_create $block $trunk_master $name]
+        $repeater setLocation [expr {$x - [$trunk_master getWidth] / 2}] $trunk_y
+        $repeater setPlacementStatus PLACED
+        set stage [odb::dbNet_create $block ${name}_out]
+        [$repeater findITerm A] connect $upstream
+        [$repeater findITerm Y] connect $stage
+        if {[dict exists $pin_by_slice $index]} {
+          set iterm [dict get $pin_by_slice $index]
+          $iterm disconnect
+          $iterm connect $stage
+        }
+        set upstream $stage
+        incr repeaters
+      }
+    }
+  }
+  puts "trunk: [expr {[llength $trunk_nets] / 3}] nets, $repeaters repeaters, [join_fences $block] in fences"
+}
+
 # electrical repair and legal placement; repair puts its buffers on the
 # wires, over the macros too, so an incremental global placement moves them
 # into the rows before legalization
 estimate_parasitics -placement
 repair_design
+if {$::env(KIND) eq "top"} {
+  puts "cells joining fences after repair: [join_fences $block]"
+}
 global_placement -incremental -density $place_density
 detailed_placement
 optimize_mirroring
+
+# the fences are dissolved once their cells are legal, because later clock
+# and repair buffers would be kept out of them, and check_placement stops
+# with a range error on a design that has groups
+foreach region [$block getRegions] {
+  foreach group [$region getGroups] {
+    foreach inst [$group getInsts] {
+      $group removeInst $inst
+    }
+    odb::dbGroup_destroy $group
+  }
+  odb::dbRegion_destroy $region
+}
 check_placement
 
 # reports at the slow corner

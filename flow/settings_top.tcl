@@ -9,9 +9,11 @@ set strip_height 27.0
 
 # regions, um from the west edge, by instance name
 set centre_width 560.0
-set centre_instances {u_desc_queue* u_lane_tags* u_llr_buffer* u_dispatch* u_completion*}
+set centre_instances {u_desc_queue* u_lane_tags* u_llr_buffer* u_dispatch* u_completion* u_reset* slice_rst_n* top_rst_n*}
 set ring_width 60.0
-set ring_instances {u_ring* u_ctrl_sync* u_snapshot*}
+# core_clear and core_enable are the second stages of the ring-to-core
+# synchronizer and must stay beside the first
+set ring_instances {u_ring* u_ctrl_sync* core_* u_snapshot*}
 
 # pins
 set pin_centre {llr_* desc_* clk rst_n}
@@ -26,6 +28,10 @@ set tap_distance 25
 set synth_keep_modules {rdm_desc_queue rdm_lane_tags rdm_desc_setup rdm_lane_walker rdm_llr_buffer rdm_dispatch rdm_completion rdm_counters rdm_ring rdm_snapshot}
 # black boxes carry no cost, so only the named modules stay
 set synth_keep_min_cost 0
+
+# broadcast trunk, one repeater a slice, just above the slice edge
+set trunk_buffer BUFx6f_ASAP7_75t_R
+set trunk_offset 1.5
 
 # placement; the timing-driven mode spent over seven minutes in its first
 # rebuffering pass on the first slice RTL without finishing, so it is off and
