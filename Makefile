@@ -147,10 +147,55 @@ cases:
 	$(PYTHON) model/gen_cases.py
 
 bench:
-	$(SIGNOFF) run signoff/$(SLICE).toml --only design,bench
-	$(SIGNOFF) run signoff/$(TOP).toml --only design,bench
+	$(SIGNOFF) run signoff/$(SLICE).toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/bench_$(SLICE)
+	$(SIGNOFF) run signoff/$(TOP).toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/bench_$(TOP)
 
-ci: place-slice
+# continuous integration: model, frozen RTL, trace comparison, function
+# checks of both levels, the slice through placement, early sign-off
+
+.PHONY: ci ci-model ci-rtl ci-function ci-flow signoff checks
+
+ci: ci-model ci-rtl ci-function ci-flow
+	@echo "ci: 4 passed, 0 failed"
+
+ci-model:
+	$(PYTHON) -m unittest discover -s model/tests
+	$(PYTHON) model/gen_cases.py --check
+
+ci-rtl:
+	scripts/check_spec_frozen.sh
+	tests/trace/run_trace.sh --build $(BUILD)/trace
+
+ci-function:
+	$(SIGNOFF) run signoff/$(SLICE).toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/ci_$(SLICE)
+	$(SIGNOFF) run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/ci_$(TOP)
+
+ci-flow: place-slice synth-top
+	LEVEL=$(SLICE) DB=$(BUILD)/$(SLICE)/place.odb $(OPENROAD_RUN) scripts/check_floorplan.tcl
+	$(SIGNOFF) run signoff/$(SLICE).toml --early $(BUILD)/$(SLICE)/place.odb -j $(THREADS)
+	$(SIGNOFF) run signoff/$(TOP).toml --early $(BUILD)/$(TOP)/synth.v -j $(THREADS)
+
+# the whole sign-off of both levels and the project's own checks; hours, outside CI
+signoff: gds views
+	$(SIGNOFF) run signoff/$(SLICE).toml -j $(THREADS)
+	$(SIGNOFF) run signoff/$(TOP).toml -j $(THREADS)
+	$(MAKE) checks
+
+checks:
+	LEVEL=$(SLICE) DB=$(BUILD)/$(SLICE)/6_final.odb $(OPENROAD_RUN) scripts/check_floorplan.tcl
+	LEVEL=$(TOP) DB=$(BUILD)/$(TOP)/6_final.odb $(OPENROAD_RUN) scripts/check_floorplan.tcl
+	DB=$(BUILD)/$(SLICE)/6_final.odb $(OPENROAD_RUN) scripts/slice_utilization.tcl
+	$(PYTHON) scripts/slvt_share.py $(BUILD)/$(SLICE)/6_final.v
+	$(PYTHON) scripts/slvt_share.py $(BUILD)/$(TOP)/6_final.v
+	DB=$(BUILD)/$(SLICE)/6_final.odb $(OPENROAD_RUN) scripts/hold_buffers.tcl
+	DB=$(BUILD)/$(TOP)/6_final.odb $(OPENROAD_RUN) scripts/hold_buffers.tcl
+	LEVEL=$(SLICE) DB=$(BUILD)/$(SLICE)/6_final.odb $(OPENROAD_RUN) scripts/clock_report.tcl
+	LEVEL=$(TOP) DB=$(BUILD)/$(TOP)/6_final.odb $(OPENROAD_RUN) scripts/clock_report.tcl
+	sta -no_init -exit scripts/flat_timing.tcl
+	$(PYTHON) scripts/ir_sum.py
+	scripts/scan_shift_sim.sh $(SLICE) $(BUILD)/$(SLICE)/6_final.v
+	scripts/scan_shift_sim.sh $(TOP) $(BUILD)/$(TOP)/6_final.v
+	scripts/xcheck_sim.sh
 
 clean:
 	rm -rf $(BUILD)/$(SLICE) $(BUILD)/$(TOP) build/lib

@@ -184,6 +184,13 @@ foreach region [$block getRegions] {
 }
 check_placement
 
+# setup repair on the legal placement: sizing and buffering of the paths
+# that the RTL leaves within reach, then legal placement again
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 10 -max_passes 20
+detailed_placement
+check_placement
+
 # reports at the slow corner
 estimate_parasitics -placement
 sta::redirect_file_begin $out/place_timing.rpt

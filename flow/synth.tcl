@@ -49,6 +49,10 @@ if {$synth_keep_min_cost > 0} {
 }
 synth -top $design -flatten -run coarse:fine
 
+# parallel-prefix carries: ripple carries of 15 to 20 bits miss the period
+# in the lane walkers and the descriptor setup
+techmap -map +/techmap.v -map +/choices/kogge-stone.v
+
 # fine synthesis without the kit's adder map and without the internal abc
 synth -top $design -run fine:check -noabc
 opt -purge
