@@ -28,6 +28,10 @@ def llr_values(rng, count, bias=0):
     return values
 
 
+def stream_values(qm, count, levels):
+    return [levels[g % qm % len(levels)] for g in range(count)]
+
+
 def full_ncb(bg, zc):
     return (66 if bg == BG1 else 50) * zc
 
@@ -37,11 +41,15 @@ class CaseBuilder:
         self.rng = random.Random(f"{SEED}-{name}")
         self.blocks = []
 
-    def add(self, bg, zc, qm, rv, e, ncb=None, filler=0, new=1, half=0, bias=0):
+    def add(self, bg, zc, qm, rv, e, ncb=None, filler=0, new=1, half=0, bias=0, levels=None):
         if ncb is None:
             ncb = full_ncb(bg, zc)
         desc = Descriptor(bg=bg, zc=zc, qm=qm, rv=rv, e=e, ncb=ncb, filler=filler, new=new, half=half)
-        self.blocks.append(Block(desc, llr_values(self.rng, e, bias)))
+        if levels is None:
+            llrs = llr_values(self.rng, e, bias)
+        else:
+            llrs = stream_values(qm, e, levels)
+        self.blocks.append(Block(desc, llrs))
 
 
 def sustained():
@@ -70,6 +78,9 @@ def conflict():
     case.add(BG2, 256, 4, 3, 5120, new=0)
     case.add(BG1, 128, 6, 0, 5004)
     case.add(BG1, 96, 8, 1, 6000, new=0)
+
+    # E / Qm is 16 columns, so the four streams share a bank in every word and close together
+    case.add(BG1, 192, 4, 0, 12288, half=1)
     return case.blocks
 
 
@@ -89,6 +100,13 @@ def qm6():
 
     # k0 falls inside the filler range
     case.add(BG1, 64, 6, 1, 1002, filler=250, half=0)
+
+    # E / Qm equals M, so every stream covers the same 36 positions, and words start saturated
+    # so that the order of closes in a part changes the result
+    case.add(BG2, 4, 8, 0, 288, ncb=40, filler=4, half=1, levels=(31,))
+    case.add(BG2, 4, 8, 2, 288, ncb=40, filler=4, new=0, half=1, levels=(31, -32))
+    case.add(BG2, 2, 6, 1, 216, ncb=38, filler=2, half=0, levels=(-32,))
+    case.add(BG2, 2, 6, 3, 216, ncb=38, filler=2, new=0, half=0, levels=(-32, 31))
     return case.blocks
 
 

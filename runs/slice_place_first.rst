@@ -61,4 +61,39 @@ With the 20-slot RTL (``place-slice-3``) WNS was -570 ps and TNS -222,400 ps,
 on the same path. These paths are closed by cycle-exact
 restructuring of the RTL (see the trace comparison in tests/trace/).
 
-Not checked in these runs: hold, clock tree, routing.
+After restructuring
+===================
+
+The restructured RTL (combine engine and reorder bank, cycle-exact against the
+specification RTL) placed at WNS -115 ps and TNS -11.6 ns (``place-slice-4``),
+with its worst paths from the close FIFO's ``head_offset`` into the eight
+head-select copies. A second restructuring of that path was tried and not kept,
+because it moved the failure into new stage-c registers (-177 ps). The worst
+path then showed x1 cells driving 8 to 16 fF with slews up to 190 ps, so the
+placement stage now ends with a setup repair and a second legalization. With
+Kogge-Stone carries from synthesis, ``place-slice-5`` gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - place-slice-4
+     - place-slice-5
+   * - Setup WNS (ps)
+     - -115
+     - -1.8
+   * - Setup TNS (ps)
+     - -11,566
+     - -6.4
+   * - Cells placed
+     - 73,300
+     - 73,460
+   * - Utilization of the rows
+     - 55.6%
+     - 55.6%
+
+The repair inserted one buffer and resized 147 cells (133 by threshold
+voltage), after repair_design had inserted 1,468 buffers on 475 nets.
+
+Not checked in these runs: hold, clock tree, routing. The utilization is above
+the 52% target, since the outline was set before restructuring added cells.

@@ -291,6 +291,26 @@ module icefield_rdm_tb;
     end
   end
 
+  // completion flags hold between completions and clear with a core reset
+  logic done_half_last = 0;
+  logic done_error_last = 0;
+
+  always @(posedge clk) begin
+    if (reset_history[CORE_RESET_DELAY - 1]) begin
+      if (check_enable && (dec_done_half || dec_done_error)) begin
+        fail($sformatf("dec_done_half %0d dec_done_error %0d while the core is in reset", dec_done_half, dec_done_error));
+      end
+      done_half_last <= 0;
+      done_error_last <= 0;
+    end else if (dec_done_valid) begin
+      done_half_last <= dec_done_half;
+      done_error_last <= dec_done_error;
+    end else if (check_enable && {dec_done_half, dec_done_error} != {done_half_last, done_error_last}) begin
+      fail($sformatf("dec_done_half %0d dec_done_error %0d between completions, the last completion gave %0d %0d",
+                     dec_done_half, dec_done_error, done_half_last, done_error_last));
+    end
+  end
+
   function automatic int total_errors();
     int sum;
     sum = errors + u_scoreboard.errors;
@@ -569,6 +589,23 @@ module icefield_rdm_tb;
     one_bank_slices = '0;
   endtask
 
+  // Decoders on the two banks of the half being combined in turn, 8 and 9 cycles on each, so
+  // that the phase against the engine slips by one cycle every period. In the right phase a
+  // group of packets on one bank is read while the decoder holds the other bank, and their
+  // writes meet the decoder, which fills the write buffer.
+  task automatic square_bank_reads();
+    int step;
+    step = 0;
+    one_bank_slices = '1;
+    one_bank_rate = 1024;
+    while (!case_finished()) begin
+      bank_parity = step % 17 >= 8;
+      step++;
+      @(negedge clk);
+    end
+    one_bank_slices = '0;
+  endtask
+
   task automatic test_conflict();
     longint waits_before;
     load_case("conflict");
@@ -585,6 +622,12 @@ module icefield_rdm_tb;
 
         set_readers(RANDOM_COMBINING, 1024, 0);
         $display("cycle %0d: random reads of the half being combined", cycle);
+
+        wait_completed(u_source.blocks - 1);
+        waits_before = llr_waits;
+        $display("cycle %0d: decoders alternate between the banks of the half being combined", cycle);
+        square_bank_reads();
+        $display("cycle %0d: LLR port held for %0d cycles during the alternating reads", cycle, llr_waits - waits_before);
       end
     join
     $display("conflict: %0d reads while combining, %0d matched a value inside the block",
@@ -630,11 +673,33 @@ module icefield_rdm_tb;
     check_counters();
   endtask
 
-  // core reset in mid-traffic, then the case again from its start
+  // A rejected block into half 1 completes last, then a core reset, so that both completion
+  // flags are 1 until the reset. Then a core reset in mid-traffic, and the case again from its
+  // start.
   task automatic test_core_reset();
     logic [71:0] status;
     longint released;
+    load_case("illegal");
+    set_readers(WALK_LATEST, 1024, 0);
+    u_source.desc_limit = 6;
+    u_source.running = 1;
+    deadline = cycle + 4000;
+    while (u_scoreboard.completed < 6) begin
+      @(negedge clk);
+    end
+    u_source.running = 0;
+    cycles(8);
+    if (!dec_done_error || !dec_done_half) begin
+      fail($sformatf("dec_done_half %0d dec_done_error %0d after a rejected block into half 1", dec_done_half, dec_done_error));
+    end
+    core_reset(12);
+    wait_core_ready();
+    cycles(4);
+    $display("cycle %0d: core reset after a rejected block, dec_done_half %0d dec_done_error %0d", cycle, dec_done_half, dec_done_error);
+    u_source.desc_limit = 256;
+
     load_case("short");
+    u_source.restart();
     ring_write(1, 1, 0, "control before the core reset");
     set_readers(WALK_LATEST, 1024, 0);
     u_source.beat_rate = 512;

@@ -1,0 +1,53 @@
+=================================================
+Bench, coverage, mutants and the trace comparison
+=================================================
+
+These runs use the sign-off command's function checks (``signoff run ...
+--only``) and the project's trace comparison.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What
+     - Result
+   * - coverage-1
+     - ``--only coverage`` at both levels, specification RTL
+     - slice 100% of lines and branches; top 100% of lines, 99.8% of
+       branches (the one arm not reached is the saturation of a 16-bit
+       counter sum)
+   * - mutants-1
+     - ``--only mutants``, specification RTL, eleven runs
+     - slice passed with 5 survivors; top failed, 25 of 30 over all modules
+   * - mutants-2
+     - after the throughput bar, the one-bank decoder phase and the order
+       run; restructured RTL (new draw)
+     - top 28 of 30 and 13 of 20 in control (failed); slice 24 of 30
+       (failed), 19 of 20 in control
+   * - mutants-3
+     - after the close-order blocks in the qm6 case, the write-buffer phase in
+       the conflict run and the completion-flag check
+     - top 28 of 30 and 14 of 20 (passes both bars); slice 24 of 30 (fails,
+       26 needed), 19 of 20
+   * - bench-5
+     - ``--only lock,design,bench`` at the top, twelve runs
+     - 16 of 16 items, about 20 s of simulation, sustained 15.724 G LLR/s
+   * - trace-1
+     - ``tests/trace/run_trace.sh`` with the combine engine restructured
+     - TRACE PASS on both workloads
+   * - trace-2
+     - the same with the reorder bank restructured too (RTL of 4f74681)
+     - TRACE PASS: sustained 6,757 cycles, conflict 3,729 cycles, every output
+       equal; 110 s
+
+The slice's surviving mutants sit in the reorder bank's stream-order and
+close-order logic and in the write buffer's reservation. Close order changes a
+combined value only when two packets of one word meet saturation in between,
+and the surviving terms need particular lanes (lane 4 or lane 11 as the last
+lane of its stream in a block's last part, in slice 0) that no case reaches
+yet. The reservation terms cost only throughput in every pattern tried. Three
+survivors are probably equivalent (``read_request`` inside ``read_selected``,
+which is only used with ``read_grant``; ``in_has[7]``; two terms that move
+``head_valid`` by a cycle), which the mutant check could not prove.
+
+Not run: coverage on the restructured RTL outside CI.

@@ -1,0 +1,136 @@
+====
+Runs
+====
+
+Every run that decided something, in order. Slack is at the slow corner with
+5% derate and 30 ps setup uncertainty (ideal clocks before the clock tree);
+hold is the worst hold slack at the fast corner. A dash means the stage did not
+produce the figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - bench-1
+     - both
+     - RTL bench
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - bench_throughput.rst
+   * - bench-3
+     - both
+     - RTL bench
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - bench_throughput.rst
+   * - place-slice-1
+     - slice
+     - placement
+     - -1765
+     - -
+     - -
+     - -
+     - -
+     - 9,063
+     - slice_place_first.rst
+   * - place-slice-3
+     - slice
+     - placement
+     - -570
+     - -222.4
+     - -
+     - -
+     - -
+     - 9,917
+     - slice_place_first.rst
+   * - place-slice-4
+     - slice
+     - placement, restructured RTL
+     - -115
+     - -11.6
+     - -
+     - -
+     - -
+     - 10,593
+     - slice_place_first.rst
+   * - cts-slice-1
+     - slice
+     - clock tree, specification RTL
+     - -512
+     - -157.2
+     - -56
+     - -
+     - -
+     - 10,735
+     - slice_backend_first.rst
+   * - grt-slice-1
+     - slice
+     - global route
+     - -550
+     - -219.4
+     - -58
+     - 0
+     - -
+     - 10,761
+     - slice_backend_first.rst
+   * - place-slice-5
+     - slice
+     - placement with setup repair
+     - -1.8
+     - -0.006
+     - -
+     - -
+     - -
+     - 10,610
+     - slice_place_first.rst
+   * - place-top-1
+     - top
+     - detailed placement, stopped
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - top_place.rst
+   * - place-top-3
+     - top
+     - placement
+     - -882
+     - -431.5
+     - -
+     - -
+     - -
+     - 5,994
+     - top_place.rst
+   * - place-top-4
+     - top
+     - placement with setup repair
+     - -684
+     - -299.6
+     - -
+     - -
+     - -
+     - 6,123
+     - top_place.rst
+
+The bench, coverage, mutant and trace runs (bench-1 to bench-5, coverage-1,
+mutants-1 to mutants-3, trace-1 and trace-2) are recorded in
+function_checks.rst and bench_throughput.rst.
