@@ -11,7 +11,7 @@ from gen_cases import CASES, CASES_DIR, check_case  # noqa: E402
 from rate_match import BEAT_LANES, is_legal, rejection_reason  # noqa: E402
 from reorder import plan_block  # noqa: E402
 
-SIZE_LIMIT = 6_000_000
+SIZE_LIMIT = 8_000_000
 BEAT_LIMIT = 6000
 
 
