@@ -704,6 +704,16 @@ solution for A = 4,777 um2. In this outline the SRAMs with their halos take
 channel of 43.5 um and 40.4 um for the north and south bands together. The outline is fixed at RTL freeze from the
 measured cell area by the same arithmetic.
 
+The first synthesis of the full RTL placed 9,917 um2 of cells, twice the
+estimate, and would have filled 103% of the rows of the first outline. The
+slice was therefore set to 146 x 179 um, which held that netlist at 52.0% of
+its rows (19,069 um2), and the die to 8 x 146 + 70 = 1,238 um by 206 um (the
+flow rounds it to 1,240.7 um on the site grid), 6.02:1 with the same 27 um
+strip. The restructured RTL places 10,610 um2 of cells, 55.6% of those rows.
+By the arithmetic above, 52% needs A/0.52 + 7,569 um2 of slice area: with
+A = 10,610 um2 that is 27,973 um2, about 151 x 186 um, and a die of 1,278 x
+213 um. RTL freeze, and with it the final outline, has not been declared.
+
 Top strip and trunk
 -------------------
 
@@ -830,56 +840,70 @@ E = 24576, Zc = 384) all eight streams of a beat fall in one slice and every
 packet fills 32 lanes, so eight packets every 16 beats keep a 16-lane engine
 busy in every cycle. Any cycle that the decoder then takes from the engine's
 bank is never recovered, and the stream falls below 16 LLRs per beat. With 32
-lanes the same case keeps the engine busy in half of the cycles. The package
-still allows 16 lanes, which must keep working.
+lanes the same case keeps the engine busy in half of the cycles. The 16-lane
+engine is not built: the package constant still exists, and a value of 16
+stops elaboration.
 
-The slice estimate is 22,000 cells, about 5,000 of them scan flops. The top
-estimate is 15,000 cells before about 3,000 trunk repeaters. The signoff
-limits are 44,000 cells per slice and 30,000 for the top, and at most 32% of
-the cells may be SLVT. The count by unit is entered from the first synthesis.
-Cells marked "to be measured" have not yet been measured.
+The plan estimated 22,000 cells per slice (about 5,000 of them scan flops)
+and 15,000 for the top before about 3,000 trunk repeaters. The signoff limits
+are 44,000 cells per slice and 30,000 for the top, of which synthesis may
+reach 1.5 times (buffers and ties aside), and at most 32% of the cells may be
+SLVT. The counts below are after synthesis of the restructured RTL (runs
+place-slice-5 and place-top-4).
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 50 25 25
 
    * - Unit
-     - Cells, 32 lanes
-     - Cells, 16 lanes
-   * - Pin registers (slice)
-     - to be measured
-     - to be measured
-   * - Reorder bank
-     - to be measured
-     - to be measured
-   * - Combine engine and lane adders
-     - to be measured
-     - to be measured
-   * - Arbiter and write buffer
-     - to be measured
-     - to be measured
+     - Cells
+     - Flops
+   * - Reorder bank (``rdm_reorder``, ``rdm_slot_store``, ``rdm_free_list``,
+       ``rdm_close_fifo``, ``rdm_head_copy``)
+     - 51,528
+     - not split
+   * - Combine engine, lane adders and write buffer (``rdm_combine``,
+       ``rdm_lane_add``, ``rdm_bank_arbiter``)
+     - 12,633
+     - not split
    * - Valid bits
-     - to be measured
-     - to be measured
+     - 1,868
+     - 216
    * - Decoder read path
-     - to be measured
-     - to be measured
+     - 2,049
+     - not split
+   * - Pin registers and glue (``rdm_slice``)
+     - 1,302
+     - not split
    * - Slice total
-     - to be measured
-     - to be measured
-   * - Descriptor unit and lane walkers
-     - to be measured
-     - to be measured
-   * - Tag pipeline, part split, credits and broadcast
-     - to be measured
-     - to be measured
-   * - Completion, counters, ring and crossings
-     - to be measured
-     - to be measured
-   * - Top total
-     - to be measured
-     - to be measured
+     - 69,380 (62,230 logic cells)
+     - 11,857
+   * - Descriptor unit and lane walkers (``rdm_lane_tags``,
+       ``rdm_desc_setup``, 16 x ``rdm_lane_walker``)
+     - 23,094
+     - not split
+   * - Dispatch: tags, parts, credits and broadcast (``rdm_dispatch``)
+     - 13,844
+     - not split
+   * - LLR buffer and descriptor queue
+     - 1,647
+     - not split
+   * - Completion, counters, ring and snapshot
+     - 1,145
+     - not split
+   * - Top total (without the slices)
+     - 39,756
+     - 5,049
 
+The slice is 3.2 times the estimate, and the reorder bank is three quarters
+of it. The estimate counted the slot storage (20 slots of 233 bits are 4,660
+flops) but not the network that writes 16 broadcast lanes into any lane of
+any slot, nor the three pipeline stages that find openings, closes and close
+order, which carry the 16 lanes' tags. The top is 2.6 times its estimate,
+mostly the 16 walkers with their candidate sums and the setup's dividers.
+The slice outline was enlarged to 146 x 179 um to hold the first synthesis
+at 52%, and the restructured RTL fills 55.6% of the rows; the outline is to
+be derived again from the final cell area at RTL freeze.
 
 Verification
 ============
