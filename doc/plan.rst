@@ -741,8 +741,41 @@ north and south edges (1.08 um of its height).
      - 27 um
 
 At the outline of 146 x 179 um the same cells filled 64.9% of the core less
-the banks (cts-slice-2). The area will still grow in global routing, where
-timing is repaired again.
+the banks (cts-slice-2).
+
+The top did not route in that die (grt-top-1). Above a slice the top has
+only M7, which runs north and south, so every east-west top wire must pass
+within the strip. The strip's 25.5 um of rows held the top's logic, which
+sits in the centre 560 um, and global route ended with 948,434 overflow. The
+strip was therefore raised to 55 um, which doubles its tracks and halves the
+logic's density in the centre. The slice keeps its area and becomes wider and
+lower. Its cell area is taken from the routed slice (route-slice-2,
+12,520 um2), where the first outline measured 52.45%, so that the routed
+slice lands at 52%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Quantity
+     - With the 55 um strip
+   * - Cell area A after detailed routing
+     - 12,520 um2
+   * - Core needed, A/0.52 + 6,889 um2
+     - 30,966 um2
+   * - Slice height as a function of its width w, (8w + 70)/6 - 55 um
+     - 1.333 w - 43.33 um
+   * - Solution of w (1.333 w - 44.41) = 30,966
+     - w = 169.96 um
+   * - Slice outline, rounded up
+     - 170.0 x 183.3 um (169.99 x 183.33 um on the grid)
+   * - Die, 7 slice pitches of 180.14 um and one slice, by slice and strip
+     - 1,431.0 x 238.4 um, 6.00:1
+   * - Channel between slices
+     - 10.15 um
+
+The slice pitch is a multiple of the site and of the M5 track pitch
+(0.432 um), which makes the channel 0.15 um wider than 10 um.
 
 Top strip and trunk
 -------------------
@@ -750,10 +783,11 @@ Top strip and trunk
 The broadcast trunk runs east and west from the centre on M4 and M6 in the
 top strip. Each side carries about 450 signal wires (357 shared broadcast
 bits, and 16 ``bc_valid`` bits, 4 status bits and a reset for each of its four
-slices). The 27 um strip offers 562 M4 tracks at 48 nm pitch and 421 M6 tracks
-at 64 nm pitch, 983 in all. The longest trunk run, from the centre to slices 0
-and 7, is up to 460 um and must be covered in one cycle within the 610 ps
-budget of the top side. At SS it is estimated at about 345 ps over 430 um.
+slices). The 55 um strip offers 1,146 M4 tracks at 48 nm pitch and 859 M6
+tracks at 64 nm pitch, which the top's own logic shares. The longest trunk
+run, from the centre to the far pins of slices 0 and 7, is up to 715 um in the
+derived die and must be covered in one cycle within the 610 ps budget of the
+top side. The first estimate was about 345 ps over 430 um at SS.
 
 Power
 -----

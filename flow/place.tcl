@@ -107,7 +107,11 @@ if {$::env(KIND) eq "top"} {
   }
 
   set repeaters 0
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set band_row 0
   foreach {net driver pins} $trunk_nets {
+    set net_y [expr {$trunk_y + ($band_row % $trunk_rows) * $row_height}]
+    incr band_row
     set source_x [lindex [$driver getLocation] 0]
     set pin_by_slice {}
     foreach iterm $pins {
@@ -140,7 +144,7 @@ if {$::env(KIND) eq "top"} {
         lassign $stop index x
         set name trunk_$repeaters
         set repeater [odb::dbInst_create $block $trunk_master $name]
-        $repeater setLocation [expr {$x - [$trunk_master getWidth] / 2}] $trunk_y
+        $repeater setLocation [expr {$x - [$trunk_master getWidth] / 2}] $net_y
         $repeater setPlacementStatus PLACED
         set stage [odb::dbNet_create $block ${name}_out]
         [$repeater findITerm A] connect $upstream

@@ -1,7 +1,7 @@
 # outline, um, fixed at RTL freeze: the cell area after the clock tree and
 # timing repair at 52% of the core less the banks, with the top at 6:1
-set die_width 158.2
-set die_height 195.6
+set die_width 170.0
+set die_height 183.3
 
 # four banks, flush west and east, two stacked each side
 set ram_master fakeram7_64x256
@@ -29,7 +29,10 @@ set synth_keep_min_cost 2000
 # rebuffering pass on the first slice RTL without finishing, so it is off and
 # repair_design follows global placement
 set place_timing_driven 0
-set place_density 0.60
+# the target density sits near the routed utilization, because at 0.60 the
+# cells clumped and left the north-east corner empty, and the clock tree and
+# hold repair then added 8,000 cells into the clumps
+set place_density 0.50
 
 # scan: chain ports by clock
 set scan_chains {clk {0 1 2 3}}

@@ -5,7 +5,7 @@ set slice_channel 10.0
 set slice_halo 1.0
 
 # top logic strip along the north edge
-set strip_height 27.0
+set strip_height 55.0
 
 # regions, um from the west edge, by instance name
 set centre_width 560.0
@@ -29,15 +29,21 @@ set synth_keep_modules {rdm_desc_queue rdm_lane_tags rdm_desc_setup rdm_lane_wal
 # black boxes carry no cost, so only the named modules stay
 set synth_keep_min_cost 0
 
-# broadcast trunk, one repeater a slice, just above the slice edge
+# broadcast trunk, one repeater a slice, in a band above the slice edge;
+# each net keeps one row of the band along the die, so that the 486 trunk
+# nets spread over the band's height instead of crowding the rows next to
+# the slices, where global route overflowed near the centre
 set trunk_buffer BUFx6f_ASAP7_75t_R
 set trunk_offset 1.5
+set trunk_rows 64
 
 # placement; the timing-driven mode spent over seven minutes in its first
 # rebuffering pass on the first slice RTL without finishing, so it is off and
 # repair_design follows global placement
 set place_timing_driven 0
-set place_density 0.55
+# the centre logic packed at 0.55 into 240 um of the strip, and global route
+# overflowed there, so it spreads over more of its fence
+set place_density 0.35
 
 # scan: chain ports by clock, then four chains through each slice
 set scan_chains {clk {32 33 34 35} ring_clk {36}}

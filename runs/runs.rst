@@ -131,9 +131,6 @@ produce the figure.
      - 6,123
      - top_place.rst
 
-The bench, coverage, mutant and trace runs (bench-1 to bench-5, coverage-1,
-mutants-1 to mutants-3, trace-1 and trace-2) are recorded in
-function_checks.rst and bench_throughput.rst.
    * - place-top-5
      - top
      - placement, restructured descriptor setup and walkers
