@@ -217,7 +217,13 @@ ROUTE_THREADS ?= 8
 ROUTE_END_ITER ?= 64
 TYPICAL_LIBS := $(call lib_unzipped,$(call lib_sources,TT))
 BACKEND_TCL := flow/settings_backend.tcl flow/libs_backend.tcl flow/stage_report.tcl
-SLICE_FINAL_VIEWS := $(foreach corner,SS TT FF,$(BUILD)/$(SLICE)/views/$(SLICE)_$(corner).lib) $(BUILD)/$(SLICE)/views/$(SLICE).lef
+
+# the top's back end reads the final slice's views; SLICE_VIEWS_FROM=grt gives
+# it views of the slice's global route instead, to start before the slice is
+# routed
+SLICE_VIEWS_FROM ?= final
+SLICE_VIEW_DIR := $(if $(filter grt,$(SLICE_VIEWS_FROM)),$(BUILD)/$(SLICE)_grt,$(BUILD)/$(SLICE))
+SLICE_FINAL_VIEWS := $(foreach corner,SS TT FF,$(SLICE_VIEW_DIR)/views/$(SLICE)_$(corner).lib) $(SLICE_VIEW_DIR)/views/$(SLICE).lef
 export TYPICAL_LIBS
 
 # level template: design, kind, SDC, extra inputs, extra LEFs, extra GDS
@@ -227,21 +233,21 @@ $(BUILD)/$(1)/cts.hash: $(BUILD)/$(1)/place.odb $(4) FORCE
 	  -s "$(TIMING_REPAIR)"
 
 $(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/cts.hash | $(SLOW_LIBS) $(FAST_LIBS)
-	DESIGN=$(1) KIND=$(2) OUT_DIR=$(BUILD)/$(1) SDC_FILE=$(3) \
+	DESIGN=$(1) KIND=$(2) OUT_DIR=$(BUILD)/$(1) SDC_FILE=$(3) SLICE_DIR=$(SLICE_VIEW_DIR) \
 	  $(OPENROAD_RUN) -log $(BUILD)/$(1)/cts.log flow/cts.tcl
 
 $(BUILD)/$(1)/grt.hash: $(BUILD)/$(1)/cts.odb FORCE
 	@$(STAMP) $$@ $(BUILD)/$(1)/cts.odb flow/grt.tcl flow/settings_$(2).tcl $(BACKEND_TCL) -s "$(TIMING_REPAIR)"
 
 $(BUILD)/$(1)/grt.odb: $(BUILD)/$(1)/grt.hash
-	DESIGN=$(1) KIND=$(2) OUT_DIR=$(BUILD)/$(1) SDC_FILE=$(3) \
+	DESIGN=$(1) KIND=$(2) OUT_DIR=$(BUILD)/$(1) SDC_FILE=$(3) SLICE_DIR=$(SLICE_VIEW_DIR) \
 	  $(OPENROAD_RUN) -log $(BUILD)/$(1)/grt.log flow/grt.tcl
 
 $(BUILD)/$(1)/route.hash: $(BUILD)/$(1)/grt.odb FORCE
 	@$(STAMP) $$@ $(BUILD)/$(1)/grt.odb flow/route.tcl flow/settings_$(2).tcl $(BACKEND_TCL) -s "$(ROUTE_END_ITER)"
 
 $(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.hash
-	DESIGN=$(1) KIND=$(2) OUT_DIR=$(BUILD)/$(1) SDC_FILE=$(3) THREADS=$(ROUTE_THREADS) ROUTE_END_ITER=$(ROUTE_END_ITER) \
+	DESIGN=$(1) KIND=$(2) OUT_DIR=$(BUILD)/$(1) SDC_FILE=$(3) SLICE_DIR=$(SLICE_VIEW_DIR) THREADS=$(ROUTE_THREADS) ROUTE_END_ITER=$(ROUTE_END_ITER) \
 	  $(OPENROAD) -exit -no_init -threads $(ROUTE_THREADS) -log $(BUILD)/$(1)/route.log flow/route.tcl
 	$(KLAYOUT) -zz -r scripts/layout_image.py -rd layout=$(BUILD)/$(1)/route.def \
 	  -rd lefs="$(IMAGE_LEFS) $(5)" -rd png=$(BUILD)/$(1)/route.png
@@ -250,14 +256,14 @@ $(BUILD)/$(1)/eco.hash: $(BUILD)/$(1)/route.odb FORCE
 	@$(STAMP) $$@ $(BUILD)/$(1)/route.odb flow/eco.tcl flow/settings_$(2).tcl $(BACKEND_TCL)
 
 $(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco.hash
-	DESIGN=$(1) KIND=$(2) OUT_DIR=$(BUILD)/$(1) SDC_FILE=$(3) THREADS=$(ROUTE_THREADS) \
+	DESIGN=$(1) KIND=$(2) OUT_DIR=$(BUILD)/$(1) SDC_FILE=$(3) SLICE_DIR=$(SLICE_VIEW_DIR) THREADS=$(ROUTE_THREADS) \
 	  $(OPENROAD) -exit -no_init -threads $(ROUTE_THREADS) -log $(BUILD)/$(1)/eco.log flow/eco.tcl
 
 $(BUILD)/$(1)/final.hash: $(BUILD)/$(1)/eco.odb FORCE
 	@$(STAMP) $$@ $(BUILD)/$(1)/eco.odb flow/final.tcl flow/settings_$(2).tcl $(BACKEND_TCL) scripts/check_fill.tcl
 
 $(BUILD)/$(1)/6_final.odb: $(BUILD)/$(1)/final.hash
-	DESIGN=$(1) KIND=$(2) OUT_DIR=$(BUILD)/$(1) SDC_FILE=$(3) \
+	DESIGN=$(1) KIND=$(2) OUT_DIR=$(BUILD)/$(1) SDC_FILE=$(3) SLICE_DIR=$(SLICE_VIEW_DIR) \
 	  $(OPENROAD_RUN) -log $(BUILD)/$(1)/final.log flow/final.tcl
 	DB=$$@ $(OPENROAD) -exit -no_init scripts/check_fill.tcl | tee $(BUILD)/$(1)/final_fill.txt | tail -1 | grep -q '^PASS'
 
@@ -278,7 +284,7 @@ $(BUILD)/$(1)/views.hash: $(BUILD)/$(1)/6_final.odb FORCE
 $(BUILD)/$(1)/views/$(1).lef $(foreach corner,SS TT FF,$(BUILD)/$(1)/views/$(1)_$(corner).lib) &: $(BUILD)/$(1)/views.hash | $(SLOW_LIBS) $(FAST_LIBS) $(TYPICAL_LIBS)
 	@mkdir -p $$(@D)
 	for corner in SS TT FF; do \
-	  DESIGN=$(1) KIND=$(2) OUT_DIR=$(BUILD)/$(1) SDC_FILE=$(3) CORNER=$$$$corner \
+	  DESIGN=$(1) KIND=$(2) OUT_DIR=$(BUILD)/$(1) SDC_FILE=$(3) SLICE_DIR=$(SLICE_VIEW_DIR) CORNER=$$$$corner \
 	    $(OPENROAD_RUN) -log $(BUILD)/$(1)/views_$$$$corner.log flow/views.tcl || exit 1; \
 	done
 	cp $(BUILD)/$(1)/6_final.v $(BUILD)/$(1)/6_final.spef $$(@D)/
@@ -292,8 +298,18 @@ views-$(2): $(BUILD)/$(1)/views/$(1).lef
 endef
 
 $(eval $(call backend,$(SLICE),slice,$(SLICE_SDC),,,))
+
+# early slice views from the global route, one session a corner
+$(BUILD)/$(SLICE)_grt/views/$(SLICE).lef $(foreach corner,SS TT FF,$(BUILD)/$(SLICE)_grt/views/$(SLICE)_$(corner).lib) &: $(BUILD)/$(SLICE)/grt.odb flow/views.tcl | $(SLOW_LIBS) $(FAST_LIBS) $(TYPICAL_LIBS)
+	@mkdir -p $(@D)
+	for corner in SS TT FF; do \
+	  DESIGN=$(SLICE) KIND=slice OUT_DIR=$(BUILD)/$(SLICE) SDC_FILE=$(SLICE_SDC) CORNER=$$corner VIEW_SOURCE=grt VIEW_DIR=$(@D) \
+	    $(OPENROAD_RUN) -log $(BUILD)/$(SLICE)_grt/views_$$corner.log flow/views.tcl || exit 1; \
+	done
+
+views-slice-grt: $(BUILD)/$(SLICE)_grt/views/$(SLICE).lef
 $(eval $(call backend,$(TOP),top,$(TOP_SDC),$(SLICE_FINAL_VIEWS),$(BUILD)/$(SLICE)/views/$(SLICE).lef,$(BUILD)/$(SLICE)/6_final.gds))
 
-.PHONY: cts-slice grt-slice route-slice eco-slice final-slice views-slice cts-top grt-top route-top eco-top final-top views-top gds views
+.PHONY: views-slice-grt cts-slice grt-slice route-slice eco-slice final-slice views-slice cts-top grt-top route-top eco-top final-top views-top gds views
 gds: final-slice final-top
 views: views-slice views-top

@@ -31,6 +31,8 @@ foreach inst [$block getInsts] {
 }
 
 # only new and resized cells may move in legalization
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
+adjust_routing_layers $layer_adjustment $max_signal_layer
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent

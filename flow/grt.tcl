@@ -19,27 +19,52 @@ set_dont_use $dont_use
 
 # layers and capacity
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
-set_global_routing_layer_adjustment $min_signal_layer-$max_signal_layer $layer_adjustment
+adjust_routing_layers $layer_adjustment $max_signal_layer
 global_route -congestion_iterations $congestion_iterations \
   -congestion_report_file $out/grt_congestion.rpt -verbose
 
-# repair against the routed estimate
-estimate_parasitics -global_routing
-report_wns -digits 1
-report_worst_slack -min -digits 1
-global_route -start_incremental
-repair_design
-if {"setup" in $timing_repair} {
-  repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent
+# repair against the routed estimate, twice at most; on the first slice the
+# estimate after the incremental reroute read 155 ps worse than the one that
+# the repair had worked on, so a second round repairs against the new routes
+for {set round 1} {$round <= 2} {incr round} {
+  estimate_parasitics -global_routing
+  report_wns -digits 1
+  report_worst_slack -min -digits 1
+  if {$round > 1 && [sta::worst_slack_cmd max] > -$grt_setup_tolerance} {
+    break
+  }
+  global_route -start_incremental
+  repair_design
+  if {"setup" in $timing_repair} {
+    repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent
+  }
+  if {"hold" in $timing_repair} {
+    unset_dont_use [get_lib_cells $hold_cells]
+    repair_timing -hold -hold_margin $hold_margin
+    set_dont_use [get_lib_cells $hold_cells]
+  }
+  detailed_placement
+  check_placement
+  set congestion_report $out/grt_congestion_repair_$round.rpt
+  file delete $congestion_report
+  global_route -end_incremental -allow_congestion -congestion_iterations $congestion_iterations \
+    -congestion_report_file $congestion_report
 }
-if {"hold" in $timing_repair} {
-  unset_dont_use [get_lib_cells $hold_cells]
-  repair_timing -hold -hold_margin $hold_margin
-  set_dont_use [get_lib_cells $hold_cells]
+
+# the incremental reroute of the repaired nets cannot move the others, so
+# where it leaves overflow every net is routed again
+set overflow 0
+if {[file exists $congestion_report]} {
+  set report [open $congestion_report]
+  set overflow [regexp {violation type} [read $report]]
+  close $report
 }
-detailed_placement
-check_placement
-global_route -end_incremental -congestion_report_file $out/grt_congestion_repair.rpt
+if {$overflow} {
+  puts "overflow after the repair, global route again"
+  grt::clear_route_guides
+  global_route -congestion_iterations $congestion_iterations \
+    -congestion_report_file $out/grt_congestion_final.rpt -verbose
+}
 
 estimate_parasitics -global_routing
 write_stage_timing grt

@@ -16,6 +16,8 @@ set bank_buffer_delay 20.0
 set setup_margin 0.0
 set hold_margin 10.0
 set repair_tns_percent 100
+# a second repair round at global route runs only past this setup slack, s
+set grt_setup_tolerance 20e-12
 
 # hold repair may use the delay cells, which the *xp* pattern above bars;
 # with buffers alone its first pass over 7,459 endpoints had not ended after
@@ -30,7 +32,20 @@ set timing_repair [expr {[info exists ::env(TIMING_REPAIR)] ? $::env(TIMING_REPA
 # routing
 set min_signal_layer M2
 set min_clock_layer M4
-set layer_adjustment 0.25
+# capacity held back by layer; the first detailed route of the slice left most
+# of its end-of-line and spacing violations on M2 to M4 while M6 carried 16%,
+# so the lower layers give up more; with 0.45 and 0.35 on M2 and M3 the
+# slice needed 9 extra iterations to clear overflow, and the reroute after
+# repair did not clear it
+set layer_adjustment {M2 0.40 M3 0.30 M4 0.25 M5 0.2 M6 0.15 M7 0.15}
+proc adjust_routing_layers {adjustments top} {
+  set layers {M2 M3 M4 M5 M6 M7}
+  foreach {layer adjustment} $adjustments {
+    if {[lsearch $layers $layer] <= [lsearch $layers $top]} {
+      set_global_routing_layer_adjustment $layer $adjustment
+    }
+  }
+}
 set congestion_iterations 20
 # ROUTE_END_ITER caps the detailed router's passes for a first, dirty layout
 set route_end_iteration [expr {[info exists ::env(ROUTE_END_ITER)] ? $::env(ROUTE_END_ITER) : 64}]

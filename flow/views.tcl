@@ -19,15 +19,25 @@ if {$::env(KIND) eq "top"} {
 
 # the flow SDC keeps scan_en free, so the shift paths get arcs too, and it
 # puts no driving cell on the clock, which would go into every arc
-read_db $out/6_final.odb
+# VIEW_SOURCE=grt writes early views from the global route, with estimated
+# parasitics, so that the top's clock tree can start before the slice is
+# routed
+set source [expr {[info exists ::env(VIEW_SOURCE)] ? $::env(VIEW_SOURCE) : "6_final"}]
+set views [expr {[info exists ::env(VIEW_DIR)] ? $::env(VIEW_DIR) : "$out/views"}]
+read_db $out/$source.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
-read_spef $out/6_final.spef
+if {$source eq "grt"} {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -global_routing
+} else {
+  read_spef $out/$source.spef
+}
 
-write_timing_model -library_name ${design}_$corner -cell_name $design $out/views/${design}_$corner.lib
+write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
 if {$corner eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers $out/views/$design.lef
-  write_sdc $out/views/$design.sdc
+  write_abstract_lef -bloat_occupied_layers $views/$design.lef
+  write_sdc $views/$design.sdc
 }
 report_wns -digits 1
 report_worst_slack -min -digits 1
