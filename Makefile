@@ -154,7 +154,7 @@ bench:
 # testbenches, function checks of both levels, the slice through placement,
 # early sign-off
 
-.PHONY: ci ci-model ci-rtl ci-unit ci-function ci-flow unit signoff checks bumps
+.PHONY: ci ci-model ci-rtl ci-unit ci-function ci-flow unit signoff checks bumps trace-netlist
 
 ci: ci-model ci-rtl ci-unit ci-function ci-flow
 	@echo "ci: 5 passed, 0 failed"
@@ -166,6 +166,12 @@ ci-model:
 ci-rtl:
 	scripts/check_spec_frozen.sh
 	tests/trace/run_trace.sh --build $(BUILD)/trace
+
+# the slice's gate netlist against the specification RTL, port traces every
+# cycle; it stands in for the sign-off command's RTL check
+NETLIST ?= $(BUILD)/$(SLICE)/6_final.v
+trace-netlist:
+	tests/trace/run_trace.sh --netlist $(NETLIST) --build $(BUILD)/trace_netlist
 
 unit ci-unit:
 	PYTHON=$(PYTHON) tests/unit/run_unit.sh --build $(BUILD)/unit
@@ -200,6 +206,7 @@ checks:
 	scripts/scan_shift_sim.sh $(SLICE) $(BUILD)/$(SLICE)/6_final.v
 	scripts/scan_shift_sim.sh $(TOP) $(BUILD)/$(TOP)/6_final.v
 	scripts/xcheck_sim.sh
+	tests/trace/run_trace.sh --netlist $(BUILD)/$(SLICE)/6_final.v --build $(BUILD)/trace_netlist
 
 # the top's bump sources for the drop check, from its power grid; the file is
 # committed, and the top's configuration includes it
@@ -226,21 +233,23 @@ SLICE_VIEW_DIR := $(if $(filter grt,$(SLICE_VIEWS_FROM)),$(BUILD)/$(SLICE)_grt,$
 SLICE_FINAL_VIEWS := $(foreach corner,SS TT FF,$(SLICE_VIEW_DIR)/views/$(SLICE)_$(corner).lib) $(SLICE_VIEW_DIR)/views/$(SLICE).lef
 export TYPICAL_LIBS
 
+# CTS_REPAIR_slice, GRT_REPAIR_top and so on name the repairs of the clock-tree
+# and global-route stages of each level (setup and hold when unset)
 # level template: design, kind, SDC, extra inputs, extra LEFs, extra GDS
 define backend
 $(BUILD)/$(1)/cts.hash: $(BUILD)/$(1)/place.odb $(4) FORCE
 	@$(STAMP) $$@ $(BUILD)/$(1)/place.odb $(3) $$(wildcard constraints/$(1)*.sdc) flow/cts.tcl flow/settings_$(2).tcl $(BACKEND_TCL) $(4) \
-	  -s "$(TIMING_REPAIR)"
+	  -s "$(CTS_REPAIR_$(2))"
 
 $(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/cts.hash | $(SLOW_LIBS) $(FAST_LIBS)
-	DESIGN=$(1) KIND=$(2) OUT_DIR=$(BUILD)/$(1) SDC_FILE=$(3) SLICE_DIR=$(SLICE_VIEW_DIR) \
+	DESIGN=$(1) KIND=$(2) OUT_DIR=$(BUILD)/$(1) SDC_FILE=$(3) SLICE_DIR=$(SLICE_VIEW_DIR) $(if $(CTS_REPAIR_$(2)),TIMING_REPAIR="$(CTS_REPAIR_$(2))") \
 	  $(OPENROAD_RUN) -log $(BUILD)/$(1)/cts.log flow/cts.tcl
 
 $(BUILD)/$(1)/grt.hash: $(BUILD)/$(1)/cts.odb FORCE
-	@$(STAMP) $$@ $(BUILD)/$(1)/cts.odb flow/grt.tcl flow/settings_$(2).tcl $(BACKEND_TCL) -s "$(TIMING_REPAIR)"
+	@$(STAMP) $$@ $(BUILD)/$(1)/cts.odb flow/grt.tcl flow/settings_$(2).tcl $(BACKEND_TCL) -s "$(GRT_REPAIR_$(2))"
 
 $(BUILD)/$(1)/grt.odb: $(BUILD)/$(1)/grt.hash
-	DESIGN=$(1) KIND=$(2) OUT_DIR=$(BUILD)/$(1) SDC_FILE=$(3) SLICE_DIR=$(SLICE_VIEW_DIR) \
+	DESIGN=$(1) KIND=$(2) OUT_DIR=$(BUILD)/$(1) SDC_FILE=$(3) SLICE_DIR=$(SLICE_VIEW_DIR) $(if $(GRT_REPAIR_$(2)),TIMING_REPAIR="$(GRT_REPAIR_$(2))") \
 	  $(OPENROAD_RUN) -log $(BUILD)/$(1)/grt.log flow/grt.tcl
 
 $(BUILD)/$(1)/route.hash: $(BUILD)/$(1)/grt.odb FORCE

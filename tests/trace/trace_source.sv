@@ -28,6 +28,7 @@ module trace_source (
   logic [67:0] desc_mem [MAX_BLOCKS];
   logic [96:0] llr_mem [MAX_BEATS];
   logic [31:0] count_mem [4];
+  logic [23:0] block_beats [MAX_BLOCKS];
 
   int blocks = 0;
   int beats = 0;
@@ -49,7 +50,7 @@ module trace_source (
     llr_data = 0;
   end
 
-  task automatic load(input string dir, output bit ok);
+  task automatic load(input string dir, input int limit, output bit ok);
     for (int i = 0; i < 4; i++) begin
       count_mem[i] = 0;
     end
@@ -60,6 +61,24 @@ module trace_source (
     if (!ok) begin
       $display("ERROR %s/count.hex: %0d blocks and %0d beats do not fit the testbench", dir, blocks, beats);
       return;
+    end
+
+    // first blocks only, with the beats that belong to them
+    if (limit > 0 && limit < blocks) begin
+      for (int i = 0; i < blocks; i++) begin
+        block_beats[i] = '1;
+      end
+      $readmemh({dir, "/beats.hex"}, block_beats, 0, blocks - 1);
+      beats = 0;
+      for (int i = 0; i < limit; i++) begin
+        if (block_beats[i] === '1) begin
+          $display("ERROR %s/beats.hex: line %0d is missing", dir, i);
+          ok = 0;
+          return;
+        end
+        beats += int'(block_beats[i]);
+      end
+      blocks = limit;
     end
 
     for (int i = 0; i < blocks; i++) begin

@@ -3,6 +3,8 @@ module trace_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
+  import rdm_pkg::NUM_SLICES;
+  import rdm_pkg::SLICE_CHAINS;
   import rdm_pkg::SCAN_PORTS;
 
   localparam real RING_PERIOD_NS = 10.0;
@@ -231,6 +233,7 @@ module trace_tb;
   longint first_mismatch = -1;
   bit data_seen = 0;
   bit ring_seen = 0;
+  logic [SCAN_PORTS-1:0] scan_compared = '1;
 
   function automatic void check(input string port, input int slice, input logic [255:0] dut_value,
     input logic [255:0] spec_value);
@@ -262,7 +265,13 @@ module trace_tb;
       check("dec_done_half", -1, 256'(dec_done_half), 256'(spec_dec_done_half));
       check("dec_done_error", -1, 256'(dec_done_error), 256'(spec_dec_done_error));
       check("ring_out", -1, 256'(ring_out), 256'(spec_ring_out));
-      check("scan_out", -1, 256'(scan_out), 256'(spec_scan_out));
+      check("scan_out", -1, 256'(scan_out & scan_compared), 256'(spec_scan_out & scan_compared));
+
+      // slice status pins, which reach the outputs only through the top's logic
+      check("sts_done", -1, 256'(dut.sts_done), 256'(spec.sts_done));
+      check("sts_credit", -1, 256'(dut.sts_credit), 256'(spec.sts_credit));
+      check("sts_saturated", -1, 256'(dut.sts_saturated), 256'(spec.sts_saturated));
+      check("sts_range_error", -1, 256'(dut.sts_range_error), 256'(spec.sts_range_error));
       data_seen = data_seen || dec_rd_data != 0;
       ring_seen = ring_seen || ring_out;
     end
@@ -305,6 +314,7 @@ module trace_tb;
   // test program
   initial begin
     string cases;
+    int limit;
     bit ok;
 
     if (!$value$plusargs("workload=%s", workload)) begin
@@ -319,7 +329,17 @@ module trace_tb;
       default: finish_fail("the workload must be sustained or conflict");
     endcase
 
-    u_source.load({cases, "/", workload}, ok);
+    if (!$value$plusargs("blocks=%d", limit)) begin
+      limit = 0;
+    end
+
+    // the chains of a netlist with scan flops end on the slices' scan_out bits,
+    // which the RTL ties low, so those bits are left out
+    if ($test$plusargs("stitched")) begin
+      scan_compared[NUM_SLICES * SLICE_CHAINS - 1:0] = '0;
+    end
+
+    u_source.load({cases, "/", workload}, limit, ok);
     if (!ok) begin
       finish_fail({"case files in ", cases, "/", workload, " could not be read"});
     end
