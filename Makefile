@@ -233,8 +233,14 @@ SLICE_VIEW_DIR := $(if $(filter grt,$(SLICE_VIEWS_FROM)),$(BUILD)/$(SLICE)_grt,$
 SLICE_FINAL_VIEWS := $(foreach corner,SS TT FF,$(SLICE_VIEW_DIR)/views/$(SLICE)_$(corner).lib) $(SLICE_VIEW_DIR)/views/$(SLICE).lef
 export TYPICAL_LIBS
 
-# CTS_REPAIR_slice, GRT_REPAIR_top and so on name the repairs of the clock-tree
-# and global-route stages of each level (setup and hold when unset)
+# FINAL_SOURCE_slice or FINAL_SOURCE_top = route takes a level's fill, GDS and
+# views from the routed database, skipping the repair stage
+FINAL_SOURCE_slice ?= eco
+FINAL_SOURCE_top ?= eco
+
+# CTS_REPAIR_slice, GRT_REPAIR_top, ECO_REPAIR_top and so on name the repairs
+# of the clock-tree, global-route and repair stages of each level (setup and
+# hold when unset)
 # level template: design, kind, SDC, extra inputs, extra LEFs, extra GDS
 define backend
 $(BUILD)/$(1)/cts.hash: $(BUILD)/$(1)/place.odb $(4) FORCE
@@ -262,17 +268,17 @@ $(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.hash
 	  -rd lefs="$(IMAGE_LEFS) $(5)" -rd png=$(BUILD)/$(1)/route.png
 
 $(BUILD)/$(1)/eco.hash: $(BUILD)/$(1)/route.odb FORCE
-	@$(STAMP) $$@ $(BUILD)/$(1)/route.odb flow/eco.tcl flow/settings_$(2).tcl $(BACKEND_TCL)
+	@$(STAMP) $$@ $(BUILD)/$(1)/route.odb flow/eco.tcl flow/settings_$(2).tcl $(BACKEND_TCL) -s "$(ECO_REPAIR_$(2))"
 
 $(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco.hash
-	DESIGN=$(1) KIND=$(2) OUT_DIR=$(BUILD)/$(1) SDC_FILE=$(3) SLICE_DIR=$(SLICE_VIEW_DIR) THREADS=$(ROUTE_THREADS) \
+	DESIGN=$(1) KIND=$(2) OUT_DIR=$(BUILD)/$(1) SDC_FILE=$(3) SLICE_DIR=$(SLICE_VIEW_DIR) THREADS=$(ROUTE_THREADS) $(if $(ECO_REPAIR_$(2)),TIMING_REPAIR="$(ECO_REPAIR_$(2))") \
 	  $(OPENROAD) -exit -no_init -threads $(ROUTE_THREADS) -log $(BUILD)/$(1)/eco.log flow/eco.tcl
 
-$(BUILD)/$(1)/final.hash: $(BUILD)/$(1)/eco.odb FORCE
-	@$(STAMP) $$@ $(BUILD)/$(1)/eco.odb flow/final.tcl flow/settings_$(2).tcl $(BACKEND_TCL) scripts/check_fill.tcl
+$(BUILD)/$(1)/final.hash: $(BUILD)/$(1)/$(FINAL_SOURCE_$(2)).odb FORCE
+	@$(STAMP) $$@ $(BUILD)/$(1)/$(FINAL_SOURCE_$(2)).odb flow/final.tcl flow/settings_$(2).tcl $(BACKEND_TCL) scripts/check_fill.tcl
 
 $(BUILD)/$(1)/6_final.odb: $(BUILD)/$(1)/final.hash
-	DESIGN=$(1) KIND=$(2) OUT_DIR=$(BUILD)/$(1) SDC_FILE=$(3) SLICE_DIR=$(SLICE_VIEW_DIR) \
+	DESIGN=$(1) KIND=$(2) OUT_DIR=$(BUILD)/$(1) SDC_FILE=$(3) SLICE_DIR=$(SLICE_VIEW_DIR) FINAL_SOURCE=$(FINAL_SOURCE_$(2)) \
 	  $(OPENROAD_RUN) -log $(BUILD)/$(1)/final.log flow/final.tcl
 	DB=$$@ $(OPENROAD) -exit -no_init scripts/check_fill.tcl | tee $(BUILD)/$(1)/final_fill.txt | tail -1 | grep -q '^PASS'
 

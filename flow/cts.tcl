@@ -16,6 +16,7 @@ if {$::env(KIND) eq "top"} {
 }
 set_wire_rc -clock -layer $clock_wire_layer
 set_dont_use $dont_use
+keep_port_feedthroughs
 set block [ord::get_db_block]
 
 # banks off the clock while the tree is built; the builder would otherwise

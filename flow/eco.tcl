@@ -16,6 +16,7 @@ if {$::env(KIND) eq "top"} {
   set_layer_rc -layer M9 -resistance 8.9e-3
 }
 set_dont_use $dont_use
+keep_port_feedthroughs
 foreach corner {slow fast} {
   read_spef -corner $corner $out/route.spef
 }
@@ -35,10 +36,14 @@ set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock
 adjust_routing_layers $layer_adjustment $max_signal_layer
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent
-unset_dont_use [get_lib_cells $hold_cells]
-repair_timing -hold -hold_margin $hold_margin
-set_dont_use [get_lib_cells $hold_cells]
+if {"setup" in $timing_repair} {
+  repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent
+}
+if {"hold" in $timing_repair} {
+  unset_dont_use [get_lib_cells $hold_cells]
+  repair_timing -hold -hold_margin $hold_margin
+  set_dont_use [get_lib_cells $hold_cells]
+}
 
 set locked {}
 foreach inst [$block getInsts] {
@@ -55,21 +60,53 @@ foreach inst $locked {
 }
 check_placement
 
-# wires of every net that touches a new, resized or moved cell are routed again
-set touched {}
+# wires of every net that touches a new, resized or moved cell are routed
+# again, and so are those of the cells beside them: with their wires kept,
+# the router found no access point on a neighbour's pin (DRT-1231) and
+# stopped in its third pass
+set bucket [ord::microns_to_dbu 2.0]
+set reach [ord::microns_to_dbu 1.0]
+set grid {}
+set changed {}
 foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+  if {[[$inst getMaster] isBlock]} {
     continue
   }
+  set box [$inst getBBox]
+  set row [expr {[$box yMin] / [ord::microns_to_dbu 0.27]}]
+  for {set x [expr {[$box xMin] / $bucket}]} {$x <= [$box xMax] / $bucket} {incr x} {
+    dict lappend grid $row,$x $inst
+  }
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  if {![dict exists $before $name] || [dict get $before $name] ne $now} {
+    lappend changed $inst
+  }
+}
+set near {}
+foreach inst $changed {
+  set box [$inst getBBox]
+  set row [expr {[$box yMin] / [ord::microns_to_dbu 0.27]}]
+  for {set r [expr {$row - 1}]} {$r <= $row + 1} {incr r} {
+    for {set x [expr {([$box xMin] - $reach) / $bucket}]} {$x <= ([$box xMax] + $reach) / $bucket} {incr x} {
+      if {[dict exists $grid $r,$x]} {
+        foreach other [dict get $grid $r,$x] {
+          dict set near [$other getName] $other
+        }
+      }
+    }
+  }
+}
+set touched {}
+dict for {name inst} $near {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "POWER" && [$net getSigType] ne "GROUND"} {
       dict set touched [$net getName] $net
     }
   }
 }
+puts "eco: [llength $changed] cells changed, [dict size $near] cells beside them"
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {

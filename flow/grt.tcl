@@ -16,6 +16,7 @@ if {$::env(KIND) eq "top"} {
   set_layer_rc -layer M9 -resistance 8.9e-3
 }
 set_dont_use $dont_use
+keep_port_feedthroughs
 
 # layers and capacity
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer

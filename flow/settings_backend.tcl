@@ -36,8 +36,13 @@ set min_clock_layer M4
 # of its end-of-line and spacing violations on M2 to M4 while M6 carried 16%,
 # so the lower layers give up more; with 0.45 and 0.35 on M2 and M3 the
 # slice needed 9 extra iterations to clear overflow, and the reroute after
-# repair did not clear it
-set layer_adjustment {M2 0.40 M3 0.30 M4 0.25 M5 0.2 M6 0.15 M7 0.15}
+# repair did not clear it; the top's logic sits at a tenth of its rows, and
+# its global route stopped with 44 overflow near the centre pins at the
+# slice's values, so it holds back less
+set layer_adjustment [dict get {
+  slice {M2 0.40 M3 0.30 M4 0.25 M5 0.2 M6 0.15}
+  top {M2 0.30 M3 0.25 M4 0.2 M5 0.15 M6 0.1 M7 0.1}
+} $::env(KIND)]
 proc adjust_routing_layers {adjustments top} {
   set layers {M2 M3 M4 M5 M6 M7}
   foreach {layer adjustment} $adjustments {
@@ -62,3 +67,28 @@ set rcx_rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 
 # top layer for signals and clocks; the top's supply goes on to M9
 set max_signal_layer [dict get {slice M6 top M7} $::env(KIND)]
+
+# nets that join a hardened block's pin straight to a port, such as the
+# decoder pins on the south edge, stay untouched by repair: a buffer on one
+# lands in the strip, and its wires then cross the slice, where the top has
+# only M7
+proc keep_port_feedthroughs {} {
+  set kept 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[llength [$net getBTerms]] == 0 || [llength [$net getITerms]] == 0} {
+      continue
+    }
+    set direct 1
+    foreach iterm [$net getITerms] {
+      if {![[[$iterm getInst] getMaster] isBlock]} {
+        set direct 0
+        break
+      }
+    }
+    if {$direct} {
+      set_dont_touch [sta::find_net [$net getName]]
+      incr kept
+    }
+  }
+  puts "port feed-throughs kept from repair: $kept"
+}

@@ -116,3 +116,76 @@ less and every term resets to zero. ``read_request`` forced high inside
 block depends on the engine's three-cycle delay from read to write; with a
 different depth it would no longer force every write through the buffer. The
 top's control score sits exactly on its bar.
+
+The sign-off command's RTL check
+================================
+
+Run ``rtl-probe-1`` ran ``signoff run --only rtl`` on the placed slice
+(``place-slice-8``) from a configuration outside the repository. The check
+could not read the RTL:
+
+.. code-block:: text
+
+   ERROR rtl  0 of 1 items passed, 53 s
+     error run: read_slang: these cells are in no Liberty file and no [[macro]]: $mem_v2;
+     read_verilog: yosys exited with 1: rtl/rdm_lane_add.sv:2: ERROR: syntax error,
+     unexpected TOK_IMPORT, expecting '#' or '(' or ';'
+
+Its first reader calls ``read_slang`` without ``--no-implicit-memories``, so
+the three-entry arrays ``entry_address``, ``entry_bank`` and ``entry_line`` of
+``rdm_combine`` become memories, and ``memory_map`` refuses them because each
+entry is written on its own gated clock. The project's synthesis reads the
+same files with that option, and they become flops. The second reader stops at
+the package import in a module header, which the design check accepts. This is
+recorded as a tool item in the pending list. With the three arrays declared
+packed in a copy outside the repository, the reading passed and the
+comparison then reported 1,248 of 12,034 registers as different from the RTL
+(216 of them in ``u_valid_bits.bits``) and 207 points undecided in the
+reorder bank. That result has not been investigated, and it came from the
+placed database, not a final one.
+
+Trace comparison of the slice netlist
+=====================================
+
+``tests/trace/run_trace.sh --netlist`` builds the trace comparison with each
+slice as a gate netlist on the kit's cell models, against the specification
+RTL, and compares every top port and every slice status net in every cycle.
+It stands in for the RTL check. The kit's flop primitive is replaced by a
+module with a nonblocking assignment, because Verilator ordered the flops that
+feed clock-gate enables ahead of the others and the first run saw
+``dec_rd_valid`` one cycle early. Run ``trace-netlist-1`` on the synthesized
+slice:
+
+.. code-block:: text
+
+   TRACE PASS sustained: 6757 cycles compared, 12 blocks, 5045 beats, every output equal
+   TRACE PASS conflict: 4564 cycles compared, 8 blocks, 2840 beats, every output equal
+   run_trace.sh: 275 s in all
+
+A copy with one NOR2 of the decoder read path changed to OR2 failed with
+54,056 mismatches, the first in cycle 20. The comparison covers only what the
+two workloads exercise, sees no X and no timing, checks scan only with
+``scan_en`` low, and gives all eight slices the same netlist. One build of the
+RTL mode failed to link once (undefined ``Vspec_rdm_slice``) and passed when
+repeated, which points at Verilator's parallel hierarchical build.
+
+Four-state check
+================
+
+Icarus 13 cannot elaborate the slice RTL (unpacked array parameters, then
+variable indexes into packed arrays), so ``scripts/xcheck_sim.sh`` simulates
+each slice as its synthesized netlist on the kit's cell models, with timing
+blocks dropped and 10 ps on every flop output, and the rest of the top as RTL.
+Run ``xcheck-1``:
+
+.. code-block:: text
+
+   compile 55 s
+   simulation 110 s
+   cycles checked 520, with an unknown control output 0, beats sent 100 of 100, block done 1
+   PASS xcheck
+
+With ``dec_rd_valid`` of one slice forced to X after reset in a copy outside
+the repository, it failed (490 cycles with an unknown control output). X
+values written in the slice RTL are not seen, because synthesis turns them
+into zeros, and an X that the logic masks before an output is not seen either.

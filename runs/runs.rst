@@ -281,3 +281,193 @@ produce the figure.
      - 16,966
      - 12,430
      - signoff_slice.rst
+   * - place-slice-7
+     - slice
+     - placement, 170.0 x 183.3 um, density 0.60
+     - -3.5
+     - -0.005
+     - -
+     - -
+     - -
+     - 10,638
+     - floorplan_strip.rst
+   * - place-slice-8
+     - slice
+     - placement, density 0.50
+     - -1.9
+     - -0.010
+     - -
+     - -
+     - -
+     - 10,639
+     - floorplan_strip.rst
+   * - place-top-7
+     - top
+     - placement, 55 um strip
+     - -2.7
+     - -0.006
+     - -
+     - -
+     - -
+     - -
+     - floorplan_strip.rst
+   * - grt-probe-1
+     - top
+     - global route of place-top-7, no repair
+     - -
+     - -
+     - -
+     - 41,978
+     - -
+     - -
+     - floorplan_strip.rst
+   * - place-top-8
+     - top
+     - placement, centre spread, trunk band
+     - -52.5
+     - -4.71
+     - -
+     - -
+     - -
+     - 7,136
+     - floorplan_strip.rst
+   * - grt-probe-2
+     - top
+     - global route of place-top-8, no repair
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - -
+     - floorplan_strip.rst
+   * - rtl-probe-1
+     - slice
+     - sign-off rtl check on place-slice-8, outside the repository
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - function_checks.rst
+   * - cts-slice-4
+     - slice
+     - clock tree with repair
+     - -5.5
+     - -0.009
+     - 6.9
+     - -
+     - -
+     - 12,491
+     - slice_backend_second.rst
+   * - grt-slice-3
+     - slice
+     - global route, stopped with overflow after repair
+     - -
+     - -
+     - -
+     - GRT-0116
+     - -
+     - -
+     - slice_backend_second.rst
+   * - cts-slice-5
+     - slice
+     - clock tree again, same result
+     - -5.5
+     - -0.009
+     - 6.9
+     - -
+     - -
+     - 12,491
+     - slice_backend_second.rst
+   * - grt-slice-4
+     - slice
+     - global route with two repair rounds
+     - 0.0
+     - 0.0
+     - 7.0
+     - 0
+     - -
+     - 12,543
+     - slice_backend_second.rst
+   * - route-slice-3
+     - slice
+     - detailed route, seven passes
+     - -61.1
+     - -10.3
+     - -5.3 (slow)
+     - -
+     - 0
+     - 12,543
+     - slice_backend_second.rst
+   * - xcheck-1
+     - top
+     - four-state run, slices as synthesized netlists
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - function_checks.rst
+   * - trace-netlist-1
+     - slice
+     - trace comparison of the synthesized slice netlist
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - function_checks.rst
+   * - cts-top-2
+     - top
+     - clock tree with repair, slice views of grt-slice-4
+     - -392.1
+     - -259.9
+     - 0.8
+     - -
+     - -
+     - -
+     - top_backend_second.rst
+   * - grt-top-2
+     - top
+     - global route, stopped with overflow
+     - -
+     - -
+     - -
+     - 173,092
+     - -
+     - -
+     - top_backend_second.rst
+   * - cts-top-3
+     - top
+     - clock tree, port feed-throughs kept from repair
+     - -262.1
+     - -144.9
+     - -8.2
+     - -
+     - -
+     - 7,491
+     - top_backend_second.rst
+   * - grt-top-3
+     - top
+     - global route, hold repair only, stopped
+     - -
+     - -
+     - -
+     - 44
+     - -
+     - -
+     - top_backend_second.rst
+   * - grt-top-4
+     - top
+     - global route, lower adjustments, hold repair only
+     - -341.7
+     - -142.9
+     - -12.6
+     - 0
+     - -
+     - 7,744
+     - top_backend_second.rst

@@ -1,0 +1,79 @@
+===========================
+Top back end, first routing
+===========================
+
+Runs ``cts-top-2`` to ``grt-top-4``: the top placed in the 55 um strip
+(``place-top-8``), on slice views written from the slice's global route
+(``grt-slice-4``, one session a corner, ``make views-slice-grt``), so that the
+top could start while the slice was routed. Setting ``SLICE_VIEWS_FROM=grt``
+gives the top's back end those views. 4 threads.
+
+Clock tree
+==========
+
+``cts-top-2`` repaired hold at the decoder ports with delay cells on the nets
+that join a slice's ``dec_*`` pins straight to the ports at the south edge.
+The top has no rows there, so each cell went into the strip, and its wires
+then ran up and down across the slice, where only M7 is open to the top. Its
+global route (``grt-top-2``) stopped with 173,092 overflow, nearly all of it
+over slices 6 and 7 on nets such as ``dec_rd_data[1918]``. The back end now
+keeps such port feed-throughs (2,200 nets) out of every repair, and
+``cts-top-3`` built the tree again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - cts-top-3, slow
+     - cts-top-3, fast
+   * - Register mean insertion (ps)
+     - 1,017.6
+     - 659.2
+   * - Slice clock pins (ps)
+     - 533.8 to 616.4
+     - 360.0 to 396.7
+   * - Port registers, largest distance from the mean (ps)
+     - 15.0
+     - 12.2
+   * - Setup WNS / TNS after repair
+     - -262.1 ps / -144.9 ns
+     - met
+   * - Worst hold after repair (ps)
+     - -6.1
+     - -8.2
+
+Setup fails on the broadcast trunk. The worst path runs from the dispatch
+unit's broadcast register, whose clock arrives at 1,074.6 ps, through four
+trunk repeaters of about 172 ps each to slice 7, whose clock pin arrives at
+495.8 ps and whose view asks for 133.6 ps of setup at ``bc_llr``:
+
+.. code-block:: text
+
+   1074.6  u_dispatch/bc_llr[3]$_DFF_P_/CLK   clock network delay
+   1351.8  trunk_1452/Y (BUFx6f)
+   1524.5  trunk_1453/Y
+   1697.3  trunk_1454/Y
+   1849.0  trunk_1455/Y
+   1850.7  u_slice7/bc_llr[3]                 data arrival
+   1487.1  u_slice7/clk                       clock, less 30 ps uncertainty
+    133.6                                     library setup time
+   -230.0                                     slack (VIOLATED)
+
+Three causes add up, and each needs work of its own: the top's registers are
+clocked about 200 ps after the slices' registers (slice pin plus the
+slice's internal 364 ps), because the tree balances the slices' pins with
+chains of delay buffers on the register branch; a trunk stage of one slice
+pitch (180 um) on M4 costs 172 ps; and inside the slice the broadcast inputs
+pass hold buffers and a long wire before their registers, because their
+minimum input budget is zero. The hold misses are on ``dec_rd_data``, which
+the slices launch earlier than the top's mean clock arrival, and which the
+flow no longer repairs.
+
+Global route
+============
+
+``grt-top-3`` (hold repair only, ``GRT_REPAIR_top=hold``) stopped after 20
+extra iterations with 44 overflow, in a few global cells near the centre pins
+on M2, M4 and M6. The top's logic fills a tenth of its rows, so the top now
+holds back less capacity than the slice (0.30 on M2, 0.25 on M3, 0.2 on M4,
+0.15 on M5, 0.1 on M6 and M7).
