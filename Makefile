@@ -225,22 +225,28 @@ ROUTE_END_ITER ?= 64
 TYPICAL_LIBS := $(call lib_unzipped,$(call lib_sources,TT))
 BACKEND_TCL := flow/settings_backend.tcl flow/libs_backend.tcl flow/stage_report.tcl
 
-# the top's back end reads the final slice's views; SLICE_VIEWS_FROM=grt gives
-# it views of the slice's global route instead, to start before the slice is
-# routed
-SLICE_VIEWS_FROM ?= final
+# the top's back end reads views of the slice's global route, so that it can
+# start while the slice is routed; SLICE_VIEWS_FROM=final gives it the final
+# slice's views instead (sign-off of the top always reads those)
+SLICE_VIEWS_FROM ?= grt
 SLICE_VIEW_DIR := $(if $(filter grt,$(SLICE_VIEWS_FROM)),$(BUILD)/$(SLICE)_grt,$(BUILD)/$(SLICE))
 SLICE_FINAL_VIEWS := $(foreach corner,SS TT FF,$(SLICE_VIEW_DIR)/views/$(SLICE)_$(corner).lib) $(SLICE_VIEW_DIR)/views/$(SLICE).lef
 export TYPICAL_LIBS
 
-# FINAL_SOURCE_slice or FINAL_SOURCE_top = route takes a level's fill, GDS and
-# views from the routed database, skipping the repair stage
-FINAL_SOURCE_slice ?= eco
-FINAL_SOURCE_top ?= eco
+# FINAL_SOURCE_slice or FINAL_SOURCE_top = eco takes a level's fill, GDS and
+# views from the repair stage on the routed database; both take them from the
+# routed database for now, since the repair stage's reroute did not finish on
+# the slice (eco-slice-1 and -2)
+FINAL_SOURCE_slice ?= route
+FINAL_SOURCE_top ?= route
 
 # CTS_REPAIR_slice, GRT_REPAIR_top, ECO_REPAIR_top and so on name the repairs
 # of the clock-tree, global-route and repair stages of each level (setup and
-# hold when unset)
+# hold when unset); the top's global route repairs hold only, since its setup
+# misses by 260 ps on the trunk after the clock tree (cts-top-3) and needs a
+# new top clock structure rather than repair
+GRT_REPAIR_top ?= hold
+ECO_REPAIR_top ?= hold
 # level template: design, kind, SDC, extra inputs, extra LEFs, extra GDS
 define backend
 $(BUILD)/$(1)/cts.hash: $(BUILD)/$(1)/place.odb $(4) FORCE

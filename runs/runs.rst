@@ -471,3 +471,57 @@ produce the figure.
      - -
      - 7,744
      - top_backend_second.rst
+   * - eco-slice-1
+     - slice
+     - repair on the routed layout, stopped (DRT-1231)
+     - 0.04
+     - -
+     - 10.0
+     - -
+     - -
+     - -
+     - slice_backend_second.rst
+   * - eco-slice-2
+     - slice
+     - repair with the neighbours' nets rerouted, stopped
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - slice_backend_second.rst
+   * - signoff-slice-2
+     - slice
+     - whole sign-off run, final from the routed database
+     - -61.1
+     - -10.5
+     - -19.1
+     - -
+     - 0
+     - 12,460
+     - slice_backend_second.rst
+   * - checks-slice-2
+     - slice
+     - the project's own checks on the final slice
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 12,543
+     - slice_backend_second.rst
+   * - route-top-1
+     - top
+     - detailed route, hold repair only before it
+     - -361.9
+     - -179.4
+     - -95.4
+     - -
+     - 0
+     - 7,744
+     - top_backend_second.rst
+
+The bench, coverage, mutant and trace runs (bench-1 to bench-5, coverage-1,
+mutants-1 to mutants-3, trace-1 and trace-2) are recorded in
+function_checks.rst and bench_throughput.rst.

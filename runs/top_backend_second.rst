@@ -77,3 +77,38 @@ extra iterations with 44 overflow, in a few global cells near the centre pins
 on M2, M4 and M6. The top's logic fills a tenth of its rows, so the top now
 holds back less capacity than the slice (0.30 on M2, 0.25 on M3, 0.2 on M4,
 0.15 on M5, 0.1 on M6 and M7).
+
+``grt-top-4`` routed with no overflow after 5 extra iterations, in 1,010 s,
+with hold repair only (setup WNS -341.7 ps, TNS -142.9 ns, worst hold
+-12.6 ps at the fast corner).
+
+Detailed route
+==============
+
+``route-top-1`` (6 threads) converged to no violation in 3,733 s. Fill and
+the GDS come from the routed database (``FINAL_SOURCE_top=route``), with the
+slice's GDS of ``signoff-slice-2`` merged in. The figures below are the
+flow's own timing on the extracted top with the slice views of the global
+route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - route-top-1
+   * - Setup WNS / TNS, slow (ps)
+     - -361.9 / -179,377.8
+   * - Worst hold, slow / fast (ps)
+     - -9.1 / -95.4
+   * - Cells / area (um2)
+     - 59,502 / 7,744.4
+   * - Violations
+     - 0
+
+.. image:: pictures/top_route.png
+   :width: 600
+
+The picture draws the slices as empty boxes, because KLayout does not find
+``rdm_slice`` in the LEFs it is given. The whole sign-off run of the top was
+started on this layout and had not finished when this record was written;
+flat timing and the IR sum have not been run.

@@ -11,34 +11,37 @@ with eight hardened slices (`rdm_slice`, four 64 x 256 SRAMs each).
 ![routed slice](runs/pictures/slice_route.png)
 
 The figures below come from the RTL of commit d1a22e6, which is the RTL
-freeze, and the flow of commit 91fa5b7, and each names the run that made it
-(records in [runs/](runs/runs.rst)). The design is **not signed off**:
-`signoff` has not given SIGNOFF PASS at either level, and the open items are
-listed in [signoff/pending](signoff/pending).
+freeze, and the flow of commit 7e39e3e with the make defaults of the commit
+that holds this README, and each names the run that made it (records in
+[runs/](runs/runs.rst)). The design is **not signed off**: `signoff` has not
+given SIGNOFF PASS at either level, and the open items are listed in
+[signoff/pending](signoff/pending).
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
 | Sustained throughput | 15.7 G LLR/s (16 LLRs per cycle) | 15.724 G LLR/s, no stall in 4,981 cycles | bench-3, `test=sustained` |
-| Bench runs, both levels | all pass | 12 of 12 pass (`signoff` lock, design, bench) | bench-5 |
+| Bench runs, both levels | all pass | 12 of 12 pass (`signoff` lock, design, bench); the slice's bench also passes on its final netlist | bench-5, signoff-slice-2 |
 | Decoder read latency | 4 cycles, never stalled | exactly 4 in every run | every bench run |
 | Coverage, lines / branches | 90% / 90% | slice 100% / 100%, top 100% / 99.8% (specification RTL) | coverage-1 |
 | Mutants, all / control | 26 of 30 / 14 of 20 | top 28 / 14, slice 29 / 19 (both pass) | mutants-4 |
 | Restructured RTL against specification RTL | same port traces every cycle | equal on the sustained and bank-conflict workloads | trace-2 |
+| Final slice netlist against specification RTL | same port traces every cycle | equal on both workloads | trace-netlist-2 |
 | `COMBINE_LANES` | 16 to 32 | 32 (review case C4) | |
-| Cells, slice | about 22,000 (limit 44,000, 1.5 times for synthesis) | 69,380 after synthesis, 62,230 logic cells (the size check passes); 86,865 routed | place-slice-6, signoff-slice-1 |
-| Cells, top logic | about 15,000 (limit 30,000, 1.5 times for synthesis) | 44,960 after synthesis (the size check passes) | place-top-5, size-top-1 |
-| Slice setup at placement, SS 0.63 V 100 C | within 5% of the period (-51 ps) | WNS -0.5 ps, TNS -0.8 ps in the derived outline (-1.8 ps, -6.4 ps in the old one) | place-slice-6, place-slice-5 |
-| Top setup at placement, SS | within 5% (-51 ps) | WNS -16.8 ps, TNS -0.29 ns in the old die; WNS -67.8 ps, TNS -4.28 ns in the derived die | place-top-5, place-top-6 |
-| Slice utilization | 52% | 52.45% after routing (outline 158.2 x 195.6 um) | checks-slice-1 |
-| SLVT share | at most 32% | slice 9.42% routed, top 10.1% placed | checks-slice-1, place-top-6 |
-| Slice setup and hold, routed, SS and FF | no negative slack | setup WNS -247.6 ps, TNS -39.5 ns (slot-store clock-gate enables); hold 1.5 ps | route-slice-2 |
-| Slice routing | no violation | 16,966 after three router passes | route-slice-2 |
-| Slice bank clock lead, FF | about 40 ps (at least 30) | 38.1 ps; registers spread over 67 ps | checks-slice-1 |
-| Top clock tree and global route | no overflow | setup WNS -259 ps after the tree; global route stopped with 948,434 overflow | cts-top-1, grt-top-1 |
-| Sign-off, slice | SIGNOFF PASS | SIGNOFF FAIL: open on routing, DRC, LVS, setup slack, clock slew, signal slew and the RTL proof; the bench on the final netlist, equivalence, structure, crossings, macros, power (32.5 mW), drop, corners, parasitics, mutants and constraints pass | signoff-slice-1 |
-| Sign-off, top; flat timing; IR sum | SIGNOFF PASS; 3% | not run: the top is not routed | |
+| Cells, slice | about 22,000 (limit 44,000, 1.5 times for synthesis) | 69,380 after synthesis, 62,230 logic cells (the size check passes); 86,726 routed | place-slice-6, signoff-slice-2 |
+| Cells, top logic | about 15,000 (limit 30,000, 1.5 times for synthesis) | 44,960 after synthesis (the size check passes); 59,502 routed | place-top-5, size-top-1, route-top-1 |
+| Slice setup at placement, SS 0.63 V 100 C | within 5% of the period (-51 ps) | WNS -1.9 ps, TNS -10.0 ps | place-slice-8 |
+| Top setup at placement, SS | within 5% (-51 ps) | WNS -52.5 ps, TNS -4.71 ns with the centre logic spread for routing (-2.7 ps packed, which did not route) | place-top-8, place-top-7 |
+| Slice utilization | 52% | 52.06% after routing (outline 170.0 x 183.3 um) | checks-slice-2 |
+| SLVT share | at most 32% | slice 9.84% routed | checks-slice-2 |
+| Slice routing, DRC, LVS | no violation | none; routing converged in seven passes | route-slice-3, signoff-slice-2 |
+| Slice setup and hold, SS and FF | no negative slack | setup WNS -61.1 ps (530 endpoints, slot-store clock-gate enables and the reorder bank); hold -19.1 ps on two endpoints | signoff-slice-2 |
+| Slice bank clock lead, FF | about 40 ps (at least 30) | 41.2 ps | checks-slice-2 |
+| Top global and detailed route | no overflow, no violation | no overflow, no violation | grt-top-4, route-top-1 |
+| Top setup and hold | no negative slack | setup WNS -361.9 ps on the broadcast trunk, hold -95.4 ps at FF (the flow's own timing) | route-top-1 |
+| Sign-off, slice | SIGNOFF PASS | SIGNOFF FAIL: open on setup and hold slack, signal slew and the RTL proof (a tool item); everything else passes, power 33.0 mW | signoff-slice-2 |
+| Sign-off, top; flat timing; IR sum | SIGNOFF PASS; 3% | the top's whole run had not finished at this commit; flat timing and the IR sum not run | |
 
 Cells by unit after synthesis (run place-slice-5 for the slice, place-top-5 for the top):
 
@@ -66,10 +69,12 @@ and stays at 32 because 16 lanes miss the throughput in the aligned case.
 
 The RTL is frozen at commit d1a22e6. From there on an RTL change needs a
 reason from a report, a review or a failing test. The slice outline was
-derived at the freeze from the cell area measured after the clock tree and
-its repair (12,392 um2 at 52% of the core less the banks, with the die at
-6:1): 158.2 x 195.6 um per slice and a die of 1,337.6 x 222.5 um. The
-arithmetic is in the specification's section on the slice outline.
+derived at the freeze from the measured cell area at 52% of the core less the
+banks, with the die at 6:1. The top's global route then showed that a 27 um
+strip cannot carry the top's east-west wiring (grt-top-1), so the strip was
+raised to 55 um and the slice made wider and lower at the same core area:
+170.0 x 183.3 um per slice and a die of 1,431.0 x 238.4 um. The arithmetic
+is in the specification's section on the slice outline.
 
 ## Closed and open
 
@@ -83,37 +88,34 @@ Closed, with the runs that show it:
 - Sustained throughput 15.724 G LLR/s with the decoder reading every slice in
   every cycle (bench-3), and `COMBINE_LANES` = 32.
 - Mutants and coverage pass at both levels (mutants-4).
-- Both levels placed within 5% of the period: the slice at -0.5 ps
-  (place-slice-6), the top at -16.8 ps (place-top-5).
-- The slice routed, filled and streamed to GDS, with views for each corner
-  written one session a corner (route-slice-2); scan chains flushed on its
-  final netlist, and its final netlist proved equal to the synthesized one
-  (signoff-slice-1).
-- Clock-domain crossings at the top listed and passing on the placed top
-  (crossings-top-1); bump sources for the top's drop check generated from
-  its grid.
-- Early sign-off (constraints, exceptions, taps) passes at both levels.
+- The slice routed with no violation, filled and streamed to GDS, with views
+  for each corner written one session a corner (route-slice-3). Its sign-off
+  run passes routing, DRC, LVS, clocks, equivalence, gate-level bench,
+  structure, crossings, macros, grid, power, drop, corners, parasitics, the
+  constraints and mutants (signoff-slice-2).
+- The top routed with no overflow and no violation (grt-top-4, route-top-1),
+  and its GDS holds the slices' GDS.
+- The four-state check runs (xcheck-1), and the final slice netlist gives the
+  specification's port traces (trace-netlist-2).
 
 Open, each with its figure in [signoff/pending](signoff/pending):
 
-- The slice's layout is dirty: 16,966 routing violations after three router
-  passes (mostly end-of-line rules on M2 and M3) and setup WNS -247.6 ps on
-  the slot store's clock-gate enables. The routed-layout repair stage was not
-  run (route-slice-2).
-- The top does not route: with only vertical M7 above the slices, every
-  horizontal top wire must fit into the 27 um strip, and global route stops
-  with 948,434 overflow (grt-top-1). Its broadcast trunk also misses setup by
-  up to 259 ps after the clock tree (cts-top-1). A taller strip needs a wider
-  and lower slice.
-- Without a routed top there is no top GDS, whole top sign-off, flat timing
-  or IR-drop sum.
-- The slice's utilization is 52.45% against 52% after routing
-  (checks-slice-1).
-- The sign-off command's RTL check cannot read the slice's RTL (an inferred
-  memory that the proof reader keeps, and Yosys's own parser rejects package
-  imports).
-- The four-state check cannot run, because Icarus 13 does not compile the
-  reorder bank.
+- Slice timing: setup WNS -61.1 ps and 277 slew misses at SS, which the
+  routed-layout repair fixed before its reroute stopped (eco-slice-1 with
+  DRT-1231, eco-slice-2 stopped), and two hold misses on input ports.
+- The slice's utilization is 52.06% against 52% (checks-slice-2).
+- Top timing: the top's registers are clocked about 200 ps after the slices'
+  registers, each trunk stage over one slice pitch costs about 172 ps, and the
+  slices' broadcast inputs pass hold buffers; setup misses by 362 ps on the
+  trunk. The decoder feed-throughs are kept from hold repair, and miss hold
+  at the fast corner. This needs a new top clock structure and partition
+  budgets (cts-top-3, route-top-1).
+- The top's whole sign-off run, flat timing, the IR-drop sum and the own
+  checks of the top had not finished or not run at this commit.
+- The sign-off command's RTL check cannot read the slice RTL (a tool item:
+  its reader infers memories from three gated register arrays and rejects
+  header package imports); the trace comparison of the final netlist stands
+  in for it.
 
 ## Building and testing
 
@@ -127,7 +129,10 @@ the sign-off command's lock,
 design, bench, coverage and mutant checks at both levels, the slice's flow
 through placement with the floorplan check, and `signoff run --early` at both
 levels. `make signoff` builds both levels to GDS and runs the sign-off command
-and the project's own checks; it takes hours and runs outside CI.
+and the project's own checks; it takes hours and runs outside CI. Its
+defaults are the settings of the runs above: the top's back end reads the
+slice's global-route views, the top's global route repairs hold only, and
+both levels take fill and GDS from the routed database.
 
 Tools the project needs, used where they are installed: the machine's
 sign-off command `signoff` (1.6d), Yosys with `read_slang`, OpenROAD, OpenSTA,
