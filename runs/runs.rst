@@ -521,6 +521,26 @@ produce the figure.
      - 0
      - 7,744
      - top_backend_second.rst
+   * - signoff-top-1
+     - top
+     - whole sign-off run, unfinished at the commit
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - top_backend_second.rst
+   * - flat-timing-1
+     - both
+     - flat timing, first session of four
+     - -801.5
+     - -
+     - -1065.3
+     - -
+     - -
+     - -
+     - top_backend_second.rst
 
 The bench, coverage, mutant and trace runs (bench-1 to bench-5, coverage-1,
 mutants-1 to mutants-3, trace-1 and trace-2) are recorded in

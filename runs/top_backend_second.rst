@@ -112,3 +112,32 @@ The picture draws the slices as empty boxes, because KLayout does not find
 ``rdm_slice`` in the LEFs it is given. The whole sign-off run of the top was
 started on this layout and had not finished when this record was written;
 flat timing and the IR sum have not been run.
+
+Sign-off, first checks
+======================
+
+Run ``signoff-top-1``: ``signoff run signoff/icefield_rdm.toml -j 8`` on the
+routed top with the final slice views, started after the GDS. At this commit
+it had finished these checks, and the rest were still running:
+
+.. code-block:: text
+
+   PASS  lock, size, design, bench (16 of 16)
+   FAIL  structure, equiv, antenna, rtl: each fails only on its stale pending row
+         rtl note: not a full proof: 40 of 21666 compare points rest on 20000 random cycles
+         (u_dispatch.bc_stream[0] and 39 more)
+
+The pending rows of those four were removed. At the top the slices are
+compared as macros, so the RTL check does not meet the slice RTL that its
+reader cannot read.
+
+Flat timing
+===========
+
+Run ``flat-timing-1`` (``scripts/flat_timing.tcl``, both final netlists and
+SPEFs, one slice SPEF for each instance, 4 threads) had finished its first
+session (func, slow) at this commit. The worst setup path across a slice
+boundary runs from ``u_slice2/u_combine/write_result_east[192]`` to
+``scan_out[8]`` with -801.5 ps, and the worst hold path from ``scan_in[9]``
+into ``u_slice2/u_combine/write_result_west[192]`` with -1,065.3 ps. The
+other three sessions, the IR sum and the top's own checks had not run.
