@@ -199,8 +199,8 @@ checks:
 	$(PYTHON) scripts/slvt_share.py $(BUILD)/$(TOP)/6_final.v
 	DB=$(BUILD)/$(SLICE)/6_final.odb $(OPENROAD_RUN) scripts/hold_buffers.tcl
 	DB=$(BUILD)/$(TOP)/6_final.odb $(OPENROAD_RUN) scripts/hold_buffers.tcl
-	LEVEL=$(SLICE) DB=$(BUILD)/$(SLICE)/6_final.odb $(OPENROAD_RUN) scripts/clock_report.tcl
-	LEVEL=$(TOP) DB=$(BUILD)/$(TOP)/6_final.odb $(OPENROAD_RUN) scripts/clock_report.tcl
+	LEVEL=$(SLICE) DB=$(BUILD)/$(SLICE)/6_final.odb SPEF=$(BUILD)/$(SLICE)/6_final.spef $(OPENROAD_RUN) scripts/clock_report.tcl
+	LEVEL=$(TOP) DB=$(BUILD)/$(TOP)/6_final.odb SPEF=$(BUILD)/$(TOP)/6_final.spef $(OPENROAD_RUN) scripts/clock_report.tcl
 	sta -no_init -exit scripts/flat_timing.tcl
 	$(PYTHON) scripts/ir_sum.py
 	scripts/scan_shift_sim.sh $(SLICE) $(BUILD)/$(SLICE)/6_final.v

@@ -541,6 +541,16 @@ produce the figure.
      - -
      - -
      - top_backend_second.rst
+   * - checks-top-1
+     - top
+     - the project's own checks on the final top
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - top_backend_second.rst
 
 The bench, coverage, mutant and trace runs (bench-1 to bench-5, coverage-1,
 mutants-1 to mutants-3, trace-1 and trace-2) are recorded in

@@ -141,3 +141,39 @@ boundary runs from ``u_slice2/u_combine/write_result_east[192]`` to
 ``scan_out[8]`` with -801.5 ps, and the worst hold path from ``scan_in[9]``
 into ``u_slice2/u_combine/write_result_west[192]`` with -1,065.3 ps. The
 other three sessions, the IR sum and the top's own checks had not run.
+
+Later results of the same runs
+==============================
+
+By 17:13 ``signoff-top-1`` had also passed coverage and mutants, and gatesim,
+placement, crossings and grid failed only on their stale pending rows, which
+were removed. ``flat-timing-1`` finished its func sessions: setup -885.0 ps
+and hold -1,065.3 ps at the slow corner, setup -348.8 ps and hold -665.6 ps
+at the fast corner.
+
+Run ``checks-top-1``, the top's commands of ``make checks`` on the final top:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Floorplan and scan
+     - FAIL: 37 chains complete, but the seven ``ring_*`` ports are not on
+       the west edge, since the top's pin placement gives them no constraint
+   * - SLVT share
+     - PASS, 14.02%
+   * - Hold buffers
+     - PASS, 1,008
+   * - Clock report with the final SPEF
+     - PASS as a script, which judges only the banks; it reads the slice
+       clock pins at 2,366 to 7,820 ps and the registers at 614 to 3,111 ps
+       at SS, which the flow's timing of the same layout does not show. Not
+       explained yet.
+   * - Scan flush on the final netlist
+     - FAIL: the Verilator build of the whole top did not finish within the
+       script's 900 s at 2 threads
+
+``make checks`` now gives the clock report each level's final SPEF; the
+first top report, without it, estimated the clock wires at the platform's
+51 ohm/um.
