@@ -145,9 +145,9 @@ other three sessions, the IR sum and the top's own checks had not run.
 Later results of the same runs
 ==============================
 
-By 17:13 ``signoff-top-1`` had also passed coverage and mutants, and gatesim,
-placement, crossings and grid failed only on their stale pending rows, which
-were removed. ``flat-timing-1`` finished its func sessions: setup -885.0 ps
+By 17:25 ``signoff-top-1`` had also passed coverage and mutants, and gatesim,
+placement, crossings, grid and LVS (traced to the pins, the slices not
+checked inside) failed only on their stale pending rows, which were removed. ``flat-timing-1`` finished its func sessions: setup -885.0 ps
 and hold -1,065.3 ps at the slow corner, setup -348.8 ps and hold -665.6 ps
 at the fast corner.
 
@@ -168,8 +168,10 @@ Run ``checks-top-1``, the top's commands of ``make checks`` on the final top:
    * - Clock report with the final SPEF
      - PASS as a script, which judges only the banks; it reads the slice
        clock pins at 2,366 to 7,820 ps and the registers at 614 to 3,111 ps
-       at SS, which the flow's timing of the same layout does not show. Not
-       explained yet.
+       at SS. A timing path report on the same layout and SPEF puts
+       ``u_slice4/clk`` at 620.5 ps and ``u_dispatch/bc_llr[0]`` at
+       967.4 ps, so the script's figures at the top are wrong, and the
+       fault in it has not been found.
    * - Scan flush on the final netlist
      - FAIL: the Verilator build of the whole top did not finish within the
        script's 900 s at 2 threads
