@@ -147,7 +147,11 @@ Later results of the same runs
 
 By 17:25 ``signoff-top-1`` had also passed coverage and mutants, and gatesim,
 placement, crossings, grid and LVS (traced to the pins, the slices not
-checked inside) failed only on their stale pending rows, which were removed. ``flat-timing-1`` finished its func sessions: setup -885.0 ps
+checked inside) failed only on their stale pending rows, which were removed.
+By 17:45 macros and power (each slice counted with the 32.96 mW of its own
+run) had done the same. ``flat-timing-1`` failed in all four sessions; in
+shift mode the worst hold across the slice boundary is -1,049.9 ps (slow)
+and -665.6 ps (fast), from ``scan_in`` ports into slice scan inputs. ``flat-timing-1`` finished its func sessions: setup -885.0 ps
 and hold -1,065.3 ps at the slow corner, setup -348.8 ps and hold -665.6 ps
 at the fast corner.
 
