@@ -183,3 +183,9 @@ Run ``checks-top-1``, the top's commands of ``make checks`` on the final top:
 ``make checks`` now gives the clock report each level's final SPEF; the
 first top report, without it, estimated the clock wires at the platform's
 51 ohm/um.
+
+By 18:08 the drop check had passed as well (on its stale pending row only):
+with the 560 VDD and 725 VSS source points of the bump file, the worst VDD
+drop is 8.85 mV, 1.26% of the supply, against the top's share of 2%. With
+the slice's 0.293% (signoff-slice-2) that is about 1.55% of the 3% limit; the
+project's sum script reads the top's report of a finished run and has not run.
