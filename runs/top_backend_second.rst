@@ -189,3 +189,27 @@ with the 560 VDD and 725 VSS source points of the bump file, the worst VDD
 drop is 8.85 mV, 1.26% of the supply, against the top's share of 2%. With
 the slice's 0.293% (signoff-slice-2) that is about 1.55% of the 3% limit; the
 project's sum script reads the top's report of a finished run and has not run.
+
+By 18:17 these had come in:
+
+.. code-block:: text
+
+   OPEN  parasitics   0 of 3 items passed
+           fail SS: 2136 of 55447 loaded nets have no or partial parasitics: dec_rd_data[0] ...
+   OPEN  electrical   6 of 13 items passed
+           fail slew/func/SS: 446 pins over; worst wire2159/A 0.5351 ns (at most 0.32)
+           fail port_buffers: 2206 ports meet logic with no buffer or pad between: dec_rd_data[0] ...
+   OPEN  slack        16 of 30 items passed
+           fail setup/func/SS: -0.36793 ns, u_dispatch/bc_word[2]$_DFF_P_/QN to u_slice7/bc_word[2];
+                2151 of 13895 endpoints miss, by 191.3 ns in all
+           fail hold/func/FF: -0.095388 ns, core_clear$_SDFF_PN0_/QN to u_counters/range_errors[6]$_SDFF_PP0_/D
+           fail output_hold/func/SS: -0.014672 ns, u_slice4/dec_rd_data[26] to dec_rd_data[1050]; 373 of 2099
+   FAIL  corners      11 of 12 items passed (stale pending row only)
+
+The decoder ports overlap the slices' pins and carry no wire, so extraction
+finds no parasitics on them and the electrical check finds no buffer at the
+ports; both follow from the floorplan's choice of feed-throughs and need a
+short wire and a port buffer in the strip-free south edge, or a port
+placement a little off the slice pins. Clocks, DRC, routing, the SDC checks
+and levels had not reported when this record was written.
+
