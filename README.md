@@ -41,7 +41,7 @@ given SIGNOFF PASS at either level, and the open items are listed in
 | Top global and detailed route | no overflow, no violation | no overflow, no violation | grt-top-4, route-top-1 |
 | Top setup and hold | no negative slack | setup WNS -361.9 ps on the broadcast trunk, hold -95.4 ps at FF (the flow's own timing) | route-top-1 |
 | Sign-off, slice | SIGNOFF PASS | SIGNOFF FAIL: open on setup and hold slack, signal slew and the RTL proof (a tool item); everything else passes, power 33.0 mW | signoff-slice-2 |
-| Sign-off, top; flat timing; IR sum | SIGNOFF PASS; 3% | the top's whole run had not finished at this commit (lock, size, design, bench, structure, equivalence and the RTL check passed); flat timing across the slice boundary -801.5 ps setup and -1,065.3 ps hold in its first session (func, slow); IR sum not run | signoff-top-1, flat-timing-1 |
+| Sign-off, top; flat timing; IR sum | SIGNOFF PASS; 3% | run unfinished at this commit: setup -367.9 ps on the trunk, hold -95.4 ps at FF, 446 slew pins, 2,136 decoder nets without wire or port buffer; lock, size, design, bench, coverage, mutants, structure, equivalence, RTL check, gatesim, placement, crossings, grid, LVS, macros, power, corners and drop (1.26%) pass; flat timing fails in all four sessions (-885.0 ps setup, -1,065.3 ps hold); drop sum about 1.55% from the two runs' figures, sum script not run | signoff-top-1, flat-timing-1 |
 
 Cells by unit after synthesis (run place-slice-5 for the slice, place-top-5 for the top):
 
@@ -110,10 +110,13 @@ Open, each with its figure in [signoff/pending](signoff/pending):
   trunk. The decoder feed-throughs are kept from hold repair, and miss hold
   at the fast corner. This needs a new top clock structure and partition
   budgets (cts-top-3, route-top-1).
-- The top's whole sign-off run had not finished at this commit. Flat timing
-  had finished one of its four sessions and fails (-801.5 ps setup, -1,065.3
-  ps hold across the slice boundary). The IR-drop sum and the top's own
-  checks have not run.
+- The top's whole sign-off run had not finished at this commit; clocks,
+  DRC, routing and the record were still to come. The decoder ports overlap
+  the slices' pins and carry no wire, so they have no parasitics and no port
+  buffer. Flat timing fails in all four sessions (flat-timing-1).
+- The top's own checks: the ring ports are not on the west edge, the scan
+  flush of the whole top timed out, and the clock report script gives wrong
+  figures at the top (checks-top-1).
 - The sign-off command's RTL check cannot read the slice RTL (a tool item:
   its reader infers memories from three gated register arrays and rejects
   header package imports); the trace comparison of the final netlist stands
