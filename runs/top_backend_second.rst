@@ -213,3 +213,9 @@ short wire and a port buffer in the strip-free south edge, or a port
 placement a little off the slice pins. Clocks, DRC, routing, the SDC checks
 and levels had not reported when this record was written.
 
+By 18:27 the clock checks had failed on port skew (140.8 ps at SS on
+``u_snapshot/snap_ack``, 2 of 348 port registers over 50.9 ps) and clock slew
+(110.2 ps at TT, 7 of 5,395 pins over 60 ps), and the SDC, constraint and
+exception checks had passed. DRC, routing, levels and the record were still
+running.
+
