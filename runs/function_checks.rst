@@ -497,6 +497,47 @@ The run took 28 minutes, of which m27 took 900 s and m27_free 608 s.
 Not run: the slice's bench and mutant check with the extended qm6 case, which
 the slice's configuration also runs, and the gate-level bench.
 
+Mutant 27 proved
+----------------
+
+The m27 property alone is not inductive, because the flag that follows the
+flipped bit depends on the state of stages a and b. The proof now carries
+lemmas on that state, proved in the same run and not assumed:
+
+- stage a's ``a_earlier`` agrees with ``a_present`` and ``a_stream``, an own
+  lane is present, and a continuing lane is own and either follows an
+  earlier lane of its stream or finds the stream open;
+- while stream 6 is open, the part that opened it has its last own lane in
+  stream 6 if it is in stage a, has set ``held_update[6]`` if it is in stage
+  b, and has left the flag clear if it has passed stage b;
+- a read of stream 6's held slot by the part in stage a needs ``a_open[6]``,
+  and ``a_open[6]`` holds only with the flag clear or about to be cleared.
+
+Together with the property these are 1-inductive, so the proof moved from
+``abc pdr`` to k-induction (``smtbmc yices``, depth 10). The free run drops
+the part rule and the lemmas, so that it fails on the property itself. Run
+``proofs-m27-1``: ``TIMEOUT=900 tests/proofs/run.sh``, about 6 minutes in all.
+
+.. code-block:: text
+
+   m93_miter: PASS as expected
+   m93_miter_free: FAIL as expected
+   m93_pending: PASS as expected
+   m93_pending_tight: FAIL as expected
+   m105: PASS as expected
+   m105_free: FAIL as expected
+   m27: PASS as expected
+   m27_free: FAIL as expected
+   run.sh: PROOF PASS
+
+Mutant 27 is proved equivalent under the part rule, as 105 is. Without the
+rule the shortest failing trace has seven steps: a part opens stream 6, the
+next part has no lane of stream 6 while it stays open, and a resume then
+reads the held slot. With the rule kept and the flag made to toggle on every
+part, the property fails in step 5, so the property can fail. The part
+rule is met by every bench of the top, so no bench can catch 27, and it
+stays in the mutant count as a survivor.
+
 Revision B
 ==========
 

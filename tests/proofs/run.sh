@@ -17,15 +17,18 @@ cp rtl/*.sv tests/proofs/stubs.sv tests/proofs/arbiter_miter.sv "$build"/
 patch -s -o "$build"/rdm_bank_arbiter_mutant.sv rtl/rdm_bank_arbiter.sv tests/proofs/m93_arbiter_mutant.patch
 patch -s -o "$build"/combine_pending.sv rtl/rdm_combine.sv tests/proofs/m93_combine_pending.patch
 sed 's/pending <= 3.d3);$/pending <= 3'"'"'d2);/' "$build"/combine_pending.sv >"$build"/combine_pending_tight.sv
+# the free runs also drop the proof's lemmas, so that they fail on the
+# property itself and not on a lemma that needs the rule
 for mutant in 27 105; do
   patch -s -o "$build"/reorder_$mutant.sv rtl/rdm_reorder.sv tests/proofs/m${mutant}_reorder.patch
-  sed 's/assume (!stream_open\[s\] || in_has\[s\]);/assume (1);/' "$build"/reorder_$mutant.sv >"$build"/reorder_${mutant}_free.sv
+  sed -e 's/assume (!stream_open\[s\] || in_has\[s\]);/assume (1);/' -e '/^  \/\/ lemmas/,/^  end$/d' \
+    "$build"/reorder_$mutant.sv >"$build"/reorder_${mutant}_free.sv
 done
 
-# name, engine, top, sources, extra read options
+# name, engine, top, sources, extra read options, extra option
 write_sby() {
   {
-    printf '[options]\nmode prove\nmulticlock on\ntimeout %s\n\n[engines]\n%s\n\n[script]\n' "$TIMEOUT" "$2"
+    printf '[options]\nmode prove\nmulticlock on\ntimeout %s\n%s\n\n[engines]\n%s\n\n[script]\n' "$TIMEOUT" "${6:-}" "$2"
     printf 'read_slang %s --top %s %s\n' "$4" "$3" "${5:-}"
     printf 'prep -top %s\nflatten\nsetundef -undriven -anyseq\nsetundef -init -zero\nopt_clean -purge\nrename -enumerate w:$* c:$*\nsplitnets\nopt_clean\n' "$3"
     printf '\n[files]\n'
@@ -39,10 +42,10 @@ write_sby m93_miter "smtbmc yices" arbiter_miter "rdm_pkg.sv rdm_bank_arbiter.sv
 write_sby m93_miter_free "smtbmc yices" arbiter_miter "rdm_pkg.sv rdm_bank_arbiter.sv rdm_bank_arbiter_mutant.sv arbiter_miter.sv" "-G LIMIT_PENDING=0"
 write_sby m93_pending "abc pdr" rdm_combine "$combine combine_pending.sv"
 write_sby m93_pending_tight "abc pdr" rdm_combine "$combine combine_pending_tight.sv"
-for mutant in 27 105; do
-  write_sby m${mutant} "abc pdr" rdm_reorder "$reorder reorder_$mutant.sv"
-  write_sby m${mutant}_free "abc pdr" rdm_reorder "$reorder reorder_${mutant}_free.sv"
-done
+write_sby m105 "abc pdr" rdm_reorder "$reorder reorder_105.sv"
+write_sby m105_free "abc pdr" rdm_reorder "$reorder reorder_105_free.sv"
+write_sby m27 "smtbmc yices" rdm_reorder "$reorder reorder_27.sv" "" "depth 10"
+write_sby m27_free "smtbmc yices" rdm_reorder "$reorder reorder_27_free.sv" "" "depth 10"
 
 # proof, expected verdict
 failed=0

@@ -38,7 +38,7 @@ detour reroute and 9884e6f the top's router options and broadcast stems.
 | Bench runs, both levels | all pass | revision A: top 16 of 16, slice 16 of 16, and top 16 of 16 again on the new slice RTL; revision B on the patched copy: top 16 of 16, slice 15 of 15, and every run fails on revision A's RTL | bench-6, bench-slice-6, mutants-7-top, bench-revb-1, bench-revb-slice-1, bench-revb-on-a-1 | e966fbc, c578488 |
 | Decoder read latency | 4 cycles, never stalled | exactly 4 in every run | every bench run | |
 | Coverage, lines / branches | 90% / 90% | top 99.9% / 99.0% | mutants-6 | e966fbc |
-| Mutants, all / control | 26 of 30 / 14 of 20 | top 29 / 17 on the new slice RTL; survivors 93 and 105 proved equivalent (105 under the part rule), 27 undecided, 98 open | mutants-7-top | c578488 |
+| Mutants, all / control | 26 of 30 / 14 of 20 | top 29 / 18 on the new slice RTL; the survivors 93, 105 and 27 are proved equivalent (105 and 27 under the part rule) | mutants-8-top, proofs-m27-1 | c578488 |
 | Restructured RTL against specification RTL | same port traces every cycle | equal on the sustained and bank-conflict workloads, both revisions | trace-revb, ci | c578488 |
 | Sign-off RTL check, slice | pass | passes on the final netlist of the new synthesis (7 of 7 items) | signoff-slice-4 | 4e726db |
 | `COMBINE_LANES` | 16 to 32 | 32 (review case C4) | | |
@@ -116,8 +116,7 @@ Open, with figures in [signoff/pending](signoff/pending):
   manifest unless `MANIFEST_REVISIONS=A`.
 - Flat timing, the IR sum, the scan flush through all 37 chains and the
   four-state check have not run on the new layouts.
-- Mutant 27 (`held_slot[6]` inverted) survives; its proof times out at
-  900 s. The top bench takes about 56 to 63 s against the 40 s guidance.
+- The top bench takes about 56 to 63 s against the 40 s guidance.
 
 ## RTL freeze
 
