@@ -273,10 +273,7 @@ FINAL_SOURCE_top ?= route
 
 # CTS_REPAIR_slice, GRT_REPAIR_top, ECO_REPAIR_top and so on name the repairs
 # of the clock-tree, global-route and repair stages of each level (setup and
-# hold when unset); the top's global route repairs hold only, since its setup
-# misses by 260 ps on the trunk after the clock tree (cts-top-3) and needs a
-# new top clock structure rather than repair
-GRT_REPAIR_top ?= hold
+# hold when unset); the top's repair stage repairs hold only
 ECO_REPAIR_top ?= hold
 # level template: design, kind, SDC, extra inputs, extra LEFs, extra GDS
 define backend

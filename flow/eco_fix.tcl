@@ -5,6 +5,7 @@ source flow/libs_backend.tcl
 source flow/stage_report.tcl
 source scripts/eco_m2_pins.tcl
 source scripts/eco_place.tcl
+source flow/route_detours.tcl
 set out $::env(OUT_DIR)
 set platform $::env(PLATFORM_DIR)
 set_thread_count $::env(THREADS)
@@ -78,47 +79,9 @@ proc fast_twin {master_name} {
   set twin [[ord::get_db] findMaster ${base}_SL]
   expr {$twin eq "NULL" ? "" : $twin}
 }
-# detoured nets: a global route over twice its pins' half perimeter and
-# 30 um more, measured along the guides that the detailed route followed.
-# The incremental global route of the repair put a few nets of the reorder
-# bank on long detours around cells that were full at the time, and the
-# router kept them; they are routed again below, and setup paths through
-# them are left to that reroute. The wire's own length is a 64-bit figure
-# that the Tcl interface returns as a pointer, so the guides stand in
-proc wire_detours {block} {
-  set dbu [$block getDbUnitsPerMicron]
-  set detours {}
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
-      continue
-    }
-    set xs {}
-    set ys {}
-    foreach iterm [$net getITerms] {
-      lassign [$iterm getAvgXY] found x y
-      if {$found} {
-        lappend xs $x
-        lappend ys $y
-      }
-    }
-    if {[llength $xs] < 2} {
-      continue
-    }
-    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
-      + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    set length 0
-    foreach guide [$net getGuides] {
-      set box [$guide getBox]
-      set length [expr {$length + abs([$box dx] - [$box dy])}]
-    }
-    if {$length > 2 * $span + 30 * $dbu} {
-      dict set detours [$net getName] $net
-      puts [format "fix: detour %s, %.1f um of route for %.1f um" [$net getName] \
-        [expr {$length / double($dbu)}] [expr {$span / double($dbu)}]]
-    }
-  }
-  return $detours
-}
+# detoured nets (flow/route_detours.tcl): the router kept the detours that
+# the incremental global route left, so they are routed again below, and
+# setup paths through them are left to that reroute
 set detours [wire_detours $block]
 puts "fix: [dict size $detours] detoured nets"
 

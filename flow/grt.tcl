@@ -3,6 +3,7 @@ source flow/settings_$::env(KIND).tcl
 source flow/settings_backend.tcl
 source flow/libs_backend.tcl
 source flow/stage_report.tcl
+source flow/route_detours.tcl
 set out $::env(OUT_DIR)
 set platform $::env(PLATFORM_DIR)
 set_thread_count $::env(THREADS)
@@ -17,16 +18,24 @@ if {$::env(KIND) eq "top"} {
 }
 set_dont_use $dont_use
 keep_port_feedthroughs
+set block [ord::get_db_block]
+set detours {}
 
 # layers and capacity
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
 adjust_routing_layers $layer_adjustment $max_signal_layer
-global_route -congestion_iterations $congestion_iterations {*}$grt_timing_options \
+global_route -allow_congestion -congestion_iterations $congestion_iterations {*}$grt_timing_options \
   -congestion_report_file $out/grt_congestion.rpt -verbose
 
-# repair against the routed estimate, twice at most; on the first slice the
-# estimate after the incremental reroute read 155 ps worse than the one that
-# the repair had worked on, so a second round repairs against the new routes
+# repair against the routed estimate, twice at most. The incremental reroute
+# of the repaired nets cannot move the others, and where the cells it reached
+# were full it left nets on long detours (35 in the reorder bank, with
+# GRT-0115), so the slice's estimate read 155 ps worse than the one that the
+# repair had worked on. Where it ends with congestion (GRT-0116), or such a
+# detour carries a setup miss, every net is routed again, and that route may
+# not end with overflow. A full reroute where the incremental one had left
+# neither took the slice to -218.2 ps with 13 such detours (grt-slice-9), so
+# it is not run then.
 for {set round 1} {$round <= 2} {incr round} {
   estimate_parasitics -global_routing
   report_wns -digits 1
@@ -57,25 +66,24 @@ for {set round 1} {$round <= 2} {incr round} {
   }
   detailed_placement
   check_placement
-  set congestion_report $out/grt_congestion_repair_$round.rpt
-  file delete $congestion_report
-  global_route -end_incremental -allow_congestion -congestion_iterations $congestion_iterations \
-    {*}$grt_timing_options -congestion_report_file $congestion_report
-}
-
-# the incremental reroute of the repaired nets cannot move the others, so
-# where it leaves overflow every net is routed again
-set overflow 0
-if {[file exists $congestion_report]} {
-  set report [open $congestion_report]
-  set overflow [regexp {violation type} [read $report]]
-  close $report
-}
-if {$overflow} {
-  puts "overflow after the repair, global route again"
-  grt::clear_route_guides
-  global_route -congestion_iterations $congestion_iterations {*}$grt_timing_options \
-    -congestion_report_file $out/grt_congestion_final.rpt -verbose
+  set congested [catch {global_route -end_incremental -congestion_iterations $congestion_iterations \
+    {*}$grt_timing_options} message]
+  if {$congested && ![string match *GRT-0116* $message]} {
+    error $message
+  }
+  estimate_parasitics -global_routing
+  report_wns -digits 1
+  set detours [late_detours [wire_detours $block grt]]
+  puts "grt: round $round, congestion $congested, [llength $detours] detoured nets on setup misses after the incremental reroute"
+  if {$congested || [llength $detours]} {
+    grt::clear_route_guides
+    global_route -congestion_iterations $congestion_iterations {*}$grt_timing_options \
+      -congestion_report_file $out/grt_congestion_$round.rpt -verbose
+    estimate_parasitics -global_routing
+    report_wns -digits 1
+    set detours [late_detours [wire_detours $block grt]]
+    puts "grt: round $round, [llength $detours] detoured nets on setup misses after the full reroute"
+  }
 }
 
 estimate_parasitics -global_routing
@@ -83,4 +91,4 @@ write_stage_timing grt
 report_wns -digits 1
 report_tns -digits 1
 write_db $out/grt.odb
-write_stage_summary grt $start overflow 0
+write_stage_summary grt $start overflow 0 late_detours [llength $detours]

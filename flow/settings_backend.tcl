@@ -84,11 +84,14 @@ set min_signal_layer M2
 # the top's broadcast trunk fills M4 in the strip, and global route detoured
 # the top's clock nets there by up to 180 ps a leaf, so they start at M5
 set min_clock_layer [dict get {slice M4 top M5} $::env(KIND)]
-# the top's global route assigns the layers of its most critical nets by
-# their resistance. Without it 39% of the broadcast trunk's wire went on M2,
-# where a 91 um stage took 96 to 111 ps at SS against 82 ps on M4
-# (trunk-top-1). The router has no layer range for single signal nets.
-set grt_timing_options [dict get {slice {} top {-resistance_aware -critical_nets_percentage 30}} $::env(KIND)]
+# global route assigns the layers of the most critical nets by their
+# resistance and routes them first. Without it 39% of the top's broadcast
+# trunk went on M2, where a 91 um stage took 96 to 111 ps at SS against
+# 82 ps on M4 (trunk-top-1). On the slice's global route, a full reroute
+# this way read -10.6 ps with one detoured net on a setup miss, against
+# -241.5 ps and 112 detoured nets without it (grt-probe-1, grt-probe-2).
+# The router has no layer range for single signal nets.
+set grt_timing_options {-resistance_aware -critical_nets_percentage 30}
 # capacity held back by layer; the first detailed route of the slice left most
 # of its end-of-line and spacing violations on M2 to M4 while M6 carried 16%,
 # so the lower layers give up more; with 0.45 and 0.35 on M2 and M3 the
@@ -108,7 +111,9 @@ proc adjust_routing_layers {adjustments top} {
     }
   }
 }
-set congestion_iterations 20
+# the slice's first timing-driven global route ended with 3 overflow after
+# 20 iterations (grt-slice-8)
+set congestion_iterations 50
 # ROUTE_END_ITER caps the detailed router's passes for a first, dirty layout
 set route_end_iteration [expr {[info exists ::env(ROUTE_END_ITER)] ? $::env(ROUTE_END_ITER) : 64}]
 

@@ -1131,6 +1131,76 @@ produce the figure.
      - -
      - -
      - ci_time.rst
+   * - grt-probe-1
+     - slice
+     - full global reroute of grt-slice-7's database without the timing options: 112 detoured nets
+     - -241.5
+     - -26.04
+     - 7.8
+     - 0
+     - -
+     - 12,688
+     - slice_closure.rst
+   * - grt-probe-2
+     - slice
+     - the same reroute with -resistance_aware -critical_nets_percentage 30: 46 detoured nets, one on a setup miss
+     - -10.6
+     - -0.021
+     - 6.0
+     - 0
+     - -
+     - 12,688
+     - slice_closure.rst
+   * - grt-top-12
+     - top
+     - global route of grt-top-11's clock tree with setup and hold repair (was hold only), scratch folder
+     - -12.8
+     - -0.125
+     - -1.7
+     - 0
+     - -
+     - 8,110
+     - top_trunk.rst
+   * - grt-slice-8
+     - slice
+     - global route with the timing options on cts-slice-9; stopped by GRT-0116, 3 overflow after 20 iterations
+     - -
+     - -
+     - -
+     - 3
+     - -
+     - -
+     - slice_closure.rst
+   * - grt-slice-9
+     - slice
+     - global route with the timing options, a full reroute after every repair round; 13 detoured nets on setup misses, route stopped
+     - -218.2
+     - -5.74
+     - 10.1
+     - 0
+     - -
+     - 12,690
+     - slice_closure.rst
+   * - grt-slice-10
+     - slice
+     - global route with the timing options; full reroute only after congestion or a detour on a setup miss, neither seen
+     - -5.5
+     - -0.006
+     - 10.1
+     - 0
+     - -
+     - 12,639
+     - slice_closure.rst
+   * - proofs-m27-1
+     - top
+     - tests/proofs/run.sh with the lemmas of mutant 27: 8 of 8 verdicts as expected, 27 proved
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - function_checks.rst
 
 The bench, coverage, mutant and trace runs (bench-1 to bench-5, coverage-1,
 mutants-1 to mutants-3, trace-1 and trace-2) are recorded in

@@ -673,6 +673,97 @@ No whole run has read the layout of ``fix-slice-6``.
 
 The routed layout of ``route-slice-5``, before the closure stage.
 
+Global route without detours on the critical nets
+-------------------------------------------------
+
+The setup miss of ``partial-slice-7`` sits on a net that global route had
+left on a detour. The stage's check for a full reroute read a congestion
+report that the incremental route never writes, so that reroute never ran.
+The detours were measured along the guides (``flow/route_detours.tcl``,
+shared with the closure stage): a net whose guides are over twice its pins'
+half perimeter and 30 um more. On the database of ``grt-slice-7`` this finds
+the same 35 nets as the closure stage, and two of them carry a setup miss at
+the global-route estimate. Two full reroutes of that database in scratch
+folders compare the router's modes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Reroute
+     - Detoured nets
+     - On a setup miss
+     - WNS / TNS, SS (ps / ns)
+     - Route time
+   * - grt-slice-7
+     - incremental after the repair
+     - 35
+     - 2
+     - -244.7 / -0.95
+     - 
+   * - grt-probe-1
+     - full, as the stage had it
+     - 112
+     - not counted
+     - -241.5 / -26.04
+     - 11 min 31 s
+   * - grt-probe-2
+     - full, ``-resistance_aware -critical_nets_percentage 30``
+     - 46
+     - 1 (-10.6 ps)
+     - -10.6 / -0.02
+     - 16 min 2 s
+
+The timing-driven mode routes the critical nets first and assigns their
+layers by resistance, which the top already used for its trunk. It is now
+the global route of both levels. Its first route of the slice ended with
+3 overflow after 20 iterations (``grt-slice-8``, GRT-0116), and it needed 21,
+so the limit is now 50.
+
+``grt-slice-9`` ended every repair round with a full reroute. After round 1
+the incremental reroute left congestion and 28 detoured nets on setup misses,
+and the full reroute left 15 and read -180.8 ps. Round 2's repair then gave
+an incremental reroute without congestion and without a detour on a miss, but
+the full reroute after it read -218.2 ps (TNS -5.74 ns) with 13 such detours,
+so the stage ended worse than before. Its detailed route was stopped. The
+stage now routes everything again only where the incremental reroute ends
+with congestion (the router's own GRT-0116, which is now allowed to stop the
+incremental route and is caught) or leaves a detour on a setup miss.
+
+``grt-slice-10`` (``make views-slice THREADS=8``, 2,327 s) ran that stage on
+the same clock tree (``cts-slice-9``). Without ``-allow_congestion`` the
+incremental reroute of round 1 ended without congestion and without a
+detour on a setup miss, so neither the full reroute nor round 2 ran.
+
+.. code-block:: text
+
+   wns max -22.4
+   wns max -5.5
+   grt: round 1, congestion 0, 0 detoured nets on setup misses after the incremental reroute
+   summary stage grt time_s 2327 setup_wns_slow -5.5 setup_tns_slow -5.5 hold_worst_slow 25.6 ... cells 85170 area_um2 12639.4 overflow 0 late_detours 0
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - grt-slice-7
+     - grt-slice-10
+   * - Setup WNS / TNS, SS (ps)
+     - -244.7 / -946.6
+     - -5.5 / -5.5
+   * - Worst hold, SS / FF (ps)
+     - 26.2 / 10.0
+     - 25.6 / 10.1
+   * - Detoured nets on setup misses
+     - 2 (35 in all)
+     - 0
+   * - Cells / area (um2)
+     - 85,430 / 12,688.0
+     - 85,170 / 12,639.4
+   * - Stage time (s)
+     - 3,090
+     - 2,327
+
 Not run
 =======
 
