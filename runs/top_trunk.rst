@@ -268,6 +268,27 @@ Its detailed route (``route-top-3``, 5 threads) was stopped at 30% of the
 router's first pass, at 8.9 GB, to keep the machine's memory for the
 slice's closure stage and a sign-off run beside it.
 
+Setup repair at global route
+----------------------------
+
+The path of ``grt-top-11`` was read again on its database at the
+global-route estimate. Its 67.7 ps between launch and capture clock are
+not a skew of the tree. Without derates the register columns' mean
+arrivals lie between 576.7 and 587.7 ps, and the two registers' columns
+differ by 5 ps in the capture's favour. The difference is the 5% derate on
+the 267 ps of tree below their last common buffer (``clock_register_3``),
+less 39.1 ps of reconvergence credit. The data path itself is 988 ps
+against a 1,017.2 ps period, with five BUFx2 of synthesis in series inside
+the walker, and global route repaired hold only, a setting kept from the
+time when the trunk missed by 260 ps.
+
+``grt-top-12`` ran the global-route stage on the same clock tree in a
+scratch folder with setup and hold repair (4 threads, 941 s), with the
+stage as it stood between ``grt-slice-8`` and ``grt-slice-9``. Setup went
+from -54.3 to -12.8 ps (TNS -3.28 to -0.12 ns), hold at FF from -0.4 to
+-1.7 ps, with no overflow, no detoured net and 8,110.1 um2. The top's global
+route now repairs setup too.
+
 What is open
 ============
 
