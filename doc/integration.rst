@@ -182,12 +182,12 @@ corner, from the clock port of the level, on the final SPEF.
      - 651.4 to 1,055.2
 
 All rows but the first come from run checks-top-2, which also read the slice
-views of the first row. The slice's final layout of the new synthesis
-(fix-slice-5) clocks its 12,189 registers 318.1 to 421.1 ps behind the
-``clk`` pin at SS (mean 369.3 ps), 251.5 to 325.1 ps at TT (mean 284.3 ps)
-and 212.6 to 287.2 ps at FF (mean 237.2 ps), without derates, as its views
-give them (``rdm_slice_insertion_*.txt`` beside the Liberty views). The
-sign-off clock checks pass on that layout (signoff-slice-4). The banks inside a slice are clocked 41.2 ps ahead of
+views of the first row. The slice's final layout (fix-slice-7) clocks its
+12,189 registers 338.5 to 416.6 ps behind the ``clk`` pin at SS (mean
+378.9 ps), 256.3 to 317.5 ps at TT (mean 287.7 ps) and 210.0 to 266.1 ps at
+FF (mean 236.3 ps), without derates, as its views give them
+(``rdm_slice_insertion_*.txt`` beside the Liberty views). The sign-off clock
+checks pass on that layout (signoff-slice-6). The banks inside a slice are clocked 41.2 ps ahead of
 the registers that drive them at FF, with parasitics estimated from placement
 (checks-slice-2).
 
@@ -325,10 +325,10 @@ pitch.
      - Static drop
      - Run
    * - ``rdm_slice``
-     - route-slice-4
-     - 34.3
-     - 0.254% of 1%
-     - signoff-slice-3
+     - fix-slice-7
+     - 34.1
+     - 0.26% of 1% (1.83 mV)
+     - signoff-slice-6
    * - ``icefield_rdm``, slices included
      - route-top-1
      - 283.8
@@ -536,15 +536,14 @@ Open items
 
 The items below come from the sign-off's pending list and the run records.
 
-- Slice timing. Setup misses by 39.0 ps at SS on 6 endpoints and 7 pins
-  exceed the slew limit at SS, on one net of the reorder bank left on a
-  detour by global route; hold misses by 8.9 ps at SS on lane-gated
-  registers (signoff-slice-4). The closure stage's corrected run
-  (fix-slice-6) clears the hold and reads setup -65.0 ps in the flow's view.
-- Slice utilization is 52.71% against 52% (checks-slice-4).
-- Top timing. The reworked top with its designed clock tree is not routed.
-  At global route on the final slice views it misses setup by 54.3 ps at SS
-  and hold by 0.4 ps at FF (grt-top-11). The routed top of route-top-2
+- Slice timing. Setup misses by 74.5 ps at SS on 13 endpoints and 6 pins
+  exceed the slew limit at SS, worst 473.5 ps, on one net of ten loads in
+  the reorder bank whose BUFx2 driver the closure stage cannot size up.
+  Hold is met at every corner (signoff-slice-6).
+- Slice utilization is 52.47% against 52% (checks-slice-5).
+- Top timing. The reworked top with its designed clock tree is not yet
+  routed on the final slice views. At global route it misses setup by
+  15.4 ps at SS and hold by 8.2 ps at FF (grt-top-13). The routed top of route-top-2
   missed setup by 416.6 ps at SS and 102.2 ps at TT, hold by
   71.9 ps at SS from ``scan_in`` into the slices and 40.9 ps at FF, and 277
   pins exceed the slew limit at SS (partial-top-4). Port skew is 76.9 ps

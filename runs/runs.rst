@@ -1191,6 +1191,96 @@ produce the figure.
      - -
      - 12,639
      - slice_closure.rst
+   * - route-slice-6
+     - slice
+     - detailed route of grt-slice-10, no violation
+     - -57.4
+     - -1.07
+     - 6.1
+     - -
+     - 0
+     - 12,639
+     - slice_closure.rst
+   * - fix-slice-7
+     - slice
+     - closure stage: 1,015 cells to SLVT, 35 delay cells, 1,130 nets rerouted; worst on a detoured net of ten loads
+     - -74.5
+     - -0.371
+     - 6.6
+     - -
+     - 0
+     - 12,642
+     - slice_closure.rst
+   * - checks-slice-5
+     - slice
+     - project checks on fix-slice-7's final layout: utilization 52.47% fails, floorplan, SLVT 15.09%, hold buffers and clock report pass
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 12,642
+     - slice_closure.rst
+   * - signoff-slice-5
+     - slice
+     - whole run on fix-slice-7, stopped: make views-slice had not streamed the new GDS, so LVS read the old one
+     - -74.5
+     - -0.371
+     - met
+     - -
+     - -
+     - 12,642
+     - slice_closure.rst
+   * - route-top-probe-1
+     - top
+     - detailed route of grt-top-12 in a scratch folder, 4 threads, stopped after 3 h 20 min in its 18th pass
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - top_trunk.rst
+   * - place-top-10
+     - top
+     - placement from committed files after the flow settings changed
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 7,666
+     - top_trunk.rst
+   * - grt-top-13
+     - top
+     - clock tree and global route on the views of fix-slice-7, setup and hold repair
+     - -15.4
+     - -0.164
+     - -8.2
+     - 0
+     - -
+     - 8,104
+     - top_trunk.rst
+   * - rmbuf-probe-1
+     - slice
+     - remove_buffers on the database ahead of placement, scratch session: 7,567 buffers, 551.9 um2 out
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 10,226
+     - slice_closure.rst
+   * - signoff-slice-6
+     - slice
+     - whole sign-off run of fix-slice-7's final layout, --record; OPEN on slack and electrical, 26 pass, hold met at every corner
+     - -74.5
+     - -0.371
+     - met
+     - -
+     - 0
+     - 12,559
+     - slice_closure.rst
    * - proofs-m27-1
      - top
      - tests/proofs/run.sh with the lemmas of mutant 27: 8 of 8 verdicts as expected, 27 proved

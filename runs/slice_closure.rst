@@ -764,6 +764,101 @@ detour on a setup miss, so neither the full reroute nor round 2 ran.
      - 3,090
      - 2,327
 
+Detailed route and closure on that global route
+-----------------------------------------------
+
+The same command went on from ``grt-slice-10``. The detailed route
+(``route-slice-6``, 2,197 s against 4,150 s for ``route-slice-5``) ended with
+no violation and read setup -57.4 ps (TNS -1.07 ns) at SS, hold +22.0 ps at
+SS and +6.1 ps at FF. Eleven nets of its guides are over the detour limit,
+none of them on a setup miss at global route.
+
+The closure stage (``fix-slice-7``, 1,066 s) swapped 1,015 cells to SLVT,
+added 35 delay cells and routed 1,130 nets again: the 11 detoured nets, the
+1,049 nets on split M2 pins near them, and the nets of the new cells. It
+ended with no routing violation, hold met in the flow's view and setup
+-74.5 ps (TNS -370.7 ps). The final stage took 246 s, and the views put the
+slice's registers 338.5 to 416.6 ps behind its clock pin at SS (mean 378.9
+ps), 256.3 to 317.5 ps at TT and 210.0 to 266.1 ps at FF.
+
+The worst path now runs through ``u_reorder/_35907_``, a net of ten loads
+driven by a BUFx2 of the placement's repair, which global route had left
+just over the detour limit (122.0 um of guides for 44.1 um of pins, against
+the limit of 118.2 um) and which was not on a setup miss at the estimate.
+After the closure stage's reroute it carries 46.5 fF, and its far loads see
+up to 473.5 ps of slew:
+
+.. code-block:: text
+
+     10   19.9   61.5   67.6  903.4 v u_reorder/_60546_/Y (BUFx3_ASAP7_75t_SL)
+     10   46.5  196.6   70.3  973.6 v u_reorder/_76880_/Y (BUFx2_ASAP7_75t_SL)
+      1    0.8   31.2  273.3 1246.9 v u_reorder/_79633_/Y (AO222x2_ASAP7_75t_R)
+   ...
+                             -74.5   slack (VIOLATED)
+
+The closure stage changes flavours only, so it cannot size that driver up.
+A stage that sizes up the drivers of the worst nets, with their cells
+placed again into the fill as the delay cells are, is the next step. It
+has not been written.
+
+Run ``signoff-slice-6``: ``signoff run signoff/rdm_slice.toml -j 6
+--record`` on the final layout, 28 min. SIGNOFF OPEN with 26 checks passing,
+among them LVS, DRC, routing, clocks, power (34.1 mW), drop (1.83 mV),
+gatesim, bench and mutants, and every hold item at every corner. A first
+whole run (``signoff-slice-5``) was stopped, because ``make views-slice``
+does not stream the GDS and its LVS had read the previous layout's; the
+GDS was streamed on its own (``make build/rdm_slice/6_final.gds``) before
+this run.
+
+.. code-block:: text
+
+   OPEN  slack        35 of 36 items passed, 839 s
+         fail setup/func/SS: -0.074525 ns (at least 0), u_reorder/b_stream[29]$_DFF_P_/QN to u_reorder/c_row_high[94]$_DFF_P_/D; 13 of 26073 endpoints miss, by 0.3707 ns in all
+   OPEN  electrical   7 of 13 items passed, 833 s
+         fail slew/func/SS: 6 pins over; worst u_reorder/_80063_/B2 0.4735 ns (at most 0.32)
+   SIGNOFF OPEN rdm_slice (not signed off): 26 passed; open: slack, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - signoff-slice-4 (fix-slice-5)
+     - partial-slice-7 (fix-slice-6)
+     - signoff-slice-6 (fix-slice-7)
+   * - Setup WNS, SS (ps)
+     - -39.0 on 6 endpoints
+     - -65.0 on 12
+     - -74.5 on 13
+   * - Worst hold, SS / TT / FF (ps)
+     - -8.9 / -2.7 / -1.9
+     - met
+     - met
+   * - Pins over the slew limit, SS (worst, ps)
+     - 7 (335.0)
+     - 7 (334.6)
+     - 6 (473.5)
+   * - Cell area, sign-off's count (um2)
+     - 12,616.8
+     - not recorded
+     - 12,558.7
+
+.. image:: pictures/slice_route_6.png
+   :width: 400
+
+The routed layout of ``route-slice-6`` (``scripts/layout_image.py`` at 800
+pixels), before the closure stage.
+
+The project's checks on the final layout (``checks-slice-5``) read a
+utilization of 52.47% against 52% (52.71% before), an SLVT share of
+15.09%, no hold buffer on a bank input and a clean floorplan check.
+
+Of the 12,641.6 um2 of cells, 556.5 um2 are 7,562 buffers that synthesis
+put in and that no stage takes out. On the database ahead of placement
+(``rmbuf-probe-1``, scratch session), ``remove_buffers`` takes out 7,567
+buffers, from 71,859 cells and 10,777.9 um2 to 64,292 cells and
+10,226.0 um2. Placement's repair would put some back where slew needs them.
+The flow has not been run that way.
+
 Not run
 =======
 

@@ -289,6 +289,28 @@ from -54.3 to -12.8 ps (TNS -3.28 to -0.12 ns), hold at FF from -0.4 to
 -1.7 ps, with no overflow, no detoured net and 8,110.1 um2. The top's global
 route now repairs setup too.
 
+On the final views of fix-slice-7
+---------------------------------
+
+``route-top-probe-1`` routed ``grt-top-12`` in detail on 4 threads in a
+scratch folder. After 3 h 20 min it was in its 18th pass with 547
+violations left, and it was stopped to make room for the top's own run.
+
+``make final-top THREADS=8 ROUTE_THREADS=8`` then rebuilt the top from its
+placement (``place-top-10``, 10.3% of the rows, 7,666.3 um2), since the flow
+settings had changed, on the views of the slice's layout of ``fix-slice-7``
+(register insertion 378.9 ps at SS). The clock tree (``cts-top-10``, 214 s)
+read -41.3 ps, and the global route (``grt-top-13``, 511 s) -15.4 ps with
+TNS -164.3 ps, hold +23.4 ps at SS and -8.2 ps at FF, no overflow, no
+detour on a setup miss, 64,037 cells and 8,103.8 um2. Hold repair left 20
+endpoints short of its margin (RSZ-0064), with 6,371 nets of the broadcast
+trunk held from it. The worst hold path at FF runs from
+``u_dispatch/bc_word[61]`` through two trunk stages into
+``u_slice2/bc_word[61]``, whose view asks 170.6 ps of hold there, and ends
+at -8.2 ps. It sits on one of those held trunk nets, which only the clock
+tree stage gives delay taps. The detailed route (``route-top-4``) was
+running when this was written.
+
 What is open
 ============
 

@@ -1,5 +1,5 @@
 # KLayout script: render a DEF with its LEFs to a PNG.
-# klayout -zz -r scripts/layout_image.py -rd layout=IN.def -rd lefs="A.lef B.lef" -rd png=OUT.png
+# klayout -zz -r scripts/layout_image.py -rd layout=IN.def -rd lefs="A.lef B.lef" -rd png=OUT.png [-rd width=PIXELS]
 import pya
 
 options = pya.LoadLayoutOptions()
@@ -14,6 +14,6 @@ view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 
 box = view.active_cellview().cell.dbbox()
-width = 2000
+width = int(globals().get("width", 2000))
 height = max(200, int(width * box.height() / box.width()))
 view.save_image(png, width, height)

@@ -9,7 +9,7 @@ combined. It is built in ASAP7 at 983.04 MHz as one top level (`icefield_rdm`,
 1,431.0 x 238.4 um) with eight hardened slices (`rdm_slice`, 170.0 x 183.3
 um, four 64 x 256 SRAMs each).
 
-<img src="runs/pictures/slice_route_flat.png" width="300" alt="routed slice, route-slice-5">
+<img src="runs/pictures/slice_route_6.png" width="300" alt="routed slice, route-slice-6">
 
 Two revisions are delivered. Revision A clips every soft value to -128 to
 127. Revision B, for decoders that store sign-magnitude LLRs, clips to -127
@@ -30,7 +30,8 @@ registered lane-gate enables. Flow commits: 7e39e3e built the first routed
 slice, 5f27fde the reworked top, 287fcff the slice's closure flow,
 757634f the top's designed clock tree, 60e995b the slice's synthesis with
 the slot store mapped into the reorder bank, 4e726db the closure stage's
-detour reroute and 9884e6f the top's router options and broadcast stems.
+detour reroute, 9884e6f the top's router options and broadcast stems, and
+c201878 the timing-driven global route of both levels.
 
 | Target | Specification | Measured | Run | Commit |
 | --- | --- | --- | --- | --- |
@@ -42,14 +43,14 @@ detour reroute and 9884e6f the top's router options and broadcast stems.
 | Restructured RTL against specification RTL | same port traces every cycle | equal on the sustained and bank-conflict workloads, both revisions | trace-revb, ci | c578488 |
 | Sign-off RTL check, slice | pass | passes on the final netlist of the new synthesis (7 of 7 items) | signoff-slice-4 | 4e726db |
 | `COMBINE_LANES` | 16 to 32 | 32 (review case C4) | | |
-| Cells, slice | about 22,000 (limit 44,000, 1.5 times for synthesis) | 71,859 after synthesis (64,290 buffers and ties aside, size check passes), 85,624 in the final layout | signoff-slice-4, fix-slice-5 | 4e726db |
+| Cells, slice | about 22,000 (limit 44,000, 1.5 times for synthesis) | 71,859 after synthesis (64,290 buffers and ties aside, size check passes), 85,205 in the final layout | signoff-slice-4, fix-slice-7 | 4e726db, c201878 |
 | Cells, top logic | about 15,000 (limit 30,000) | 44,960 after synthesis; 64,858 after global route | place-top-5, grt-top-10 | 757634f |
-| Slice utilization | 52% | 52.71% in the final layout (53.11% before the synthesis change) | checks-slice-4 | 4e726db |
-| Slice routing | no overflow, no violation | no violation after detailed route and after the closure stage's reroute; 35 nets on detours from the incremental global route | route-slice-5, fix-slice-5 | 4e726db |
-| Slice setup and hold, SS and FF | no negative slack | setup -65.0 ps at SS on 12 endpoints, all through one net left on a detour by global route; hold met at every corner (partial-slice-7, layout of fix-slice-6). The whole run of the previous layout read setup -39.0 ps and hold -8.9 ps at SS, from clock buffers that the closure stage had swapped by mistake (signoff-slice-4) | partial-slice-7, signoff-slice-4 | 8ea245e, 4e726db |
-| Sign-off, slice | SIGNOFF PASS | SIGNOFF OPEN: 26 checks pass (size, RTL check, equivalence, DRC, LVS, routing, clocks, power 34.3 mW, drop, gatesim, bench, mutants, die-area goal among them), open on slack and electrical (7 pins over the 320 ps slew limit at SS, worst 335.0 ps) | signoff-slice-4 | 4e726db |
+| Slice utilization | 52% | 52.47% in the final layout (52.71% and 53.11% before) | checks-slice-5 | c201878 |
+| Slice routing | no overflow, no violation | no overflow, and no violation after detailed route and after the closure stage's reroute; 11 nets over the detour limit after global route, none on a setup miss there (35 before) | grt-slice-10, route-slice-6, fix-slice-7 | c201878 |
+| Slice setup and hold, SS and FF | no negative slack | setup -74.5 ps at SS on 13 endpoints, through one ten-load net of the reorder bank whose BUFx2 driver the closure stage cannot size up; hold met at every corner (signoff-slice-6). Global route now reads -5.5 ps (from -244.7 ps) and detailed route -57.4 ps (from -327.9 ps) | signoff-slice-6, grt-slice-10, route-slice-6 | c201878 |
+| Sign-off, slice | SIGNOFF PASS | SIGNOFF OPEN: 26 checks pass (size, RTL check, equivalence, DRC, LVS, routing, clocks, power 34.1 mW, drop, gatesim, bench, mutants, die-area goal among them), open on slack (-74.5 ps) and electrical (6 pins over the 320 ps slew limit at SS, worst 473.5 ps) | signoff-slice-6 | c201878 |
 | Top clock tree | balanced against the slices' registers | after global route: top registers 605 to 785 ps at SS, slice pins within 51.7 ps, top registers 199.9 ps ahead of the slices' register mean (grt-top-10); the register tree's columns end about 80 ps apart at SS (trunk-top-7) | grt-top-10, trunk-top-7 | 757634f, 9884e6f |
-| Top setup and hold | no negative slack | after global route on the final slice views: setup -54.3 ps (TNS -3.28 ns), worst between register columns of `u_lane_tags` and the lane walkers, hold +23.4 ps at SS and -0.4 ps at FF; broadcast trunk and status return met (trunk-top-7); the detailed route (route-top-3) was stopped for memory | grt-top-11, trunk-top-7 | 9884e6f |
+| Top setup and hold | no negative slack | after global route on the views of fix-slice-7, with setup repair there: setup -15.4 ps (TNS -0.16 ns), hold +23.4 ps at SS and -8.2 ps at FF; the detailed route (route-top-4) was running when these figures were written | grt-top-13 | 24cf3bd |
 | Sign-off, top | SIGNOFF PASS | the last whole run (first routed top) failed on slack, slew, clocks, parasitics and levels, with 24 checks passing, DRC and LVS among them | signoff-top-3 | 93172fa |
 | Revision B slice ECO | at most 300 cells added or moved | 256 added, 0 moved, routed clean on revision A's earlier final layout (route-slice-4); not yet redone on the new layout, whose ECO run was killed for memory (eco-revb-6) | eco-revb-5 | 1e27731 |
 | Sign-off, revision B slice | SIGNOFF PASS | SIGNOFF FAIL: 27 checks pass, frozen, equivalence against the patched RTL, the ECO goal (256 of 300), bench on the patched copy, DRC, LVS and electrical among them; open on revision A's slack; size (67,494 cells) fails, and record, because the run was not recorded | signoff-revb-slice-1 | 1e27731 |
@@ -74,10 +75,10 @@ Closed, with the runs that show it:
   against 66,000, and the size, RTL and equivalence checks pass on the
   final netlist (slice_size.rst, signoff-slice-4).
 - The slice's whole sign-off run passes 26 checks, DRC, LVS, routing,
-  clocks, power (34.3 mW), drop, gatesim, bench and mutants among them; the
-  input-port hold misses of signoff-slice-3 are closed by the closure stage
-  on the routed layout, which times each mode and corner in a session of
-  its own, as sign-off does (signoff-slice-4).
+  clocks, power (34.1 mW), drop, gatesim, bench and mutants among them, and
+  every hold item at every corner (signoff-slice-6, layout of fix-slice-7).
+  The closure stage on the routed layout times each mode and corner in a
+  session of its own, as sign-off does.
 - The top's broadcast trunk and status return meet setup at global route,
   with resistance-aware layer assignment for the critical nets, sized stem
   drivers and the credit registers on the late status clock; the top's
@@ -88,27 +89,29 @@ Closed, with the runs that show it:
   signoff-revb-slice-1).
 - Top mutant 101 is killed by 1,024 rejected blocks; CI runs its jobs side
   by side and fails on a failed package install.
+- The top's surviving mutants 93, 105 and 27 are proved equivalent by
+  proofs of their modules, 105 and 27 under the top's part rule
+  (function_checks.rst, proofs-m27-1).
 
 Open, with figures in [signoff/pending](signoff/pending):
 
-- The slice misses setup by 39.0 ps on 6 endpoints and slew by 15 ps on 7
-  pins at SS (signoff-slice-4). Both sit on one net of the reorder bank that
-  global route's incremental reroute left on a detour (57 um of pins, 204 um
-  of route). The stage's check for overflow after the incremental reroute
-  reads a report that the incremental route does not write, so the full
-  reroute never ran; that check is the next fix. The hold misses of
-  signoff-slice-4 (-8.9 ps at SS) came from clock buffers that the closure
-  stage swapped by mistake; the corrected stage (fix-slice-6) clears them
-  and sign-off's slack check on its layout passes every hold item and reads
-  setup -65.0 ps on 12 endpoints through the same net (partial-slice-7);
-  no whole run has read that layout.
-- The slice's utilization is 52.71% against 52% (checks-slice-4).
-- The top is not routed with its designed clock tree: after global route
-  on the final slice views, setup -54.3 ps between register columns of the
-  top's own tree, which end about 80 ps apart, and hold -0.4 ps at FF
-  (grt-top-11). Its detailed route (route-top-3) was stopped for memory.
-  The last whole sign-off run of the top is of the first routed top
-  (signoff-top-3).
+- The slice misses setup by 74.5 ps on 13 endpoints and slew on 6 pins at
+  SS, worst 473.5 ps (signoff-slice-6, layout of fix-slice-7). Both sit on
+  one net of ten loads in the reorder bank, driven by a BUFx2, which global
+  route left just over the detour limit and the closure stage's reroute
+  lengthened. The closure stage changes flavours only, so a stage that
+  sizes up such drivers is the next step. The global route itself is
+  closed: it routes the critical nets first and routes everything again
+  after congestion or a detour on a miss, and reads -5.5 ps (grt-slice-10).
+- The slice's utilization is 52.47% against 52% (checks-slice-5). The
+  layout keeps 7,562 buffers of synthesis (556.5 um2). Removed ahead of
+  placement they take 551.9 um2 out (rmbuf-probe-1); the flow has not been
+  run that way.
+- The top is not yet routed on the final slice views: its global route with
+  setup repair reads -15.4 ps and hold -8.2 ps at FF (grt-top-13), and its
+  detailed route (route-top-4) was running at this writing. The top has no
+  closure stage for hold after routing. The last whole sign-off run of the
+  top is of the first routed top (signoff-top-3).
 - Revision B has not been rebuilt on revision A's new layout: the ECO
   (eco-revb-6) was killed for memory beside a sign-off run. Revision B's
   top ECO stopped in detailed route at 19 GB (eco-revb-top-1), so revision
