@@ -205,3 +205,7 @@ Run ``ci-fresh-2``: ``.ci/run`` in a fresh clone of 1e27731 with an empty
 HOME, after revision B's trace comparison joined CI and while a sign-off run
 of the slice held 8 cores. ``ci: 6 passed, 0 failed`` in 1,241 s. An earlier
 run of 542876e, beside the slice's repair stage, passed in 1,384 s.
+
+Run ``ci-fresh-4``: ``.ci/run`` in a fresh clone of f8aded6 with an empty
+HOME, beside the top's detailed route on 8 threads. ``ci: 6 passed, 0
+failed`` in 995 s.

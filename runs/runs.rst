@@ -1281,6 +1281,16 @@ produce the figure.
      - 0
      - 12,559
      - slice_closure.rst
+   * - ci-fresh-4
+     - both
+     - make ci through .ci/run in a fresh clone of f8aded6 with an empty HOME: 6 passed, 0 failed, 995 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ci_time.rst
    * - proofs-m27-1
      - top
      - tests/proofs/run.sh with the lemmas of mutant 27: 8 of 8 verdicts as expected, 27 proved

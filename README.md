@@ -55,7 +55,7 @@ c201878 the timing-driven global route of both levels.
 | Revision B slice ECO | at most 300 cells added or moved | 256 added, 0 moved, routed clean on revision A's earlier final layout (route-slice-4); not yet redone on the new layout, whose ECO run was killed for memory (eco-revb-6) | eco-revb-5 | 1e27731 |
 | Sign-off, revision B slice | SIGNOFF PASS | SIGNOFF FAIL: 27 checks pass, frozen, equivalence against the patched RTL, the ECO goal (256 of 300), bench on the patched copy, DRC, LVS and electrical among them; open on revision A's slack; size (67,494 cells) fails, and record, because the run was not recorded | signoff-revb-slice-1 | 1e27731 |
 | Revision B top ECO | at most 30 cells | 2 cells; stopped in detailed route by memory | eco-revb-top-1 | 3f52462 |
-| CI time | 20 min | 1,270 s in a fresh clone with an empty HOME, beside a sign-off run and the slice's final stage; 6 passed, 0 failed (1,241 s at 1e27731) | ci-fresh-3 | 8ea245e |
+| CI time | 20 min | 995 s in a fresh clone with an empty HOME, beside the top's detailed route on 8 threads; 6 passed, 0 failed (1,270 s at 8ea245e) | ci-fresh-4 | f8aded6 |
 
 ## Closed and open
 
