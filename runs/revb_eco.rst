@@ -423,3 +423,36 @@ removed, resized or moved, 928 fill cells out, 1,433 nets to route again),
 and the kernel killed the ECO's detailed route at 15.3 GB, while a whole sign-off run and the top's
 global route shared the machine's 47 GB. No result of it is used, and
 revision B has not been rebuilt on the new layout.
+
+``eco-revb-7`` (``make eco-revb-slice ROUTE_THREADS=6 THREADS=6``, 1,137 s
+for the ECO stage) ran the ECO on the final layout of ``fix-slice-7``,
+beside the top's detailed route. It added 256 cells and removed, resized
+and moved none, took 928 fill cells out and routed 1,444 nets again, with
+no routing violation. The flow reads setup -74.5 ps (TNS -389.4 ps) at SS,
+the miss of revision A's layout, hold +24.2 ps at SS and +6.6 ps at FF,
+6 slew misses and 12,666.8 um2. The views put the registers 236.2 ps behind
+the clock pin at FF, against 236.3 ps for revision A.
+
+.. code-block:: text
+
+   eco: 256 cells added, 0 removed, 0 resized, 0 moved; fill 928 out, 0 in
+   eco: 1444 nets to route again
+   stage eco time_s 1137 setup_wns_slow -74.5 setup_tns_slow -389.4 hold_worst_slow 24.2 ... cells_added 256 cells_removed 0 cells_resized 0 cells_moved 0 fill_removed 928 fill_added 0 nets_rerouted 1444 slew_violations 6
+
+Run ``signoff-revb-slice-2``: ``signoff run signoff/rdm_slice_revb.toml -j 6
+--record`` on that layout, 27 min. SIGNOFF FAIL with 27 checks passing,
+among them frozen, equivalence against the patched RTL, the ECO goal (256
+of 300), size, bench, DRC, LVS, clocks, power (33.9 mW), drop and mutants.
+Slack is open and electrical fails on revision A's detoured net, for which
+revision B had no pending row until this run; record failed only because
+the pending row that waited for this first recorded run was still listed.
+Both rows were brought to this run afterwards.
+
+.. code-block:: text
+
+   OPEN  slack        35 of 36 items passed, 571 s
+         fail setup/func/SS: -0.074525 ns (at least 0), u_reorder/b_stream[29]$_DFF_P_/QN to u_reorder/c_row_high[94]$_DFF_P_/D; 15 of 26073 endpoints miss, by 0.3894 ns in all
+   FAIL  electrical   7 of 13 items passed, 563 s
+         fail slew/func/SS: 6 pins over; worst u_reorder/_80063_/B2 0.4735 ns (at most 0.32)
+   PASS  goals        3 of 3 items passed, 0 s
+   SIGNOFF FAIL rdm_slice_revb (not signed off): 27 passed; failed: electrical, record; open: slack; not applicable: antenna, rebuilt, levels, faults

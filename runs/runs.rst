@@ -1291,6 +1291,26 @@ produce the figure.
      - -
      - -
      - ci_time.rst
+   * - eco-revb-7
+     - slice
+     - revision B ECO on fix-slice-7: 256 cells added, none moved, 1,444 nets rerouted, no violation
+     - -74.5
+     - -0.389
+     - 6.6
+     - -
+     - 0
+     - 12,667
+     - revb_eco.rst
+   * - signoff-revb-slice-2
+     - slice
+     - whole sign-off run of eco-revb-7, --record: 27 pass (frozen, equiv, goal, DRC, LVS among them); slack open, electrical and record fail
+     - -74.5
+     - -0.389
+     - met
+     - -
+     - 0
+     - 12,584
+     - revb_eco.rst
    * - proofs-m27-1
      - top
      - tests/proofs/run.sh with the lemmas of mutant 27: 8 of 8 verdicts as expected, 27 proved

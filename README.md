@@ -52,8 +52,8 @@ c201878 the timing-driven global route of both levels.
 | Top clock tree | balanced against the slices' registers | after global route: top registers 605 to 785 ps at SS, slice pins within 51.7 ps, top registers 199.9 ps ahead of the slices' register mean (grt-top-10); the register tree's columns end about 80 ps apart at SS (trunk-top-7) | grt-top-10, trunk-top-7 | 757634f, 9884e6f |
 | Top setup and hold | no negative slack | after global route on the views of fix-slice-7, with setup repair there: setup -15.4 ps (TNS -0.16 ns), hold +23.4 ps at SS and -8.2 ps at FF; the detailed route (route-top-4) was running when these figures were written | grt-top-13 | 24cf3bd |
 | Sign-off, top | SIGNOFF PASS | the last whole run (first routed top) failed on slack, slew, clocks, parasitics and levels, with 24 checks passing, DRC and LVS among them | signoff-top-3 | 93172fa |
-| Revision B slice ECO | at most 300 cells added or moved | 256 added, 0 moved, routed clean on revision A's earlier final layout (route-slice-4); not yet redone on the new layout, whose ECO run was killed for memory (eco-revb-6) | eco-revb-5 | 1e27731 |
-| Sign-off, revision B slice | SIGNOFF PASS | SIGNOFF FAIL: 27 checks pass, frozen, equivalence against the patched RTL, the ECO goal (256 of 300), bench on the patched copy, DRC, LVS and electrical among them; open on revision A's slack; size (67,494 cells) fails, and record, because the run was not recorded | signoff-revb-slice-1 | 1e27731 |
+| Revision B slice ECO | at most 300 cells added or moved | 256 added, 0 moved, routed with no violation on revision A's final layout of fix-slice-7 | eco-revb-7 | 6fd3112 |
+| Sign-off, revision B slice | SIGNOFF PASS | SIGNOFF FAIL: 27 checks pass (frozen, equivalence against the patched RTL, the ECO goal 256 of 300, size, bench, DRC, LVS, clocks, power 33.9 mW among them); open on revision A's slack (-74.5 ps); electrical (revision A's 6 slew pins) and record failed for want of pending rows, which were then brought to this run | signoff-revb-slice-2 | 6fd3112 |
 | Revision B top ECO | at most 30 cells | 2 cells; stopped in detailed route by memory | eco-revb-top-1 | 3f52462 |
 | CI time | 20 min | 995 s in a fresh clone with an empty HOME, beside the top's detailed route on 8 threads; 6 passed, 0 failed (1,270 s at 8ea245e) | ci-fresh-4 | f8aded6 |
 
@@ -112,11 +112,11 @@ Open, with figures in [signoff/pending](signoff/pending):
   detailed route (route-top-4) was running at this writing. The top has no
   closure stage for hold after routing. The last whole sign-off run of the
   top is of the first routed top (signoff-top-3).
-- Revision B has not been rebuilt on revision A's new layout: the ECO
-  (eco-revb-6) was killed for memory beside a sign-off run. Revision B's
-  top ECO stopped in detailed route at 19 GB (eco-revb-top-1), so revision
-  B's top and its views do not exist, and `make views` stops in its
-  manifest unless `MANIFEST_REVISIONS=A`.
+- Revision B's slice is rebuilt on revision A's final layout (eco-revb-7)
+  and carries its slack and slew misses (signoff-revb-slice-2). Revision
+  B's top ECO stopped in detailed route at 19 GB (eco-revb-top-1), so
+  revision B's top and its views do not exist, and `make views` stops in
+  its manifest unless `MANIFEST_REVISIONS=A`.
 - Flat timing, the IR sum, the scan flush through all 37 chains and the
   four-state check have not run on the new layouts.
 - The top bench takes about 56 to 63 s against the 40 s guidance.
