@@ -209,3 +209,6 @@ run of 542876e, beside the slice's repair stage, passed in 1,384 s.
 Run ``ci-fresh-4``: ``.ci/run`` in a fresh clone of f8aded6 with an empty
 HOME, beside the top's detailed route on 8 threads. ``ci: 6 passed, 0
 failed`` in 995 s.
+
+Run ``ci-fresh-5``: the same on 5814893, which changed records only.
+``ci: 6 passed, 0 failed`` in 978 s.

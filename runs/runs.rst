@@ -1311,6 +1311,16 @@ produce the figure.
      - 0
      - 12,584
      - revb_eco.rst
+   * - ci-fresh-5
+     - both
+     - make ci through .ci/run in a fresh clone of 5814893 with an empty HOME: 6 passed, 0 failed, 978 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ci_time.rst
    * - proofs-m27-1
      - top
      - tests/proofs/run.sh with the lemmas of mutant 27: 8 of 8 verdicts as expected, 27 proved

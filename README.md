@@ -55,7 +55,7 @@ c201878 the timing-driven global route of both levels.
 | Revision B slice ECO | at most 300 cells added or moved | 256 added, 0 moved, routed with no violation on revision A's final layout of fix-slice-7 | eco-revb-7 | 6fd3112 |
 | Sign-off, revision B slice | SIGNOFF PASS | SIGNOFF FAIL: 27 checks pass (frozen, equivalence against the patched RTL, the ECO goal 256 of 300, size, bench, DRC, LVS, clocks, power 33.9 mW among them); open on revision A's slack (-74.5 ps); electrical (revision A's 6 slew pins) and record failed for want of pending rows, which were then brought to this run | signoff-revb-slice-2 | 6fd3112 |
 | Revision B top ECO | at most 30 cells | 2 cells; stopped in detailed route by memory | eco-revb-top-1 | 3f52462 |
-| CI time | 20 min | 995 s in a fresh clone with an empty HOME, beside the top's detailed route on 8 threads; 6 passed, 0 failed (1,270 s at 8ea245e) | ci-fresh-4 | f8aded6 |
+| CI time | 20 min | 978 s in a fresh clone with an empty HOME, beside the top's detailed route on 8 threads; 6 passed, 0 failed (995 s at f8aded6) | ci-fresh-5, ci-fresh-4 | 5814893, f8aded6 |
 
 ## Closed and open
 
