@@ -1541,6 +1541,56 @@ produce the figure.
      - 0
      - 12,559
      - slice_closure.rst
+   * - grt-slice-12
+     - slice
+     - global route, rebuilt on a second new machine from committed files (8 threads, 1,899 s); equals grt-slice-11
+     - -5.5
+     - -0.006
+     - 10.1
+     - 0
+     - -
+     - 12,639
+     - slice_closure.rst
+   * - route-slice-8
+     - slice
+     - detailed route, rebuilt, 8 threads, 2,466 s; equals route-slice-7
+     - -57.4
+     - -1.07
+     - 6.1
+     - -
+     - 0
+     - 12,639
+     - slice_closure.rst
+   * - fix-slice-12
+     - slice
+     - closure stage, rebuilt, 6 threads, 1,282 s; equals fix-slice-11
+     - 0.0
+     - 0
+     - 6.6
+     - -
+     - 0
+     - 12,642
+     - slice_closure.rst
+   * - final-slice-9
+     - slice
+     - fill, GDS and views of fix-slice-12; equals final-slice-8
+     - 0.0
+     - 0
+     - 6.6
+     - -
+     - -
+     - 12,642
+     - slice_closure.rst
+   * - signoff-slice-10
+     - slice
+     - whole sign-off run of final-slice-9, --record, 2,245 s: SIGNOFF PASS, 28 passed, runs/signoff.csv unchanged
+     - 10.1
+     - 0
+     - 7.3
+     - -
+     - 0
+     - 12,559
+     - slice_closure.rst
 
 The bench, coverage, mutant and trace runs (bench-1 to bench-5, coverage-1,
 mutants-1 to mutants-3, trace-1 and trace-2) are recorded in

@@ -1028,6 +1028,18 @@ Its figures equal those of ``signoff-slice-7``, so ``--record`` left
 24.4 ps. The RTL check still notes that 66 of 38,136 compare points rest
 on 20,000 random cycles, not on a proof.
 
+The machine was replaced once more, and the slice was built again from the
+committed files with the same commands and thread counts. Each stage gave
+the figures of the run before it: ``grt-slice-12`` (1,899 s) those of
+``grt-slice-11``, ``route-slice-8`` (2,466 s) those of ``route-slice-7``,
+``fix-slice-12`` (1,282 s: 35 delay cells, 1,064 swaps, 826 nets rerouted)
+those of ``fix-slice-11``, and ``final-slice-9`` wrote views with the same
+register insertion (339.1 to 417.1 ps at SS). The whole run
+``signoff-slice-10`` (``-j 6 --record``, 2,245 s, beside the top's detailed
+route and a scratch closure stage of the top) gave **SIGNOFF PASS** with 28
+checks passing and left ``runs/signoff.csv`` unchanged. It is the slice run
+that the top's ``levels`` check reads.
+
 Utilization
 -----------
 

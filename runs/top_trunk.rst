@@ -355,6 +355,22 @@ of leakage and of hold. The stage split 704 M2 nets and routed 1,399 nets
 again; it was in its detailed route when the machine was stopped, so it has
 no routed result.
 
+On the slice's signed-off views
+-------------------------------
+
+The slice's final layout of ``fix-slice-11`` (sign-off run
+``signoff-slice-9``, SIGNOFF PASS) gave the top its views
+(``final-slice-8``: register insertion 339.1 to 417.1 ps at SS). On them the
+top was built again from its placement (``place-top-11``, 8 threads, 60,836
+cells) with ``make final-top views-top THREADS=6 ROUTE_THREADS=6``, the
+slice's files held by ``-o``. The clock tree (``cts-top-11``, 238 s) read
+-41.3 ps (TNS -104.4 ps), hold +25.0 ps at SS and +9.3 ps at FF, 8,096.3
+um2; the global route (``grt-top-16``, 706 s) -2.1 ps (TNS -4.7 ps), hold
++23.3 ps at SS and +1.9 ps at FF, no overflow, 64,056 cells and 8,106.5 um2;
+and the detailed route (``route-top-6``, 3,307 s) -150.5 ps (TNS -9,658.6
+ps), hold +9.4 ps at SS. The run then went on to the closure stage, and the
+machine was stopped before its end, so it has no closure result.
+
 What is open
 ============
 

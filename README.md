@@ -43,12 +43,12 @@ c201878 the timing-driven global route of both levels.
 | Restructured RTL against specification RTL | same port traces every cycle | equal on the sustained and bank-conflict workloads, both revisions | trace-revb, ci | c578488 |
 | Sign-off RTL check, slice | pass | passes on the final netlist of the new synthesis (7 of 7 items) | signoff-slice-4 | 4e726db |
 | `COMBINE_LANES` | 16 to 32 | 32 (review case C4) | | |
-| Cells, slice | about 22,000 (limit 44,000, 1.5 times for synthesis) | 71,859 after synthesis (64,290 buffers and ties aside, size check passes), 85,205 in the final layout | signoff-slice-4, fix-slice-7 | 4e726db, c201878 |
+| Cells, slice | about 22,000 (limit 44,000, 1.5 times for synthesis) | 71,859 after synthesis (64,290 buffers and ties aside, size check passes), 85,205 in the final layout | signoff-slice-9, fix-slice-11 | b5435db |
 | Cells, top logic | about 15,000 (limit 30,000) | 44,960 after synthesis; 64,858 after global route | place-top-5, grt-top-10 | 757634f |
 | Slice utilization | 52% | 52.47% in the final layout (52.71% and 53.11% before) | checks-slice-5 | c201878 |
-| Slice routing | no overflow, no violation | no overflow, and no violation after detailed route and after the closure stage's reroute; 11 nets over the detour limit after global route, none on a setup miss there (35 before) | grt-slice-10, route-slice-6, fix-slice-7 | c201878 |
-| Slice setup and hold, SS and FF | no negative slack | setup -74.5 ps at SS on 13 endpoints, through one ten-load net of the reorder bank whose BUFx2 driver the closure stage cannot size up; hold met at every corner (signoff-slice-6). Global route now reads -5.5 ps (from -244.7 ps) and detailed route -57.4 ps (from -327.9 ps) | signoff-slice-6, grt-slice-10, route-slice-6 | c201878 |
-| Sign-off, slice | SIGNOFF PASS | SIGNOFF OPEN: 26 checks pass (size, RTL check, equivalence, DRC, LVS, routing, clocks, power 34.1 mW, drop, gatesim, bench, mutants, die-area goal among them), open on slack (-74.5 ps) and electrical (6 pins over the 320 ps slew limit at SS, worst 473.5 ps) | signoff-slice-6 | c201878 |
+| Slice routing | no overflow, no violation | no overflow, and no violation after detailed route and after the closure stage's reroute of 826 nets; sign-off's routing and DRC checks pass | grt-slice-11, route-slice-7, fix-slice-11, signoff-slice-9 | b5435db |
+| Slice setup and hold, SS and FF | no negative slack | setup +10.1 ps (func SS), hold +7.3 ps (func FF), slew met at every corner; global route -5.5 ps, detailed route -57.4 ps, and the closure stage (flavour swaps, driver sizing, 35 delay cells) 0.0 ps | signoff-slice-9, grt-slice-11, route-slice-7, fix-slice-11 | b5435db |
+| Sign-off, slice | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks passing (slack, electrical, RTL check, equivalence, DRC, LVS, routing, clocks, power 34.118 mW, drop 1.83 mV, gatesim, bench, mutants and the die-area goal among them); `runs/signoff.csv` holds its figures | signoff-slice-9 (and signoff-slice-7 before it) | b5435db (7efcc63) |
 | Top clock tree | balanced against the slices' registers | after global route: top registers 605 to 785 ps at SS, slice pins within 51.7 ps, top registers 199.9 ps ahead of the slices' register mean (grt-top-10); the register tree's columns end about 80 ps apart at SS (trunk-top-7) | grt-top-10, trunk-top-7 | 757634f, 9884e6f |
 | Top setup and hold | no negative slack | after global route on the views of fix-slice-7, with setup repair there: setup -15.4 ps (TNS -0.16 ns), hold +23.4 ps at SS and -8.2 ps at FF; the detailed route (route-top-4) was running when these figures were written | grt-top-13 | 24cf3bd |
 | Sign-off, top | SIGNOFF PASS | the last whole run (first routed top) failed on slack, slew, clocks, parasitics and levels, with 24 checks passing, DRC and LVS among them | signoff-top-3 | 93172fa |
