@@ -214,6 +214,61 @@ puts "eco: fill $fill_removed out, $fill_added in; $swapped new cells take the f
 global_connect
 check_placement -verbose
 
+# a new cell within eco_setup_margin of a setup miss takes the fast flavour.
+# The twin has the same footprint and pins, so placement and routing are as
+# without it; the clip's two new cells on one lane's accumulate path left
+# -12.7 ps at func SS in their fill's flavour (eco-revb-9). Slack here is
+# the placement estimate for new nets and the start's extraction for the
+# rest, as with ECO_STOP=placed; that estimate read no miss where the routed
+# layout read -12.7 ps, so the margin is 40 ps
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(START_SPEF)
+}
+# worst setup slack through a pin at the slow corner, ps; 1e3 for none
+proc through_slack {pin} {
+  set path_end [lindex [sta::find_timing_paths -path_delay max -through $pin -scenes slow] 0]
+  expr {$path_end eq "" ? 1e3 : [$path_end slack] * 1e12}
+}
+set eco_setup_margin 40.0
+set fast_new 0
+foreach name [lsort -dictionary [dict keys $new_cells]] {
+  set inst [dict get $new_cells $name]
+  if {![regexp {^(.*)_(L|R)$} [[$inst getMaster] getName] -> base]} {
+    continue
+  }
+  set worst 1e3
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set slack [through_slack [get_pins $name/[[$iterm getMTerm] getName]]]
+      if {$slack < $worst} {
+        set worst $slack
+      }
+    }
+  }
+  if {$worst < $eco_setup_margin} {
+    set twin [$db findMaster ${base}_SL]
+    if {$twin eq "NULL"} {
+      error "eco: no fast twin of [[$inst getMaster] getName]"
+    }
+    $inst swapMaster $twin
+    incr fast_new
+    puts [format "eco: %s to %s at %.1f ps" $name [$twin getName] $worst]
+  }
+}
+puts "eco: $fast_new new cells to the fast flavour"
+set new_slacks {}
+dict for {name inst} $new_cells {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend new_slacks [through_slack [get_pins $name/[[$iterm getMTerm] getName]]]
+    }
+  }
+}
+puts [format "eco: worst setup slack at a new cell's output %.1f ps over %d outputs" [tcl::mathfunc::min {*}$new_slacks] [llength $new_slacks]]
+report_wns -digits 1
+report_tns -digits 1
+
 # figures against the start
 set added 0
 set resized 0

@@ -456,3 +456,55 @@ Both rows were brought to this run afterwards.
          fail slew/func/SS: 6 pins over; worst u_reorder/_80063_/B2 0.4735 ns (at most 0.32)
    PASS  goals        3 of 3 items passed, 0 s
    SIGNOFF FAIL rdm_slice_revb (not signed off): 27 passed; failed: electrical, record; open: slack; not applicable: antenna, rebuilt, levels, faults
+
+On revision A's signed-off layout
+=================================
+
+``eco-revb-9`` ran ``make eco-revb-slice THREADS=6`` on revision A's final
+layout of ``fix-slice-12`` (the layout of ``signoff-slice-10``, SIGNOFF
+PASS), 1,446 s. As before it added 256 cells, removed, resized and moved
+none, took 928 fill cells out and routed 1,443 nets again with no routing
+violation and no slew pin. Setup, met on revision A, read -12.7 ps (TNS
+-21.6 ps) at SS, hold +24.7 ps at SS and +6.7 ps at FF.
+
+Run ``signoff-revb-slice-3``: ``signoff run signoff/rdm_slice_revb.toml -j 6
+--record`` on that layout, 2,040 s, beside the top's closure stage (which
+the kernel stopped for memory while both ran). SIGNOFF OPEN, 28 checks
+passing (frozen, equivalence against the patched RTL, the ECO goal, size,
+bench, DRC, LVS, electrical, clocks, power 33.93 mW and mutants among
+them), open on slack only:
+
+.. code-block:: text
+
+   OPEN  slack        35 of 36 items passed, 717 s
+         fail setup/func/SS: -0.012727 ns (at least 0), u_combine/add_use_old$_DFF_P_/QN to u_combine/write_result_west[128]$_DFF_P_/D; 2 of 26073 endpoints miss, by 0.02163 ns in all
+   SIGNOFF OPEN rdm_slice_revb (not signed off): 28 passed; open: slack; not applicable: antenna, rebuilt, levels, faults, record
+
+The path is lane 16's accumulate loop: the adder's carry chain, then the
+symmetric clip's two new cells ``revb_2`` (AOI21x1, 48.4 ps) and ``revb_3``
+(NAND2x1, 27.0 ps), both in the regular flavour of the fill that they
+replaced, into ``write_result_west[128]``. The ECO adds those two stages to
+a path that had about 60 ps of room in revision A, and the reroute of its
+nets took the rest.
+
+The ECO stage now gives the fast flavour to a new cell whose worst setup
+path, timed on the placed cells with the start's extraction and placement
+estimates for the new nets, has less than 40 ps of slack. The twin keeps
+the footprint and pins, so placement and routing are those of the run
+without it, and the cell is still counted as added, not resized. That
+estimate read no miss where the routed layout read -12.7 ps, which sets
+the margin. A first run of the edit (``eco-revb-10``) read the slack with
+``get_property ... slack_max`` in picoseconds and scaled it as seconds, so
+no cell was chosen; it was stopped before routing.
+
+``eco-revb-11`` (6 threads, 1,451 s) chose one cell:
+
+.. code-block:: text
+
+   eco: u_combine/g_lane\[16\].u_lane_add/revb_2 to AOI21x1_ASAP7_75t_SL at 24.3 ps
+   eco: 1 new cells to the fast flavour
+   eco: worst setup slack at a new cell's output 40.4 ps over 256 outputs
+   stage eco time_s 1451 setup_wns_slow 0.0 setup_tns_slow 0.0 hold_worst_slow 24.7 ... hold_worst_fast 6.7 ... drc 0 cells_added 256 cells_removed 0 cells_resized 0 cells_moved 0 fill_removed 928 fill_added 0 nets_rerouted 1443 slew_violations 0
+
+Setup is met in the stage's own timing, with hold and routing as in
+``eco-revb-9``.

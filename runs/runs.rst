@@ -1591,6 +1591,156 @@ produce the figure.
      - 0
      - 12,559
      - slice_closure.rst
+   * - place-top-11
+     - top
+     - placement on the slice placement's abstract, 8 threads: 60,836 cells
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - top_trunk.rst
+   * - cts-top-11
+     - top
+     - clock tree on the views of final-slice-8, 6 threads, 238 s
+     - -41.3
+     - -0.10
+     - 9.3
+     - -
+     - -
+     - 8,096
+     - top_trunk.rst
+   * - grt-top-16
+     - top
+     - global route, 706 s
+     - -2.1
+     - -0.005
+     - 1.9
+     - 0
+     - -
+     - 8,107
+     - top_trunk.rst
+   * - route-top-6
+     - top
+     - detailed route, 6 threads, 3,307 s; hold +9.4 ps at SS; its closure stage ended with the machine
+     - -150.5
+     - -9.66
+     - -
+     - -
+     - -
+     - 8,107
+     - top_trunk.rst
+   * - place-top-12
+     - top
+     - placement, rebuilt, 6 threads: 60,836 cells, as place-top-11
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - top_trunk.rst
+   * - cts-top-12
+     - top
+     - clock tree on the views of final-slice-9, 273 s; equals cts-top-11
+     - -41.3
+     - -0.10
+     - 9.3
+     - -
+     - -
+     - 8,096
+     - top_trunk.rst
+   * - grt-top-17
+     - top
+     - global route, 887 s; equals grt-top-16
+     - -2.1
+     - -0.005
+     - 1.9
+     - 0
+     - -
+     - 8,107
+     - top_trunk.rst
+   * - route-top-7
+     - top
+     - detailed route, 6 threads, 3,872 s; hold +9.2 ps at SS
+     - -144.8
+     - -9.72
+     - -35.4
+     - -
+     - 0
+     - 8,107
+     - top_trunk.rst
+   * - fix-top-2
+     - top
+     - closure stage on route-top-7: 4,329 swaps, 38 drivers sized, 336 delay cells, 0 short; killed for memory in its detailed route
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - top_trunk.rst
+   * - trial-top-1
+     - top
+     - scratch chain on the slice's global-route views, outside make: route -117.0 ps, closure stage 4 threads 2,931 s, 411 delay cells, 22 slew pins
+     - -46.7
+     - -0.24
+     - 0.4
+     - -
+     - 0
+     - 8,143
+     - top_trunk.rst
+   * - trial-top-sta-1
+     - top
+     - func SS timing of trial-top-1's closure layout alone: worst endpoints the core scan outputs (-46.6 ps), slew on u_lane_tags/setup_fe_col[1]
+     - -46.6
+     - -0.24
+     - -
+     - -
+     - -
+     - -
+     - top_trunk.rst
+   * - checks-slice-6
+     - slice
+     - project's utilization check on final-slice-9: 52.47%, FAIL against 52%
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 12,642
+     - slice_closure.rst
+   * - eco-revb-9
+     - slice
+     - revision B ECO on final-slice-9: 256 cells added, 0 moved, 1,443 nets rerouted, 1,446 s
+     - -12.7
+     - -0.02
+     - 6.7
+     - -
+     - 0
+     - 12,667
+     - revb_eco.rst
+   * - signoff-revb-slice-3
+     - slice
+     - whole run of eco-revb-9, --record, 2,040 s: SIGNOFF OPEN, 28 passed, open on slack (2 endpoints on lane 16's clip)
+     - -12.7
+     - -0.02
+     - 7.2
+     - -
+     - 0
+     - 12,584
+     - revb_eco.rst
+   * - eco-revb-10
+     - slice
+     - ECO with new cells near a miss to the fast flavour: slack read in the wrong unit, no cell chosen; stopped
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - revb_eco.rst
 
 The bench, coverage, mutant and trace runs (bench-1 to bench-5, coverage-1,
 mutants-1 to mutants-3, trace-1 and trace-2) are recorded in

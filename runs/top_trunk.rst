@@ -371,6 +371,48 @@ and the detailed route (``route-top-6``, 3,307 s) -150.5 ps (TNS -9,658.6
 ps), hold +9.4 ps at SS. The run then went on to the closure stage, and the
 machine was stopped before its end, so it has no closure result.
 
+The machine was replaced again, and the top was built once more on the
+views of ``final-slice-9`` (the slice's layout of ``signoff-slice-10``,
+SIGNOFF PASS). Placement (``place-top-12``, 6 threads) gave 60,836 cells as
+``place-top-11`` did; the clock tree (``cts-top-12``, 273 s) and the global
+route (``grt-top-17``, 887 s) gave the figures of ``cts-top-11`` and
+``grt-top-16``. The detailed route (``route-top-7``, 6 threads, 3,872 s, no
+violation) read -144.8 ps (TNS -9,715.1 ps) at SS, hold +9.2 ps at SS and
+-35.4 ps at FF. Its closure stage (``fix-top-2``) swapped 4,329 cells to the
+fast flavour, sized up 38 drivers and put 336 delay cells ahead of 326 hold
+endpoints, with none left short; the kernel then stopped it for want of
+memory in its detailed route (16 GB, beside the revision B slice's whole
+sign-off run), so it has no routed result. It was started again
+(``fix-top-3``).
+
+A scratch chain (``trial-top-1``) ran the same stage scripts outside make
+on the views of the slice's global route, in a folder of its own: clock
+tree -41.3 ps, global route -6.5 ps, detailed route (6 threads, 3,198 s)
+-117.0 ps with hold -45.6 ps at FF, and the closure stage (4 threads, 2,931
+s: 4,488 swaps, 32 drivers sized, 411 delay cells, 2 endpoints short)
+-46.7 ps (TNS -243.8 ps) at func SS, hold +0.4 ps at FF, no routing
+violation and 22 slew pins. Timing that layout again at func SS alone
+(``trial-top-sta-1``) named two causes that the closure stage cannot reach:
+
+- Five of the six worst endpoints are the core scan outputs
+  (``scan_out[15]`` -46.6 ps, ``scan_out[14]`` -39.6 ps, ``scan_out[11]``
+  -39.2 ps). The functional mode times them at speed against 40% of the
+  period, measured from the mean arrival of the top's registers. Slice 3's
+  view gives 741.9 ps from its clock pin to ``scan_out[3]``, the pin is
+  clocked at 484 ps and the top's registers at about 632 ps, and the port
+  buffer adds 32 ps: the path has no cell that a swap or a delay cell can
+  change. The top's registers are clocked about 150 ps after that slice
+  pin, and about 230 ps ahead of its registers (484 ps plus the slice's
+  mean insertion of 379.0 ps at SS). Either the constraints
+  (if the specification observes the scan outputs only in shift, not in
+  at-speed capture) or the tree could cure it, and either starts the top
+  again from placement.
+- The 22 slew pins sit on ``u_lane_tags/setup_fe_col[1]`` and nets like it:
+  one BUFx24 drives 32 loads in the 16 lane walkers along the die, and the
+  slew at the far walkers (444 ps at SS against 320 ps) comes from the
+  wire, not the driver. That net needs a repeater tree at placement, which
+  the flow does not build.
+
 What is open
 ============
 
