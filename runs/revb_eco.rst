@@ -483,9 +483,8 @@ them), open on slack only:
 The path is lane 16's accumulate loop: the adder's carry chain, then the
 symmetric clip's two new cells ``revb_2`` (AOI21x1, 48.4 ps) and ``revb_3``
 (NAND2x1, 27.0 ps), both in the regular flavour of the fill that they
-replaced, into ``write_result_west[128]``. The ECO adds those two stages to
-a path that had about 60 ps of room in revision A, and the reroute of its
-nets took the rest.
+replaced, into ``write_result_west[128]``. The ECO adds those two stages
+(75.4 ps) to that path; its slack on revision A's layout was not read.
 
 The ECO stage now gives the fast flavour to a new cell whose worst setup
 path, timed on the placed cells with the start's extraction and placement
