@@ -1741,6 +1741,36 @@ produce the figure.
      - -
      - -
      - revb_eco.rst
+   * - eco-revb-11
+     - slice
+     - revision B ECO with one new clip cell in the fast flavour, 1,451 s: 256 added, 0 moved
+     - 0.0
+     - 0
+     - 6.7
+     - -
+     - 0
+     - 12,667
+     - revb_eco.rst
+   * - fix-top-3
+     - top
+     - closure stage on route-top-7, 6 threads, 1,785 s: 4,329 swaps, 38 drivers sized, 336 delay cells, 1,445 nets rerouted, 37 slew pins
+     - -42.3
+     - -0.14
+     - -5.6
+     - -
+     - 0
+     - 8,137
+     - top_trunk.rst
+   * - fix-top-sta-1
+     - top
+     - func SS and func FF timing of fix-top-3 alone: six core scan outputs miss setup, four pins of slice 3 miss hold
+     - -42.1
+     - -0.14
+     - -5.6
+     - -
+     - -
+     - -
+     - top_trunk.rst
 
 The bench, coverage, mutant and trace runs (bench-1 to bench-5, coverage-1,
 mutants-1 to mutants-3, trace-1 and trace-2) are recorded in

@@ -383,7 +383,25 @@ fast flavour, sized up 38 drivers and put 336 delay cells ahead of 326 hold
 endpoints, with none left short; the kernel then stopped it for want of
 memory in its detailed route (16 GB, beside the revision B slice's whole
 sign-off run), so it has no routed result. It was started again
-(``fix-top-3``).
+(``fix-top-3``, 6 threads, 1,785 s) and made the same changes, routed 1,445
+nets again with no violation, and read -42.3 ps (TNS -138.8 ps) at SS, hold
++26.0 ps at SS and -5.6 ps at FF, 37 slew pins, 64,392 cells and 8,136.5
+um2. Timed again one mode and corner a session (``fix-top-sta-1``): at func
+SS all six failing endpoints are core scan outputs (``scan_out[15]`` -42.1
+ps, ``scan_out[11]`` -30.9 ps, ``scan_out[12]`` -24.9 ps, ``scan_out[14]``
+-15.2 ps, ``scan_out[7]`` -12.8 ps, ``scan_out[8]`` -8.1 ps; TNS -137.4
+ps); at func FF four broadcast pins of slice 3 miss hold by up to 5.6 ps
+(``bc_llr[76]``, ``bc_col[45]``, ``bc_word[55]``, ``bc_word[42]``), after
+the stage's reroute moved the delay that its delay cells were sized for;
+and the 37 slew pins are the lane walkers' inputs on the lane-tag nets
+described below (worst 392.1 ps).
+
+.. image:: pictures/top_route_7.png
+   :alt: the top after detailed route, route-top-7
+
+The picture (``route-top-7``, drawn by the route stage) shows the eight
+slices as the south band and the top's logic in the north strip, densest
+around the centre, where the dispatch and lane-tag logic sit.
 
 A scratch chain (``trial-top-1``) ran the same stage scripts outside make
 on the views of the slice's global route, in a folder of its own: clock

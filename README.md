@@ -17,9 +17,11 @@ to 127 and reads 1 in the ring's REVISION field; it is a functional ECO on
 revision A's routed databases (see the specification's section Revisions
 and the integration notes).
 
-The design is **not signed off**, and release 1.0 has not been made:
-`signoff` has not given SIGNOFF PASS for any of the four configurations,
-and the open items are listed below and in [signoff/pending](signoff/pending).
+The slice `rdm_slice` is signed off: `signoff` gives SIGNOFF PASS on its
+final layout (signoff-slice-10, and signoff-slice-9 before it on an equal
+layout). The top `icefield_rdm` and both revision B levels are **not
+signed off**, and release 1.0 has not been made; the open items are listed
+below and in [signoff/pending](signoff/pending).
 Every figure names the run that made it (records in [runs/](runs/runs.rst))
 and the commit whose files the run read.
 
@@ -31,7 +33,10 @@ slice, 5f27fde the reworked top, 287fcff the slice's closure flow,
 757634f the top's designed clock tree, 60e995b the slice's synthesis with
 the slot store mapped into the reorder bank, 4e726db the closure stage's
 detour reroute, 9884e6f the top's router options and broadcast stems, and
-c201878 the timing-driven global route of both levels.
+c201878 the timing-driven global route of both levels, 7efcc63 the
+closure stage's driver sizing and the top's clock rule at legal widths,
+b5435db the closure stage's delay-cell chains (the slice's signed-off
+layout), and ad906d0 revision B's fast flavour for new cells near a miss.
 
 | Target | Specification | Measured | Run | Commit |
 | --- | --- | --- | --- | --- |
@@ -45,15 +50,15 @@ c201878 the timing-driven global route of both levels.
 | `COMBINE_LANES` | 16 to 32 | 32 (review case C4) | | |
 | Cells, slice | about 22,000 (limit 44,000, 1.5 times for synthesis) | 71,859 after synthesis (64,290 buffers and ties aside, size check passes), 85,205 in the final layout | signoff-slice-9, fix-slice-11 | b5435db |
 | Cells, top logic | about 15,000 (limit 30,000) | 44,960 after synthesis; 64,858 after global route | place-top-5, grt-top-10 | 757634f |
-| Slice utilization | 52% | 52.47% in the final layout (52.71% and 53.11% before) | checks-slice-5 | c201878 |
+| Slice utilization | 52% | 52.47% in the final layout (52.71% and 53.11% before) | checks-slice-6 (checks-slice-5) | b5435db (c201878) |
 | Slice routing | no overflow, no violation | no overflow, and no violation after detailed route and after the closure stage's reroute of 826 nets; sign-off's routing and DRC checks pass | grt-slice-11, route-slice-7, fix-slice-11, signoff-slice-9 | b5435db |
 | Slice setup and hold, SS and FF | no negative slack | setup +10.1 ps (func SS), hold +7.3 ps (func FF), slew met at every corner; global route -5.5 ps, detailed route -57.4 ps, and the closure stage (flavour swaps, driver sizing, 35 delay cells) 0.0 ps | signoff-slice-9, grt-slice-11, route-slice-7, fix-slice-11 | b5435db |
 | Sign-off, slice | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks passing (slack, electrical, RTL check, equivalence, DRC, LVS, routing, clocks, power 34.118 mW, drop 1.83 mV, gatesim, bench, mutants and the die-area goal among them); `runs/signoff.csv` holds its figures | signoff-slice-9 (and signoff-slice-7 before it) | b5435db (7efcc63) |
 | Top clock tree | balanced against the slices' registers | after global route: top registers 605 to 785 ps at SS, slice pins within 51.7 ps, top registers 199.9 ps ahead of the slices' register mean (grt-top-10); the register tree's columns end about 80 ps apart at SS (trunk-top-7) | grt-top-10, trunk-top-7 | 757634f, 9884e6f |
-| Top setup and hold | no negative slack | after global route on the views of fix-slice-7, with setup repair there: setup -15.4 ps (TNS -0.16 ns), hold +23.4 ps at SS and -8.2 ps at FF; the detailed route (route-top-4) was running when these figures were written | grt-top-13 | 24cf3bd |
+| Top setup and hold | no negative slack | on the views of the slice's signed-off layout: global route -2.1 ps (TNS -4.7 ps), hold +23.3 ps at SS and +1.9 ps at FF; detailed route -144.8 ps (TNS -9.72 ns), hold -35.4 ps at FF; after the closure stage -42.1 ps at func SS (TNS -137.4 ps), all six misses on core scan outputs, hold -5.6 ps at FF on four pins of slice 3, 37 slew pins | grt-top-17, route-top-7, fix-top-3, fix-top-sta-1 | b5435db |
 | Sign-off, top | SIGNOFF PASS | the last whole run (first routed top) failed on slack, slew, clocks, parasitics and levels, with 24 checks passing, DRC and LVS among them | signoff-top-3 | 93172fa |
-| Revision B slice ECO | at most 300 cells added or moved | 256 added, 0 moved, routed with no violation on revision A's final layout of fix-slice-7 | eco-revb-7 | 6fd3112 |
-| Sign-off, revision B slice | SIGNOFF PASS | SIGNOFF FAIL: 27 checks pass (frozen, equivalence against the patched RTL, the ECO goal 256 of 300, size, bench, DRC, LVS, clocks, power 33.9 mW among them); open on revision A's slack (-74.5 ps); electrical (revision A's 6 slew pins) and record failed for want of pending rows, which were then brought to this run | signoff-revb-slice-2 | 6fd3112 |
+| Revision B slice ECO | at most 300 cells added or moved | 256 added, 0 moved, routed with no violation on revision A's signed-off layout; setup -12.7 ps with the new cells in their fill's flavour, 0.0 ps with one clip cell in the fast flavour | eco-revb-9, eco-revb-11 | b5435db, ad906d0 |
+| Sign-off, revision B slice | SIGNOFF PASS | on eco-revb-9: SIGNOFF OPEN, 28 checks pass (frozen, equivalence against the patched RTL, the ECO goal 256 of 300, size, bench, DRC, LVS, electrical, clocks, power 33.93 mW among them), open on slack (-12.7 ps on 2 endpoints of lane 16's clip) | signoff-revb-slice-3 | b5435db |
 | Revision B top ECO | at most 30 cells | 2 cells; stopped in detailed route by memory | eco-revb-top-1 | 3f52462 |
 | CI time | 20 min | 978 s in a fresh clone with an empty HOME, beside the top's detailed route on 8 threads; 6 passed, 0 failed (995 s at f8aded6) | ci-fresh-5, ci-fresh-4 | 5814893, f8aded6 |
 
@@ -74,11 +79,14 @@ Closed, with the runs that show it:
   reorder bank, synthesis gives 64,290 cells, buffers and ties aside,
   against 66,000, and the size, RTL and equivalence checks pass on the
   final netlist (slice_size.rst, signoff-slice-4).
-- The slice's whole sign-off run passes 26 checks, DRC, LVS, routing,
-  clocks, power (34.1 mW), drop, gatesim, bench and mutants among them, and
-  every hold item at every corner (signoff-slice-6, layout of fix-slice-7).
-  The closure stage on the routed layout times each mode and corner in a
-  session of its own, as sign-off does.
+- The slice is signed off: SIGNOFF PASS with 28 checks passing, setup
+  +10.1 ps, hold +7.3 ps, no slew pin, power 34.118 mW (signoff-slice-10 on
+  final-slice-9, and signoff-slice-9 on an equal layout). It is built from
+  committed files by `make`, and two rebuilds on new machines gave the same
+  figures stage by stage. The closure stage on the routed layout times each
+  mode and corner in a session of its own, as sign-off does, swaps
+  flavours, sizes up slew drivers and puts chains of delay cells ahead of
+  hold misses (slice_closure.rst).
 - The top's broadcast trunk and status return meet setup at global route,
   with resistance-aware layer assignment for the critical nets, sized stem
   drivers and the credit registers on the late status clock; the top's
@@ -95,27 +103,27 @@ Closed, with the runs that show it:
 
 Open, with figures in [signoff/pending](signoff/pending):
 
-- The slice misses setup by 74.5 ps on 13 endpoints and slew on 6 pins at
-  SS, worst 473.5 ps (signoff-slice-6, layout of fix-slice-7). Both sit on
-  one net of ten loads in the reorder bank, driven by a BUFx2, which global
-  route left just over the detour limit and the closure stage's reroute
-  lengthened. The closure stage changes flavours only, so a stage that
-  sizes up such drivers is the next step. The global route itself is
-  closed: it routes the critical nets first and routes everything again
-  after congestion or a detour on a miss, and reads -5.5 ps (grt-slice-10).
-- The slice's utilization is 52.47% against 52% (checks-slice-5). The
-  layout keeps 7,562 buffers of synthesis (556.5 um2). Removed ahead of
-  placement they take 551.9 um2 out (rmbuf-probe-1); the flow has not been
-  run that way.
-- The top is not yet routed on the final slice views: its global route with
-  setup repair reads -15.4 ps and hold -8.2 ps at FF (grt-top-13), and its
-  detailed route (route-top-4) was running at this writing. The top has no
-  closure stage for hold after routing. The last whole sign-off run of the
-  top is of the first routed top (signoff-top-3).
-- Revision B's slice is rebuilt on revision A's final layout (eco-revb-7)
-  and carries its slack and slew misses (signoff-revb-slice-2). Revision
-  B's top ECO stopped in detailed route at 19 GB (eco-revb-top-1), so
-  revision B's top and its views do not exist, and `make views` stops in
+- The top is not signed off. On the slice's signed-off views it routes
+  with no violation and reads -144.8 ps after detailed route (route-top-7).
+  Its closure stage (fix-top-3) takes it to -42.1 ps at func SS, with hold
+  -5.6 ps at FF on four broadcast pins of slice 3 and 37 slew pins
+  (fix-top-sta-1). Two causes are out of that stage's reach. The core
+  scan outputs are timed at speed in func mode, against the top's
+  registers, which are clocked about 230 ps ahead of the slices' registers.
+  And `u_lane_tags/setup_fe_col[1]` and nets like it (one BUFx24 for 32
+  loads along the die) break the slew limit by up to 124 ps, which needs a
+  repeater tree at placement (top_trunk.rst). The top has had no whole
+  sign-off run on the final slice views.
+- The slice's utilization is 52.47% against 52% (checks-slice-6). The
+  layout keeps about 7,560 buffers of synthesis (556.5 um2). Removed ahead
+  of placement, placement's repair put 8,493 back (rmbuf-slice-1), so the
+  flow was not changed.
+- Revision B's slice on revision A's signed-off layout passes 28 checks and
+  is open on slack alone, -12.7 ps on lane 16's clip (signoff-revb-slice-3,
+  eco-revb-9). The ECO stage now gives such cells the fast flavour and
+  reads 0.0 ps (eco-revb-11); no sign-off run has read that layout yet.
+  Revision B's top ECO stopped in detailed route at 19 GB (eco-revb-top-1),
+  so revision B's top and its views do not exist, and `make views` stops in
   its manifest unless `MANIFEST_REVISIONS=A`.
 - Flat timing, the IR sum, the scan flush through all 37 chains and the
   four-state check have not run on the new layouts.
