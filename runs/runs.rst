@@ -1771,6 +1771,16 @@ produce the figure.
      - -
      - -
      - top_trunk.rst
+   * - flat-timing-2
+     - both
+     - project's flat timing, func slow, top of fix-top-3 with the slice of fix-slice-12: FAIL (hold -500.6 ps); 12,749 drivers without parasitics
+     - -671.7
+     - -882.1
+     - -
+     - -
+     - -
+     - -
+     - top_trunk.rst
 
 The bench, coverage, mutant and trace runs (bench-1 to bench-5, coverage-1,
 mutants-1 to mutants-3, trace-1 and trace-2) are recorded in

@@ -459,3 +459,19 @@ Not run
   of the slice's global route and the top's ``place.odb``, whose stamp takes
   in the back-end settings although the placement script reads none of the
   changed values.
+
+Flat timing on the final layouts
+================================
+
+``flat-timing-2``: ``MODE=func CORNER=slow sta -no_init -exit -threads 2
+scripts/flat_timing.tcl`` on the top of ``fix-top-3`` (its final netlist and
+SPEF) with the slice of ``fix-slice-12``. FAIL: setup -671.7 ps (TNS
+-882.1 ns) and hold -500.6 ps at func slow; the flat clock figures pass.
+The worst setup path runs from slice 3's ``u_reorder/c_open_rotation[95]``
+(clocked at 877.2 ps) through five wire buffers to ``scan_out[15]``, the
+worst hold path from ``dec_req_valid[5]`` through five delay cells into
+slice 5. In both, the ports' external clock has 0 ps of network delay,
+where sign-off budgets the ports from the mean arrival of the registers, so
+the script's port figures are not those of sign-off. The script also
+reported 12,749 drivers without parasitics, which was not traced. The fast
+corner and the shift mode were still running when this was written.

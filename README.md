@@ -125,7 +125,11 @@ Open, with figures in [signoff/pending](signoff/pending):
   Revision B's top ECO stopped in detailed route at 19 GB (eco-revb-top-1),
   so revision B's top and its views do not exist, and `make views` stops in
   its manifest unless `MANIFEST_REVISIONS=A`.
-- Flat timing, the IR sum, the scan flush through all 37 chains and the
+- Flat timing on the final layouts fails in func at slow (setup -671.7 ps,
+  hold -500.6 ps, flat-timing-2), its worst paths through ports whose
+  external clock the script takes at 0 ps where sign-off budgets from the
+  registers' mean arrival; it also leaves 12,749 drivers without
+  parasitics. The IR sum, the scan flush through all 37 chains and the
   four-state check have not run on the new layouts.
 - The top bench takes about 56 to 63 s against the 40 s guidance.
 
