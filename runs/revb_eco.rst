@@ -507,3 +507,25 @@ no cell was chosen; it was stopped before routing.
 
 Setup is met in the stage's own timing, with hold and routing as in
 ``eco-revb-9``.
+
+Run ``signoff-revb-slice-4``: ``signoff run signoff/rdm_slice_revb.toml -j 6
+--record`` on the layout of ``eco-revb-11``, 1,820 s, with the pending row
+for revision B's slack taken out before the run. **SIGNOFF PASS**, 29
+checks passing, among them frozen (ports, pins, pin order, outline and
+clock tree against revision A's database), equivalence against the
+resynthesised patched RTL, the ECO goal (256 cells added, none moved,
+against 300), slack, electrical, DRC, LVS, clocks, power and mutants:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 288 s
+   PASS  frozen       6 of 6 items passed, 307 s
+   PASS  electrical   13 of 13 items passed, 549 s
+   PASS  slack        36 of 36 items passed, 552 s
+   PASS  power        3 of 3 items passed, 1421 s
+   PASS  goals        3 of 3 items passed, 0 s
+   SIGNOFF PASS rdm_slice_revb: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+``--record`` changed one figure in ``runs/signoff.csv``: revision B's setup
+slack, from -12.7 ps (``signoff-revb-slice-3``) to +10.0 ps; hold stays at
++7.2 ps and power at 33.926 mW.

@@ -1781,6 +1781,16 @@ produce the figure.
      - -
      - -
      - top_trunk.rst
+   * - signoff-revb-slice-4
+     - slice
+     - whole run of eco-revb-11, --record, 1,820 s: SIGNOFF PASS, 29 passed (frozen, equivalence, ECO goal 256 of 300 among them)
+     - 10.0
+     - 0
+     - 7.2
+     - -
+     - 0
+     - 12,584
+     - revb_eco.rst
 
 The bench, coverage, mutant and trace runs (bench-1 to bench-5, coverage-1,
 mutants-1 to mutants-3, trace-1 and trace-2) are recorded in

@@ -36,7 +36,7 @@ rdm_slice_revb,exceptions,2
 rdm_slice_revb,hold_slack_ns,0.007239
 rdm_slice_revb,period_ns,1.01725
 rdm_slice_revb,power_mw,33.9264
-rdm_slice_revb,setup_slack_ns,-0.012727
+rdm_slice_revb,setup_slack_ns,0.009993
 rdm_slice_revb,synth_cells,72211
 rdm_slice_revb,timed_endpoints,52676
 rdm_slice_revb,wire_length_um,969730

@@ -17,10 +17,11 @@ to 127 and reads 1 in the ring's REVISION field; it is a functional ECO on
 revision A's routed databases (see the specification's section Revisions
 and the integration notes).
 
-The slice `rdm_slice` is signed off: `signoff` gives SIGNOFF PASS on its
-final layout (signoff-slice-10, and signoff-slice-9 before it on an equal
-layout). The top `icefield_rdm` and both revision B levels are **not
-signed off**, and release 1.0 has not been made; the open items are listed
+The slice `rdm_slice` is signed off in both revisions: `signoff` gives
+SIGNOFF PASS on revision A's final layout (signoff-slice-10, and
+signoff-slice-9 before it on an equal layout) and on revision B's ECO
+layout (signoff-revb-slice-4). The top `icefield_rdm` is **not signed
+off** in either revision, and release 1.0 has not been made; the open items are listed
 below and in [signoff/pending](signoff/pending).
 Every figure names the run that made it (records in [runs/](runs/runs.rst))
 and the commit whose files the run read.
@@ -58,7 +59,7 @@ layout), and ad906d0 revision B's fast flavour for new cells near a miss.
 | Top setup and hold | no negative slack | on the views of the slice's signed-off layout: global route -2.1 ps (TNS -4.7 ps), hold +23.3 ps at SS and +1.9 ps at FF; detailed route -144.8 ps (TNS -9.72 ns), hold -35.4 ps at FF; after the closure stage -42.1 ps at func SS (TNS -137.4 ps), all six misses on core scan outputs, hold -5.6 ps at FF on four pins of slice 3, 37 slew pins | grt-top-17, route-top-7, fix-top-3, fix-top-sta-1 | b5435db |
 | Sign-off, top | SIGNOFF PASS | the last whole run (first routed top) failed on slack, slew, clocks, parasitics and levels, with 24 checks passing, DRC and LVS among them | signoff-top-3 | 93172fa |
 | Revision B slice ECO | at most 300 cells added or moved | 256 added, 0 moved, routed with no violation on revision A's signed-off layout; setup -12.7 ps with the new cells in their fill's flavour, 0.0 ps with one clip cell in the fast flavour | eco-revb-9, eco-revb-11 | b5435db, ad906d0 |
-| Sign-off, revision B slice | SIGNOFF PASS | on eco-revb-9: SIGNOFF OPEN, 28 checks pass (frozen, equivalence against the patched RTL, the ECO goal 256 of 300, size, bench, DRC, LVS, electrical, clocks, power 33.93 mW among them), open on slack (-12.7 ps on 2 endpoints of lane 16's clip) | signoff-revb-slice-3 | b5435db |
+| Sign-off, revision B slice | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks passing (frozen, equivalence against the patched RTL, the ECO goal 256 of 300, slack +10.0 ps, electrical, DRC, LVS, clocks, power 33.93 mW among them); before the fast-flavour edit it was open on slack alone (-12.7 ps) | signoff-revb-slice-4 (signoff-revb-slice-3) | ad906d0 (b5435db) |
 | Revision B top ECO | at most 30 cells | 2 cells; stopped in detailed route by memory | eco-revb-top-1 | 3f52462 |
 | CI time | 20 min | 978 s in a fresh clone with an empty HOME, beside the top's detailed route on 8 threads; 6 passed, 0 failed (995 s at f8aded6) | ci-fresh-5, ci-fresh-4 | 5814893, f8aded6 |
 
@@ -92,9 +93,11 @@ Closed, with the runs that show it:
   drivers and the credit registers on the late status clock; the top's
   global route on the final slice views reads -54.3 ps, against -161.3 ps
   before (top_trunk.rst, grt-top-11).
-- Revision B's slice ECO on the earlier layout: 256 cells, nothing moved,
-  frozen, equivalence and the ECO goal pass (eco-revb-5,
-  signoff-revb-slice-1).
+- Revision B's slice is signed off: the ECO on revision A's signed-off
+  layout adds 256 cells, moves none, gives the one new clip cell near a
+  setup miss the fast flavour, and passes 29 checks with frozen,
+  equivalence and the ECO goal among them (eco-revb-11,
+  signoff-revb-slice-4).
 - Top mutant 101 is killed by 1,024 rejected blocks; CI runs its jobs side
   by side and fails on a failed package install.
 - The top's surviving mutants 93, 105 and 27 are proved equivalent by
@@ -118,11 +121,7 @@ Open, with figures in [signoff/pending](signoff/pending):
   layout keeps about 7,560 buffers of synthesis (556.5 um2). Removed ahead
   of placement, placement's repair put 8,493 back (rmbuf-slice-1), so the
   flow was not changed.
-- Revision B's slice on revision A's signed-off layout passes 28 checks and
-  is open on slack alone, -12.7 ps on lane 16's clip (signoff-revb-slice-3,
-  eco-revb-9). The ECO stage now gives such cells the fast flavour and
-  reads 0.0 ps (eco-revb-11); no sign-off run has read that layout yet.
-  Revision B's top ECO stopped in detailed route at 19 GB (eco-revb-top-1),
+- Revision B's top ECO stopped in detailed route at 19 GB (eco-revb-top-1),
   so revision B's top and its views do not exist, and `make views` stops in
   its manifest unless `MANIFEST_REVISIONS=A`.
 - Flat timing on the final layouts fails in func at slow (setup -671.7 ps,
