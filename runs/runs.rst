@@ -1773,7 +1773,7 @@ produce the figure.
      - top_trunk.rst
    * - flat-timing-2
      - both
-     - project's flat timing, func slow, top of fix-top-3 with the slice of fix-slice-12: FAIL (hold -500.6 ps); 12,749 drivers without parasitics
+     - project's flat timing, func and shift at slow and fast, top of fix-top-3 with the slice of fix-slice-12: FAIL in all four (func slow hold -500.6 ps, func fast -205.8/-355.1 ps); 12,749 drivers without parasitics
      - -671.7
      - -882.1
      - -

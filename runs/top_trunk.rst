@@ -473,5 +473,18 @@ worst hold path from ``dec_req_valid[5]`` through five delay cells into
 slice 5. In both, the ports' external clock has 0 ps of network delay,
 where sign-off budgets the ports from the mean arrival of the registers, so
 the script's port figures are not those of sign-off. The script also
-reported 12,749 drivers without parasitics, which was not traced. The fast
-corner and the shift mode were still running when this was written.
+reported 12,749 drivers without parasitics, which was not traced. The
+other sessions of the same run, each with its own mode and corner:
+
+.. code-block:: text
+
+   func slow: setup WNS -671.7 ps, TNS -882130.9 ps; hold WNS -500.6 ps, TNS -202941.2 ps
+   func fast: setup WNS -205.8 ps, TNS -114763.6 ps; hold WNS -355.1 ps, TNS -146729.9 ps
+   shift slow: setup WNS 1288.7 ps, TNS 0.0 ps; hold WNS -500.6 ps, TNS -202591.0 ps
+   shift fast: setup WNS 1187.2 ps, TNS 0.0 ps; hold WNS -355.1 ps, TNS -146524.2 ps
+
+The flat clock figures pass at slow and fast. The hold totals are nearly
+the same in both modes, which fits input ports timed against a clock at 0
+ps while every register they reach is clocked 300 ps or more later; the
+register-to-register paths across the slice boundary were not separated
+from them in this run.
