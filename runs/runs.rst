@@ -1791,6 +1791,16 @@ produce the figure.
      - 0
      - 12,584
      - revb_eco.rst
+   * - signoff-top-4
+     - top
+     - whole sign-off run of fix-top-3's final layout, -j 8 --record: equiv and rtl fail on 32 slice scan inputs behind flow-inserted lock-up latches, slack and electrical open, LVS and 14 more pass; not ended at this writing
+     - -42.1
+     - -0.14
+     - -5.6
+     - -
+     - -
+     - -
+     - top_trunk.rst
 
 The bench, coverage, mutant and trace runs (bench-1 to bench-5, coverage-1,
 mutants-1 to mutants-3, trace-1 and trace-2) are recorded in

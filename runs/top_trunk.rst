@@ -488,3 +488,40 @@ the same in both modes, which fits input ports timed against a clock at 0
 ps while every register they reach is clocked 300 ps or more later; the
 register-to-register paths across the slice boundary were not separated
 from them in this run.
+
+Whole sign-off run of the top on the final slice views
+======================================================
+
+``signoff-top-4``: ``signoff run signoff/icefield_rdm.toml -j 8 --record``
+on the final layout of ``fix-top-3``, started after revision B's slice run
+so that the two runs did not share the memory. Its verdicts as far as this
+record goes (the run had not ended when it was written):
+
+.. code-block:: text
+
+   FAIL  equiv        5 of 6 items passed, 182 s
+         fail macros: 32 of 3136 macro inputs differ from the synthesised netlist: u_slice7/scan_in[0], u_slice7/scan_in[1], u_slice7/scan_in[2], u_slice7/scan_in[3], u_slice6/scan_in[0] and 27 more
+   FAIL  rtl          4 of 6 items passed, 346 s
+         fail macros: 32 of 3136 macro inputs differ from the RTL: u_slice7/scan_in[0], ...
+   OPEN  electrical   7 of 13 items passed, 2050 s
+         fail slew/func/SS: 37 pins over; worst u_lane_tags/g_lane[0].u_walker/_1691_/B2 0.3921 ns (at most 0.32), ...
+   OPEN  slack        27 of 30 items passed, 2052 s
+         fail output_setup/func/SS: -0.042109 ns (at least 0), u_slice3/scan_out[3] to scan_out[15]; 7 of 2099 endpoints miss, by 0.1374 ns in all
+         fail hold/func/FF: -0.005638 ns (at least 0), u_dispatch/bc_llr[76]$_DFF_P_/QN to u_slice3/bc_llr[76]; 4 of 13924 endpoints miss, by 0.01465 ns in all
+
+Passing by then: lock, size, structure, design, bench (16 of 16),
+placement, gatesim, coverage, mutants, crossings, parasitics, corners,
+grid, power and LVS. Slack and slew equal the project's own timing of the
+layout (``fix-top-sta-1``).
+
+Equivalence and the RTL check fail on the 32 slice scan inputs. The clock
+tree stage puts a lock-up latch (``clock_lockup_0`` to ``clock_lockup_31``)
+between each core scan input port and the slice's scan input, for the
+crossing from the top's clock into the slices' later one. Neither the RTL
+nor the synthesised netlist has them, so the check finds those 32 macro
+inputs driven by a state element that only the final netlist holds.
+``[[inserted]]`` names ports only, and the slice's scan inputs are no ports
+of the top. The cure is in the design: the latches belong in the top's RTL
+as kit cells on the scan path, so that synthesis, the RTL check and the
+layout agree; that is an RTL change with this run as its reason, and it
+starts the top again from synthesis.

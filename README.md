@@ -114,9 +114,13 @@ Open, with figures in [signoff/pending](signoff/pending):
   scan outputs are timed at speed in func mode, against the top's
   registers, which are clocked about 230 ps ahead of the slices' registers.
   And `u_lane_tags/setup_fe_col[1]` and nets like it (one BUFx24 for 32
-  loads along the die) break the slew limit by up to 124 ps, which needs a
-  repeater tree at placement (top_trunk.rst). The top has had no whole
-  sign-off run on the final slice views.
+  loads along the die) break the slew limit by up to 72 ps after the
+  closure stage (124 ps on the scratch top), which needs a repeater tree
+  at placement (top_trunk.rst). The whole sign-off run of the top on the
+  final slice views had not ended at this writing; by then it had failed equivalence and the RTL check on the 32 slice scan
+  inputs, which the clock-tree stage feeds through lock-up latches that
+  the RTL does not hold, and read the slack and slew above
+  (signoff-top-4).
 - The slice's utilization is 52.47% against 52% (checks-slice-6). The
   layout keeps about 7,560 buffers of synthesis (556.5 um2). Removed ahead
   of placement, placement's repair put 8,493 back (rmbuf-slice-1), so the
