@@ -1793,7 +1793,7 @@ produce the figure.
      - revb_eco.rst
    * - signoff-top-4
      - top
-     - whole sign-off run of fix-top-3's final layout, -j 8 --record: equiv and rtl fail on 32 slice scan inputs behind flow-inserted lock-up latches, slack and electrical open, LVS and 14 more pass; not ended at this writing
+     - whole sign-off run of fix-top-3's final layout, -j 8 --record: equiv and rtl fail on 32 slice scan inputs behind flow-inserted lock-up latches, port skew fails on those latches, slack and electrical open, LVS, routing, ir and 18 more pass; drc and levels not ended at this writing
      - -42.1
      - -0.14
      - -5.6

@@ -509,9 +509,14 @@ record goes (the run had not ended when it was written):
          fail output_setup/func/SS: -0.042109 ns (at least 0), u_slice3/scan_out[3] to scan_out[15]; 7 of 2099 endpoints miss, by 0.1374 ns in all
          fail hold/func/FF: -0.005638 ns (at least 0), u_dispatch/bc_llr[76]$_DFF_P_/QN to u_slice3/bc_llr[76]; 4 of 13924 endpoints miss, by 0.01465 ns in all
 
-Passing by then: lock, size, structure, design, bench (16 of 16),
+   OPEN  clocks       13 of 16 items passed, 3846 s
+         fail port_skew/func/SS/clk: 0.19775 ns (at most 0.050863), clock_lockup_0/CLK at 0.3894, mean 0.5871; 32 of 378 port registers over
+
+Passing by then (4,839 s): lock, size, structure, design, bench (16 of 16),
 placement, gatesim, coverage, mutants, crossings, parasitics, corners,
-grid, power and LVS. Slack and slew equal the project's own timing of the
+grid, power, LVS, exceptions, constrained, sdc, ir, macros and routing.
+Port skew fails at SS, TT and FF on the same 32 lock-up latches, which are
+clocked about 200 ps ahead of the mean of the top's port registers at SS. Slack and slew equal the project's own timing of the
 layout (``fix-top-sta-1``).
 
 Equivalence and the RTL check fail on the 32 slice scan inputs. The clock

@@ -119,8 +119,9 @@ Open, with figures in [signoff/pending](signoff/pending):
   at placement (top_trunk.rst). The whole sign-off run of the top on the
   final slice views had not ended at this writing; by then it had failed equivalence and the RTL check on the 32 slice scan
   inputs, which the clock-tree stage feeds through lock-up latches that
-  the RTL does not hold, and read the slack and slew above
-  (signoff-top-4).
+  the RTL does not hold, failed port skew on those latches (197.8 ps
+  against 50.9 ps at SS), read the slack and slew above, and passed LVS,
+  routing, drop, power and 17 more checks (signoff-top-4).
 - The slice's utilization is 52.47% against 52% (checks-slice-6). The
   layout keeps about 7,560 buffers of synthesis (556.5 um2). Removed ahead
   of placement, placement's repair put 8,493 back (rmbuf-slice-1), so the
