@@ -3,6 +3,7 @@
   "files": [
     "rtl/rdm_pkg.sv",
     "rtl/rdm_clock_gate.sv",
+    "rtl/rdm_lockup.sv",
     "rtl/rdm_lane_add.sv",
     "rtl/rdm_valid_bits.sv",
     "rtl/rdm_bank.sv",

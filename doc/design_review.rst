@@ -203,3 +203,158 @@ column refers to the bench and model tests at the specification RTL freeze
        in which the combine engine takes its packet.
      - ``test=sustained`` figure
      - closed: 15.724 G LLR/s, no stall in the window
+
+
+Changes after the RTL freeze
+============================
+
+After the RTL freeze the lock-up latches on the 32 slice scan inputs moved
+from the clock-tree stage into the top's RTL (``rdm_lockup``, instance
+``u_scan_lockup``). The change also gives the latches their own branch in the
+top's clock tree, sets the top's ``scan_out`` budget in ``func`` to 20% and
+adds a slew margin at the top. It was read against the requirements and the
+specification. The latch is open while the clock is low and is clocked with
+the top's registers, which lead the slices' registers. It therefore holds
+each bit for the high phase of the clock, adds no shift cycle and does not
+invert, and the slices' first flops keep about half a period less the
+advance (about 300 ps at speed) for their hold. The findings and their state follow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 26 15 13
+
+   * - Id
+     - Finding
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - L1
+     - The ``scan_out`` budgets of the slice and the top do not add up. In
+       ``func`` a slice may deliver a chain end 581 ps after its own
+       registers (406 ps outside), and these are clocked about 200 ps after
+       the top's, so the slice alone may take 781 ps of the top's period.
+       The top's 40% leaves 580 ps. At 20% it leaves 784 ps, which is 3 ps
+       for the route from the slice's north pin to the port. In ``shift``
+       the same sum is 6.17 ns against the top's 5.97 ns. The 20% share
+       follows from one measured slack (-42.1 ps at 40%) and is not derived,
+       and section Port budgets of the specification has no row for the scan
+       ports in ``func``.
+     - medium
+     - Derive the split of ``scan_out`` in section Port budgets from the
+       advance and the strip route, in both modes. Give the slice's
+       ``scan_out`` the larger outside share that this leaves, and keep the
+       top at 40% in ``func`` if the slice meets it. If 20% stays, the
+       specification must give its derivation.
+     - Slice port budget check with the new ``scan_out`` budget, top setup
+       to ``scan_out`` in ``func`` and ``shift``
+     - open: the slice keeps the budgets with which its layout was signed
+       off, so the split is not derived again in this revision. The top's
+       timing reads the slice's own arcs to ``scan_out``, so the composed
+       path is judged at the top in both modes
+   * - L2
+     - The 20% share is applied to every scan output, but its written reason
+       holds only for chains 0 to 31, whose ends are slice registers. Chains
+       32 to 35 end in top registers clocked at the mean and lose 203 ps
+       without a reason. ``scan_out[36]`` is on ``ring_clk`` (10 ns in both
+       modes), and its ``func`` budget is still a share of the core period
+       (203 ps of 10 ns).
+     - low
+     - Apply ``scan_output_share`` to ``scan_out[31:0]`` only, keep 40% on
+       ``scan_out[35:32]``, and budget ``scan_in[36]`` and ``scan_out[36]``
+       as a share of the ring period. Split the sign-off configuration in
+       the same way.
+     - Top port budget check in ``func``
+     - closed: the top's SDC gives 20% to ``scan_out[31:0]`` only and
+       keeps 40% on ``scan_out[36:32]``, as before
+   * - L3
+     - The slices' ``scan_in`` budgets no longer match what the latch
+       delivers. In ``shift`` the latch output changes 5.0 ns after the
+       top's edge plus the latch's clock to output, which is about 4.8 ns
+       after the slice's registers, against the slice's 4.0 ns. The slice
+       is built for 5.97 ns inside, while the top leaves it at most about
+       5.2 ns, so a slice path of 5.5 ns from ``scan_in`` would pass the
+       slice's sign-off and fail at the top.
+     - low
+     - Set the slice's ``scan_in`` maximum in both modes to half a period
+       plus the latch and its route, less the advance, and give it in
+       section Port budgets of the specification.
+     - Slice port budget check in ``shift``, top setup in ``shift`` through
+       ``u_scan_lockup``
+     - open: the slice keeps its signed-off budgets. The top's timing
+       reads the slice's setup arc at ``scan_in`` behind the latch in both
+       modes
+   * - L4
+     - The specification does not describe the latch branch of the top's
+       clock tree. Section Clocking and SRAM timing names the top's
+       registers, the slice pins and the 24 late capture registers. Section
+       Scan says that the top's tree clocks the latches with the top's
+       registers, while the tree hangs each slice's four latches on a buffer
+       from that slice's tap and adds delay buffers up to the top's register
+       mean at the slow corner. The condition that the latch needs (every
+       slice register clocked less than half a period after the latch, less
+       the latch's clock to output and the flop's hold) is not stated, and
+       the comment in ``rdm_lockup`` says that the latch works whatever the
+       skew.
+     - medium
+     - Describe the branch in section Clocking and SRAM timing (tap, buffer,
+       delay buffers, target and corner, and the 5% port skew band around
+       the mean). Give the half-period condition with its margin at speed
+       (508.6 ps less the advance), and correct the comment.
+     - Top hold at SS and FF from ``u_scan_lockup`` into the slices in both
+       modes, port skew check at the latches
+     - closed: section Clocking and SRAM timing describes the branch and
+       the half-period condition, and the comment is corrected
+   * - L5
+     - Section Scan of the specification still says that the RTL leaves
+       ``scan_in`` unused, and section Scan of Icefield-RDM integration says
+       that the synthesized netlist has no chains. The top's synthesized
+       netlist now carries the 32 latches between ``scan_in[31:0]`` and the
+       slice pins, and ``scan_out[31:0]`` come from the slices.
+     - low
+     - State that the slice's RTL ties ``scan_out`` to zero, that the top's
+       RTL takes chains 0 to 31 through the latches to the slices, and that
+       the flow stitches the slice's chains and the top's chains 32 to 36.
+     - None needed
+     - closed: both sections are corrected
+   * - L6
+     - ``scripts/check_scan.py`` follows a chain through a lock-up latch but
+       never requires one. A netlist in which ``scan_in[5]`` reaches
+       ``u_slice1`` without its latch passes, although the chain table in
+       Icefield-RDM integration, section Scan, puts one latch on each of
+       chains 0 to 31.
+     - low
+     - Count the latches on each chain. Require exactly one on chains 0 to
+       31, between the port and the slice pin and clocked by ``clk``, and
+       none on chains 32 to 36.
+     - Scan check in CI on the placed top
+     - closed: the scan check requires exactly one latch ahead of each
+       slice and none between flops
+   * - L7
+     - ``flow/cts.tcl`` looks for a latch's slice on the latch's own output
+       net only, and stops only when a slice has no latch at all. A buffer
+       that placement repair puts on a latch output (this change raises the
+       top's slew margin to 20%) stops the stage, and a slice that has lost
+       one of its four latches passes. A latch branch that is already later
+       than the target gets no buffer and only a log line.
+     - low
+     - Follow buffers from the latch output to the slice pin, require one
+       latch for each connected slice scan input, and stop when a latch
+       branch lies outside the port skew band after its two rounds.
+     - Clock-tree stage of the top, port skew check in sign-off
+     - closed in part: the stage follows buffers to the slice pin,
+       requires one latch for each slice chain and reports each branch's
+       offset from the top's registers. The port skew band is judged by
+       sign-off, not by the stage
+   * - L8
+     - The cell table of the specification does not count the 32 latches,
+       which now enter at synthesis rather than at the clock tree. The top's
+       figure there (44,960 cells, place-top-5) lies 40 cells under the
+       synthesis allowance of 1.5 x 30,000 = 45,000, so 8 cells remain if
+       that figure is the counted one.
+     - low
+     - Recount the top after synthesis with the latches and give its logic
+       cell count, as the slice's row does.
+     - Cell count check on the top's synthesized netlist
+     - closed: the cell table counts the latches (44,992 cells at
+       synthesis)

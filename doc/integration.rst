@@ -271,9 +271,13 @@ rate de-matcher, section Port budgets).
      - ``ring_clk``
      - 5.0 ns
      - 5.0 ns
-   * - ``scan_en``, ``scan_in``, ``scan_out``
+   * - ``scan_en``, ``scan_in``
      - ``clk``, chain 36 on ``ring_clk``
      - 406 ps
+     - 4.0 ns
+   * - ``scan_out``
+     - ``clk``, chain 36 on ``ring_clk``
+     - 203 ps
      - 4.0 ns
 
 .. list-table::
@@ -303,7 +307,12 @@ rate de-matcher, section Port budgets).
 
 In mode ``func`` the scan ports are held out of use by ``scan_en`` = 0. The
 slice's ``bc_`` and ``sts_`` budgets are the top's 60% of the period, so they
-concern only the top.
+concern only the top. The top's ``scan_out`` keeps 20% of the period outside
+in ``func``: at speed a capture ends in the chains' own registers and
+``scan_out`` is read only in ``shift``, and the slices' chain ends reach the
+ports with no top register while the clock tree clocks the top's registers
+ahead of the slices' (the whole top run signoff-top-4 read -42.1 ps there
+against 40%).
 
 
 Power and IR drop
@@ -362,7 +371,8 @@ Every flop is a scan flop (SDFHx), and every clock gate is the kit's ICG with
 its test enable on ``scan_en``. In mode ``shift``, ``scan_en`` = 1 and ``clk``
 and ``ring_clk`` run at 10 ns. Mode ``func`` with ``scan_en`` = 0 is also the
 at-speed capture mode. The chains are stitched at placement, so the
-synthesized netlist has no chains and ties ``scan_out`` to zero. Test
+synthesized netlist has no chains apart from the lock-up latches on
+``scan_in[31:0]``, and ties ``scan_out`` to zero. Test
 patterns must be generated on the hand-off netlist, which carries the
 chains.
 
@@ -383,7 +393,7 @@ chains.
    * - Top chains 0 to 31, chains 4n to 4n+3 through ``u_slice<n>``
      - ``scan_in[31:0]``, ``scan_out[31:0]``
      - ``clk``
-     - those of the slice, none of the top
+     - those of the slice, none of the top, behind one lock-up latch
      - place-top-9
    * - Top core chains 32 to 35
      - ``scan_in[35:32]``, ``scan_out[35:32]``
@@ -395,6 +405,12 @@ chains.
      - ``ring_clk``
      - 81
      - place-top-9
+
+Each slice chain enters its slice through a lock-up latch of the top's RTL
+(``u_scan_lockup``, the kit's DLLx1, open while the clock is low), clocked
+with the top's registers: it holds each shifted bit for half a cycle across
+the skew between the top's registers and the slice's. The latch does not
+invert and adds no shift cycle.
 
 The top has 37 chains. The scan flop's output is inverting, so a chain
 inverts its data once per flop, and a chain of odd length shifts out the

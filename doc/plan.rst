@@ -839,7 +839,18 @@ slices' registers by that much. The status paths back to the top pay for it,
 so their 24 capture registers (``done_q``, ``range_q`` and ``saturated_q``)
 are clocked about 100 ps later through three buffers each; their own fan-out
 is short. The top's clock nets route on M5 to M7, because the trunk fills M4
-in the strip. Each slice has one clock. The ring clock has its
+in the strip. Each slice has one clock.
+
+The 32 lock-up latches on the slice chains' inputs are port registers, so
+they must be clocked within 5% of the period of the top's registers' mean.
+Each slice's four latches hang on one buffer from that slice's clock tap,
+and delay buffers bring them to the top's mean at SS. A latch opens on the
+falling edge, so the slice's first scan flop keeps half a period less the
+advance for hold (about 300 ps at speed and 4.8 ns in shift), and it loses
+the same half period for setup. The latch therefore works only while the
+slice's registers lag the latch by less than half a period.
+
+ The ring clock has its
 own nodes at the west end of the strip. In mode ``func`` the core clock has a
 period of 1017.25 ps, and in mode ``shift`` (scan shift, ``scan_en`` = 1) it
 runs at 10 ns. The ring clock is 10 ns in both modes.
@@ -923,10 +934,15 @@ Scan and test
 
 Scan covers every flop. Each slice has four chains, and the top has four
 core chains and one ring chain, 37 in all on ``scan_in`` and ``scan_out``. The
-RTL declares the scan ports, ties ``scan_out`` to zero and leaves ``scan_in``
-unused, and the flow stitches the chains. Every clock gate is the kit's ICG
-behind ``rdm_clock_gate`` with its test enable on ``scan_en``. SRAMs, clock
-gates and synchronizers are instantiated only through their wrappers.
+RTL declares the scan ports. The slice's RTL ties ``scan_out`` to zero and
+leaves ``scan_in`` unused, the top's RTL takes ``scan_in[31:0]`` through the
+lock-up latches to the slices, and the flow stitches the slices' chains and
+the top's chains 32 to 36. Every clock gate is the kit's ICG
+behind ``rdm_clock_gate`` with its test enable on ``scan_en``. Each slice
+chain's input passes a lock-up latch in the top's RTL (``rdm_lockup``, the
+kit's DLLx1), which the top's tree clocks with the top's registers. SRAMs,
+clock gates, lock-up latches and synchronizers are instantiated only through
+their wrappers.
 
 
 Combine width and cell count
@@ -947,7 +963,8 @@ and 15,000 for the top before about 3,000 trunk repeaters. The signoff limits
 are 44,000 cells per slice and 30,000 for the top, of which synthesis may
 reach 1.5 times (buffers and ties aside), and at most 32% of the cells may be
 SLVT. The counts below are after synthesis of the restructured RTL (runs
-place-slice-5 and place-top-5).
+place-slice-5 and place-top-5), with the top's 32 lock-up latches added at
+synthesis since place-top-13.
 
 .. list-table::
    :header-rows: 1
@@ -989,8 +1006,11 @@ place-slice-5 and place-top-5).
    * - Completion, counters, ring and snapshot
      - 1,145
      - not split
+   * - Lock-up latches on the slice chains (``rdm_lockup``)
+     - 32
+     - none
    * - Top total (without the slices)
-     - 44,960
+     - 44,992
      - 5,395
 
 The slice is 3.2 times the estimate, and the reorder bank is three quarters

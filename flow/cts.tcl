@@ -131,6 +131,7 @@ if {$::env(KIND) eq "top"} {
   set root_net [$port getNet]
   set slices {}
   set gates {}
+  set latches {}
   set registers {}
   foreach iterm [$root_net getITerms] {
     set master [[$iterm getInst] getMaster]
@@ -138,6 +139,8 @@ if {$::env(KIND) eq "top"} {
       lappend slices $iterm
     } elseif {[string match ICG* [$master getName]]} {
       lappend gates $iterm
+    } elseif {[$master getName] eq $lockup_latch} {
+      lappend latches $iterm
     } else {
       lappend registers $iterm
     }
@@ -172,33 +175,57 @@ if {$::env(KIND) eq "top"} {
     $iterm connect [dict get $slice_taps [[$iterm getInst] getName]]
   }
 
-  # a lock-up latch on every scan input of a slice, clocked by the slice's
-  # own branch: the chain enters the slice from a port timed against the
-  # top's registers, which lead the slice's registers by the advance, and
-  # the latch holds the bit for half a cycle instead of a chain of delay cells
-  set latch_master [[ord::get_db] findMaster $lockup_latch]
-  set latches 0
-  foreach iterm $slices {
-    set slice [$iterm getInst]
-    set tap [dict get $slice_taps [$slice getName]]
-    set x [lindex [$iterm getAvgXY] 1]
-    foreach pin [$slice getITerms] {
-      if {![string match scan_in* [[$pin getMTerm] getName]] || [$pin getNet] eq "NULL"} {
+  # the RTL's lock-up latches on the slices' scan inputs, grouped by the
+  # slice that each one feeds; each slice's latches get a buffer of their own
+  # on the slice's tap, which delay buffers later bring to the top's
+  # registers, since a latch on a port path is a port register
+  set latch_slice {}
+  foreach iterm $latches {
+    set slice ""
+    set nets [list [[[$iterm getInst] findITerm Q] getNet]]
+    while {[llength $nets] && $slice eq ""} {
+      set net [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      if {$net eq "NULL"} {
         continue
       }
-      set latch [odb::dbInst_create $block $latch_master clock_lockup_$latches]
-      $latch setLocation [expr {$x - [$latch_master getWidth]}] [expr {$slice_top + $row_height}]
-      $latch setPlacementStatus PLACED
-      set net [odb::dbNet_create $block clock_lockup_${latches}_net]
-      [$latch findITerm D] connect [$pin getNet]
-      $pin disconnect
-      $pin connect $net
-      [$latch findITerm Q] connect $net
-      [$latch findITerm CLK] connect $tap
-      incr latches
+      foreach load [$net getITerms] {
+        set master [[$load getInst] getMaster]
+        if {[$master isBlock]} {
+          set slice [[$load getInst] getName]
+        } elseif {[$load isInputSignal] && [regexp {^(BUF|HB)} [$master getName]]} {
+          lappend nets [[[$load getInst] findITerm Y] getNet]
+        }
+      }
     }
+    if {$slice eq ""} {
+      error "lock-up latch [[$iterm getInst] getName] drives no slice"
+    }
+    dict lappend latch_slice $slice $iterm
   }
-  puts "lock-up latches on slice scan inputs: $latches"
+  set latch_heads {}
+  set latch_pins {}
+  foreach iterm $slices {
+    set slice [[$iterm getInst] getName]
+    if {![dict exists $latch_slice $slice]} {
+      error "slice $slice has no lock-up latch on its scan inputs"
+    }
+    set pins [dict get $latch_slice $slice]
+    if {[llength $pins] != $scan_slice_chains} {
+      error "slice $slice has [llength $pins] lock-up latches, not $scan_slice_chains"
+    }
+    set xs [lmap pin $pins {lindex [$pin getAvgXY] 1}]
+    set ys [lmap pin $pins {lindex [$pin getAvgXY] 2}]
+    set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+    set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+    set net [clock_buffer delay clock_lockup_$slice $x $y [dict get $slice_taps $slice]]
+    foreach pin $pins {
+      $pin connect $net
+    }
+    dict set latch_heads $slice [[$block findInst clock_lockup_$slice] findITerm A]
+    dict set latch_pins $slice [lmap pin $pins {pin_name $pin}]
+  }
+  puts "lock-up latches on slice scan inputs: [llength $latches]"
 
   # top registers: the ring end in the west, and the centre in columns
   # that each get a tap of a balanced tree
@@ -328,6 +355,26 @@ if {$::env(KIND) eq "top"} {
         - [dict get [mean_arrival [list [$inst getName]/A]] slow]}]
       break
     }
+  }
+  # each slice's lock-up latches to the mean of the top's registers, in two
+  # rounds, as for the lines
+  set top_pins [concat {*}[dict values $branch_pins]]
+  for {set pass 1} {$pass <= 2} {incr pass} {
+    estimate_parasitics -placement
+    set target [dict get [mean_arrival $top_pins] slow]
+    dict for {slice pins} $latch_pins {
+      set mean [dict get [mean_arrival $pins] slow]
+      set count [expr {max(0, int(round(($target - $mean) / $step)))}]
+      puts [format "clock tree, lock-up round %d: %s latches %.1f ps, target %.1f ps, %d delay buffers" \
+        $pass $slice $mean $target $count]
+      clock_delay [dict get $latch_heads $slice] $count
+    }
+  }
+  estimate_parasitics -placement
+  set target [dict get [mean_arrival $top_pins] slow]
+  dict for {slice pins} $latch_pins {
+    puts [format "clock tree: %s lock-up latches %.1f ps from the top's registers at the slow corner" \
+      $slice [expr {[dict get [mean_arrival $pins] slow] - $target}]]
   }
   dict for {group branches} $groups {
     foreach branch $branches {
@@ -635,7 +682,7 @@ if {$::env(KIND) eq "top"} {
     set leaf 0
     foreach iterm [$net getITerms] {
       set master [[$iterm getInst] getMaster]
-      if {[$iterm isInputSignal] && [$master isSequential] && [$master getName] ne $lockup_latch} {
+      if {[$iterm isInputSignal] && [$master isSequential]} {
         set leaf 1
         break
       }

@@ -260,8 +260,10 @@ puts "fix: [dict size $drive_nets] nets for drive, [dict size $resized] drivers 
 # hold: a delay cell right ahead of each endpoint short of the target; the
 # cell is chosen by the delay that it adds at the fast corner, against the
 # setup slack at the slow corner. The target leaves room for flat timing at
-# the top, which read hold inside a block a few ps worse than alone.
-set fix_hold_target 8.0
+# the top, which read hold inside a block a few ps worse than alone. At the
+# top, the stage's own reroute took four of slice 3's broadcast pins from
+# the target to -5.6 ps at FF (fix-top-3), so the target there is higher.
+set fix_hold_target [dict get {slice 8.0 top 20.0} $::env(KIND)]
 set fix_hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 # one HB4xp67 adds about 40 ps at FF, and five of the top's slice pins were
 # still about 20 ps short after it (fix-top-probe-1)

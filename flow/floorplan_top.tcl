@@ -132,6 +132,24 @@ foreach {clock chains} $scan_chains {
 }
 set_io_pin_constraint -pin_names [get_ports $pin_west] \
   -region left:[ord::dbu_to_microns $strip_bottom]-[ord::dbu_to_microns $strip_top]
+
+# the slice chains' ports above their slice, in the order in which the
+# chains are stitched; their lock-up latches are not placed yet, so the
+# ports would otherwise lose the way to their slice
+set number 0
+foreach name $slices {
+  set box [[$block findInst $name] getBBox]
+  set ports {}
+  for {set chain 0} {$chain < $scan_slice_chains} {incr chain} {
+    set port [expr {$number * $scan_slice_chains + $chain}]
+    lappend ports "scan_in\[$port\]" "scan_out\[$port\]"
+  }
+  set_io_pin_constraint -pin_names [get_ports $ports] \
+    -region top:[ord::dbu_to_microns [$box xMin]]-[ord::dbu_to_microns [$box xMax]]
+  lappend chain_ports {*}$ports
+  incr number
+}
+
 set north {}
 foreach port [get_ports $pin_north] {
   if {[get_full_name $port] ni $chain_ports} {

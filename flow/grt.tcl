@@ -44,11 +44,7 @@ for {set round 1} {$round <= 2} {incr round} {
     break
   }
   global_route -start_incremental
-  if {$::env(KIND) eq "slice"} {
-    repair_design -slew_margin $slew_margin
-  } else {
-    repair_design
-  }
+  repair_design -slew_margin $slew_margin
   if {"setup" in $timing_repair} {
     repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent {*}$repair_timing_options
   }

@@ -297,12 +297,9 @@ if {$::env(KIND) eq "slice"} {
 # wires, over the macros too, so an incremental global placement moves them
 # into the rows before legalization
 estimate_parasitics -placement
-if {$::env(KIND) eq "slice"} {
-  repair_design -slew_margin $slew_margin
-} else {
-  repair_design
-}
+repair_design -slew_margin $slew_margin
 if {$::env(KIND) eq "top"} {
+  split_slow_nets $split_buffer $split_group
   puts "cells joining fences after repair: [join_fences $block]"
 }
 global_placement -incremental -density $place_density

@@ -14,7 +14,9 @@ set clock_spine_stage 95.0
 set register_columns 8
 set clock_delay_buffer BUFx4_ASAP7_75t_L
 set clock_delay_step 28.0
-set lockup_latch DLLx1_ASAP7_75t_L
+# the RTL's lock-up latch on each slice scan input, which the top's tree
+# clocks with its registers
+set lockup_latch DLLx1_ASAP7_75t_R
 
 # the spine runs east and west on M6 and drops to the pins on M5 and M7, so
 # the estimate takes both directions. The top's clock nets above the leaves
@@ -58,8 +60,11 @@ set repair_tns_percent 100
 # electrical repair of the slice aims this share below the slew limit,
 # percent, from placement on: after routing, the write network's nets in
 # the reorder bank read 1.1 to 1.4 times their estimated slew (route-slice-3,
-# worst 401.5 ps on 309.6 estimated), most of them x1 drivers of 6 to 10 loads
-set slew_margin [dict get {slice 25 top 0} $::env(KIND)]
+# worst 401.5 ps on 309.6 estimated), most of them x1 drivers of 6 to 10 loads.
+# At the top, the lane-tag nets into the 16 lane walkers read up to 392.1 ps
+# after routing and repair, on one driver each (fix-top-3), so that repair
+# aims below the limit there too
+set slew_margin [dict get {slice 25 top 20} $::env(KIND)]
 # a second repair round at global route runs only past this setup slack, s
 set grt_setup_tolerance 20e-12
 
@@ -221,6 +226,71 @@ proc repair_slow_slew {buffer} {
     }
     puts "slow-corner slew, round $round: [dict size $nets] nets, $sized drivers sized up, $buffered buffered"
   }
+  estimate_parasitics -placement
+}
+
+# nets over the slew limit with many loads get a buffer for each group of
+# loads, taken in order along x, placed at the group's centre. repair_design
+# reported the lane-tag nets clean at placement while the timer read up to
+# 456 ps at SS on their 33 loads (place-top-13), and sizing the driver alone
+# left 392 ps after routing (fix-top-3), since the wire to the far loads sets
+# the slew
+proc split_slow_nets {buffer group} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set master [$db findMaster $buffer]
+  estimate_parasitics -placement
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set nets {}
+  foreach line [split $text "\n"] {
+    if {![string match *VIOLATED* $line]} {
+      continue
+    }
+    set pin [get_pins -quiet [lindex $line 0]]
+    if {$pin eq "" || [get_property $pin is_clock]} {
+      continue
+    }
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    dict set nets [$net getName] $net
+  }
+  set added 0
+  set split 0
+  dict for {name net} $nets {
+    set driver [$net getFirstOutput]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {$iterm ne $driver && [$iterm isInputSignal]} {
+        lappend loads [list $iterm {*}[lrange [$iterm getAvgXY] 1 2]]
+      }
+    }
+    if {$driver eq "NULL" || [llength $loads] <= $group || [llength [$net getBTerms]]} {
+      continue
+    }
+    set loads [lsort -integer -index 1 $loads]
+    set count [expr {int(ceil([llength $loads] / double($group)))}]
+    set size [expr {int(ceil([llength $loads] / double($count)))}]
+    for {set first 0} {$first < [llength $loads]} {incr first $size} {
+      set members [lrange $loads $first [expr {$first + $size - 1}]]
+      set x [expr {round([tcl::mathop::+ {*}[lmap load $members {lindex $load 1}]] / double([llength $members]))}]
+      set y [expr {round([tcl::mathop::+ {*}[lmap load $members {lindex $load 2}]] / double([llength $members]))}]
+      set repeater [odb::dbInst_create $block $master split_buffer_$added]
+      $repeater setLocation $x $y
+      $repeater setPlacementStatus PLACED
+      set output [odb::dbNet_create $block split_buffer_${added}_net]
+      foreach load $members {
+        set iterm [lindex $load 0]
+        $iterm disconnect
+        $iterm connect $output
+      }
+      [$repeater findITerm A] connect $net
+      [$repeater findITerm Y] connect $output
+      incr added
+    }
+    incr split
+  }
+  puts "slow-corner slew: [dict size $nets] nets over the limit, $split split, $added buffers"
   estimate_parasitics -placement
 }
 

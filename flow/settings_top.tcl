@@ -47,6 +47,11 @@ set trunk_stage_length 95.0
 # port buffers
 set port_buffer BUFx4_ASAP7_75t_R
 
+# nets over the slew limit after placement repair: one buffer for each group
+# of up to this many loads
+set split_buffer BUFx4_ASAP7_75t_R
+set split_group 8
+
 # clock tree: the top's registers are clocked this much ahead of the mean of
 # the slices' internal registers at the slow corner, ps
 set register_clock_advance 200.0

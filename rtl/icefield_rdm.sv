@@ -238,6 +238,7 @@ module icefield_rdm
   logic bc_beat;
   logic bc_first;
   logic bc_last;
+  logic [NUM_SLICES*SLICE_CHAINS-1:0] slice_scan_in;
   logic bc_new;
   logic bc_half;
 
@@ -309,6 +310,18 @@ module icefield_rdm
     .range_errors (count_range)
   );
 
+  // a lock-up latch on every slice chain's input: the chain enters the slice
+  // from a port timed against the top's registers, which the clock tree
+  // clocks ahead of the slices' registers, and the latch holds each shifted
+  // bit for half a cycle across that skew
+  rdm_lockup #(
+    .WIDTH (NUM_SLICES * SLICE_CHAINS)
+  ) u_scan_lockup (
+    .clk (clk),
+    .d (scan_in[NUM_SLICES*SLICE_CHAINS-1:0]),
+    .q (slice_scan_in)
+  );
+
   // slices
 
   rdm_slice u_slice0 (
@@ -336,7 +349,7 @@ module icefield_rdm
     .sts_saturated (sts_saturated[0]),
     .sts_range_error (sts_range_error[0]),
     .scan_en (scan_en),
-    .scan_in (scan_in[3:0]),
+    .scan_in (slice_scan_in[3:0]),
     .scan_out (scan_out[3:0])
   );
 
@@ -365,7 +378,7 @@ module icefield_rdm
     .sts_saturated (sts_saturated[1]),
     .sts_range_error (sts_range_error[1]),
     .scan_en (scan_en),
-    .scan_in (scan_in[7:4]),
+    .scan_in (slice_scan_in[7:4]),
     .scan_out (scan_out[7:4])
   );
 
@@ -394,7 +407,7 @@ module icefield_rdm
     .sts_saturated (sts_saturated[2]),
     .sts_range_error (sts_range_error[2]),
     .scan_en (scan_en),
-    .scan_in (scan_in[11:8]),
+    .scan_in (slice_scan_in[11:8]),
     .scan_out (scan_out[11:8])
   );
 
@@ -423,7 +436,7 @@ module icefield_rdm
     .sts_saturated (sts_saturated[3]),
     .sts_range_error (sts_range_error[3]),
     .scan_en (scan_en),
-    .scan_in (scan_in[15:12]),
+    .scan_in (slice_scan_in[15:12]),
     .scan_out (scan_out[15:12])
   );
 
@@ -452,7 +465,7 @@ module icefield_rdm
     .sts_saturated (sts_saturated[4]),
     .sts_range_error (sts_range_error[4]),
     .scan_en (scan_en),
-    .scan_in (scan_in[19:16]),
+    .scan_in (slice_scan_in[19:16]),
     .scan_out (scan_out[19:16])
   );
 
@@ -481,7 +494,7 @@ module icefield_rdm
     .sts_saturated (sts_saturated[5]),
     .sts_range_error (sts_range_error[5]),
     .scan_en (scan_en),
-    .scan_in (scan_in[23:20]),
+    .scan_in (slice_scan_in[23:20]),
     .scan_out (scan_out[23:20])
   );
 
@@ -510,7 +523,7 @@ module icefield_rdm
     .sts_saturated (sts_saturated[6]),
     .sts_range_error (sts_range_error[6]),
     .scan_en (scan_en),
-    .scan_in (scan_in[27:24]),
+    .scan_in (slice_scan_in[27:24]),
     .scan_out (scan_out[27:24])
   );
 
@@ -539,7 +552,7 @@ module icefield_rdm
     .sts_saturated (sts_saturated[7]),
     .sts_range_error (sts_range_error[7]),
     .scan_en (scan_en),
-    .scan_in (scan_in[31:28]),
+    .scan_in (slice_scan_in[31:28]),
     .scan_out (scan_out[31:28])
   );
 

@@ -1,7 +1,9 @@
 #!/usr/bin/env python3
 """Trace the scan chains of a flat netlist against the level's settings.
 
-Fails when a chain is missing, broken or crosses clocks, when a flop is in no
+Chains are followed through buffers, inverters and lock-up latches. Fails
+when a chain is missing, broken or crosses clocks, when a chain enters a
+hardened block through other than one lock-up latch or has one between flops, when a flop is in no
 chain or has no scan twin, when an SE pin is not on scan_en, or when a chain
 ends on a synchronizer's first stage or leads from it into another flop.
 """
@@ -12,6 +14,8 @@ from collections import defaultdict
 
 BUFFER = re.compile(r"^(BUF|HB|INV|CKINV)")
 INVERTER = re.compile(r"^(INV|CKINV)")
+# lock-up latches on a chain pass the bit through, open while the clock is low
+LOCKUP = re.compile(r"^DLL")
 
 
 def strip(name):
@@ -152,21 +156,24 @@ def main():
     # scan loads of a net, looking through buffers and inverters
     def scan_loads(start, end):
         found = []
-        queue = [(start, 0)]
+        queue = [(start, 0, 0)]
         seen = {start}
         while queue:
-            current, inverted = queue.pop()
+            current, inverted, latches = queue.pop()
             if current == end:
-                found.append(("end", None, None, inverted))
+                found.append(("end", None, None, inverted, latches))
             for name, pin in net.sinks.get(current, []):
                 cell = net.cells[name]
                 if name in scan_flops and pin == "SI":
-                    found.append(("flop", name, net.pins[name]["QN"], inverted))
+                    found.append(("flop", name, net.pins[name]["QN"], inverted, latches))
                 elif cell == slice_master and pin.startswith("scan_in"):
-                    found.append(("block", name, net.pins[name].get(pin.replace("scan_in", "scan_out")), inverted))
+                    found.append(("block", name, net.pins[name].get(pin.replace("scan_in", "scan_out")), inverted, latches))
                 elif BUFFER.match(cell) and pin == "A" and net.pins[name]["Y"] not in seen:
                     seen.add(net.pins[name]["Y"])
-                    queue.append((net.pins[name]["Y"], inverted + bool(INVERTER.match(cell))))
+                    queue.append((net.pins[name]["Y"], inverted + bool(INVERTER.match(cell)), latches))
+                elif LOCKUP.match(cell) and pin == "D" and net.pins[name].get("Q") not in seen | {None}:
+                    seen.add(net.pins[name]["Q"])
+                    queue.append((net.pins[name]["Q"], inverted, latches + 1))
         return found
 
     # second stage of each synchronizer: the flop whose D the first stage's QN
@@ -206,19 +213,23 @@ def main():
         moved = False
         while True:
             loads = scan_loads(current, end)
-            if moved and any(kind == "end" for kind, _name, _net, _inv in loads):
+            if moved and any(load[0] == "end" for load in loads):
                 break
             loads = [load for load in loads if load[0] != "end"]
             if len(loads) != 1:
                 errors.append(f"chain {port}: {len(loads)} scan loads on net {current} after {length} flops")
                 break
-            kind, name, current, inverted = loads[0]
+            kind, name, current, inverted, latches = loads[0]
             inversions += inverted
             moved = True
             if kind == "block":
                 if owner != name:
                     errors.append(f"chain {port}: runs through {name}, expected {owner}")
+                if latches != 1:
+                    errors.append(f"chain {port}: enters {name} through {latches} lock-up latches, not one")
                 continue
+            if latches:
+                errors.append(f"chain {port}: {latches} lock-up latches ahead of {name}")
             if name in visited:
                 errors.append(f"chain {port}: {name} seen twice")
                 break

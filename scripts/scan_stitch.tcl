@@ -220,7 +220,12 @@ if {[info exists scan_slice_chains]} {
     set inst [$block findInst $name]
     for {set chain 0} {$chain < $scan_slice_chains} {incr chain} {
       set port [expr {$number * $scan_slice_chains + $chain}]
-      scan_connect_input [$inst findITerm "scan_in\[$chain\]"] [scan_port_net $block "scan_in\[$port\]"]
+      # the RTL's lock-up latch stays between the port and the block
+      set input [$inst findITerm "scan_in\[$chain\]"]
+      set driver [expr {[$input getNet] eq "NULL" ? "NULL" : [[$input getNet] getFirstOutput]}]
+      if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne $lockup_latch} {
+        error "$name/scan_in\[$chain\] is not driven by a lock-up latch"
+      }
       set output [$inst findITerm "scan_out\[$chain\]"]
       if {[$output getNet] ne "NULL"} {
         lappend old_nets [$output getNet]
