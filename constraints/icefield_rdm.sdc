@@ -1,5 +1,5 @@
 # shared by the func, shift and flow modes of icefield_rdm; the mode file sets
-# clock_period_ps and scan_output_share first
+# clock_period_ps, scan_input_share and scan_output_share first
 source /opt/signoff/sdc.tcl
 
 # core clock
@@ -46,12 +46,17 @@ set_output_delay {*}$ring_outside -max 5000 [get_ports ring_out]
 # share of the period outside that the mode file sets in scan_output_share:
 # 40% in shift, 20% at speed, where scan_out is never read and those ends
 # reach the port with no top register, later than the top's registers by the
-# tree's advance
-set core_scan_in [delete_from_list [get_ports scan_in*] [get_ports {scan_in[36]}]]
+# tree's advance. The slices' chain inputs take scan_input_share: 40% in
+# both sign-off modes, and 20% in the flow, where at 40% a bit reaches its
+# lock-up latch after the latch opens at speed, and hold repair, which then
+# sees no setup slack at the latch, left its hold misses
+set core_scan_in [get_ports {scan_in[32] scan_in[33] scan_in[34] scan_in[35]}]
 set core_scan_out [get_ports {scan_out[32] scan_out[33] scan_out[34] scan_out[35]}]
+set slice_scan_in [delete_from_list [get_ports scan_in*] [concat $core_scan_in [get_ports {scan_in[36]}]]]
 set slice_scan_out [delete_from_list [get_ports scan_out*] [concat $core_scan_out [get_ports {scan_out[36]}]]]
-set_input_delay {*}$outside -min 0 [concat [get_ports scan_en] $core_scan_in]
+set_input_delay {*}$outside -min 0 [concat [get_ports scan_en] $core_scan_in $slice_scan_in]
 set_input_delay {*}$outside -max [expr {0.4 * $clock_period_ps}] [concat [get_ports scan_en] $core_scan_in]
+set_input_delay {*}$outside -max [expr {$scan_input_share * $clock_period_ps}] $slice_scan_in
 set_output_delay {*}$outside -min 0 [concat $core_scan_out $slice_scan_out]
 set_output_delay {*}$outside -max [expr {0.4 * $clock_period_ps}] $core_scan_out
 set_output_delay {*}$outside -max [expr {$scan_output_share * $clock_period_ps}] $slice_scan_out

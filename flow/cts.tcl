@@ -357,24 +357,39 @@ if {$::env(KIND) eq "top"} {
     }
   }
   # each slice's lock-up latches to the mean of the top's registers, in two
-  # rounds, as for the lines
+  # rounds, as for the lines. The slice spine is mostly wire and the register
+  # tree mostly cells, so a branch balanced at SS came out 49 ps later than
+  # the registers at FF (trial on the slice's global-route views); the count
+  # splits the difference between the two corners, from the delay of the
+  # buffer that drives the branch's latches
   set top_pins [concat {*}[dict values $branch_pins]]
   for {set pass 1} {$pass <= 2} {incr pass} {
     estimate_parasitics -placement
-    set target [dict get [mean_arrival $top_pins] slow]
+    set target [mean_arrival $top_pins]
     dict for {slice pins} $latch_pins {
-      set mean [dict get [mean_arrival $pins] slow]
-      set count [expr {max(0, int(round(($target - $mean) / $step)))}]
-      puts [format "clock tree, lock-up round %d: %s latches %.1f ps, target %.1f ps, %d delay buffers" \
-        $pass $slice $mean $target $count]
-      clock_delay [dict get $latch_heads $slice] $count
+      set mean [mean_arrival $pins]
+      set head [dict get $latch_heads $slice]
+      set buffer [[[$head getNet] getFirstOutput] getInst]
+      set input [mean_arrival [list [$buffer getName]/A]]
+      set output [mean_arrival [list [$buffer getName]/Y]]
+      set short 0.0
+      set steps 0.0
+      foreach corner {slow fast} {
+        set short [expr {$short + [dict get $target $corner] - [dict get $mean $corner]}]
+        set steps [expr {$steps + [dict get $output $corner] - [dict get $input $corner]}]
+      }
+      set count [expr {max(0, int(round($short / $steps)))}]
+      puts [format "clock tree, lock-up round %d: %s latches %.1f ps slow, %.1f ps fast, target %.1f and %.1f ps, %d delay buffers" \
+        $pass $slice [dict get $mean slow] [dict get $mean fast] [dict get $target slow] [dict get $target fast] $count]
+      clock_delay $head $count
     }
   }
   estimate_parasitics -placement
-  set target [dict get [mean_arrival $top_pins] slow]
+  set target [mean_arrival $top_pins]
   dict for {slice pins} $latch_pins {
-    puts [format "clock tree: %s lock-up latches %.1f ps from the top's registers at the slow corner" \
-      $slice [expr {[dict get [mean_arrival $pins] slow] - $target}]]
+    set mean [mean_arrival $pins]
+    puts [format "clock tree: %s lock-up latches %.1f ps slow, %.1f ps fast from the top's registers" $slice \
+      [expr {[dict get $mean slow] - [dict get $target slow]}] [expr {[dict get $mean fast] - [dict get $target fast]}]]
   }
   dict for {group branches} $groups {
     foreach branch $branches {

@@ -110,6 +110,13 @@ if {[catch {
   }
   report_parasitic_annotation
 
+  # port budgets count from the mean clock arrival over every register of
+  # the flat layout, so the SDC is read again once the tree has parasitics
+  set ::clock_tree_built 1
+  read_sdc $sdc
+  set_propagated_clock [all_clocks]
+  puts "port budgets from the mean arrival of clk at [sta::format_time [mean_clock_arrival clk] 1] ps"
+
   # paths through the slice boundary, clock pins aside
   set boundary {}
   foreach pin [get_pins u_slice*/*] {
