@@ -358,7 +358,7 @@ if {$::env(KIND) eq "top"} {
   }
   # each slice's lock-up latches to the mean of the top's registers, in two
   # rounds, as for the lines. The slice spine is mostly wire and the register
-  # tree mostly cells, so a branch balanced at SS came out 49 ps later than
+  # tree mostly cells, so a branch balanced at SS came out 42 ps later than
   # the registers at FF (trial on the slice's global-route views); the count
   # splits the difference between the two corners, from the delay of the
   # buffer that drives the branch's latches

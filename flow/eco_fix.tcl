@@ -223,6 +223,8 @@ if {$slew_pins != [sta::max_slew_violation_count]} {
 }
 set resized {}
 set drive_left {}
+set drive_buffers {}
+set fix_drive_buffer BUFx6f_ASAP7_75t_SL
 dict for {name net} $drive_nets {
   set driver [$net getFirstOutput]
   if {$driver eq "NULL" || [$net getSigType] ne "SIGNAL"} {
@@ -238,9 +240,34 @@ dict for {name net} $drive_nets {
     puts [format "fix: drive %s %s %.1f ps, kept" $name $master_name $before]
     continue
   }
+  # a driver with no larger size gets a buffer beside it that takes every
+  # load, so that the loads' net is routed again from a strong driver; the
+  # slice's OR4x2 on a detoured net of the reorder bank read 434.4 ps with
+  # 206.3 um of route for 72.5 um (fix-slice-13)
   if {![llength $ladder]} {
-    lappend drive_left $name
-    puts [format "fix: drive %s %s %.1f ps left, not on a ladder" $name $master_name $before]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {$iterm ne $driver && [$iterm isInputSignal]} {
+        lappend loads [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+      }
+    }
+    if {![llength $loads] || [llength [$net getBTerms]]} {
+      lappend drive_left $name
+      puts [format "fix: drive %s %s %.1f ps left, not on a ladder" $name $master_name $before]
+      continue
+    }
+    set buffer_name fix_drive_[llength $drive_buffers]
+    insert_buffer -buffer_cell $fix_drive_buffer -load_pins [get_pins $loads] \
+      -location [lmap value [$inst getLocation] {ord::dbu_to_microns $value}] \
+      -buffer_name $buffer_name -net_name ${buffer_name}_net
+    set first_load [get_pins [lindex $loads 0]]
+    set buffer [sta::sta_to_db_inst [[lindex [get_pins -of_objects [get_nets -of_objects $first_load] -filter "direction == output"] 0] instance]]
+    if {[dict exists $cells_before [$buffer getName]]} {
+      error "fix: no buffer ahead of the loads of $name"
+    }
+    lappend drive_buffers $buffer
+    set after [net_worst_slew [[$buffer findITerm Y] getNet]]
+    puts [format "fix: drive %s %s %.1f ps, buffered by %s, %.1f ps" $name $master_name $before [$buffer getName] $after]
     continue
   }
   set width [[$inst getMaster] getWidth]
@@ -255,7 +282,7 @@ dict for {name net} $drive_nets {
   dict set resized [$inst getName] [list $inst $width]
   puts [format "fix: drive %s %s to %s, %.1f to %.1f ps" $name $master_name [[$inst getMaster] getName] $before $after]
 }
-puts "fix: [dict size $drive_nets] nets for drive, [dict size $resized] drivers sized up, [llength $drive_left] left"
+puts "fix: [dict size $drive_nets] nets for drive, [dict size $resized] drivers sized up, [llength $drive_buffers] buffered, [llength $drive_left] left"
 
 # hold: a delay cell right ahead of each endpoint short of the target; the
 # cell is chosen by the delay that it adds at the fast corner, against the
@@ -270,6 +297,9 @@ set fix_hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R 
 set fix_hold_stages 3
 filler_placement $fill_cells
 set new_cells {}
+foreach buffer $drive_buffers {
+  dict set new_cells [$buffer getName] $buffer
+}
 set hold_fixed 0
 set hold_left {}
 foreach {pin slack} [lsort -real -stride 2 -index 1 $hold_slack] {

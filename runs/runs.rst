@@ -1801,6 +1801,116 @@ produce the figure.
      - -
      - -
      - top_trunk.rst
+   * - cts-slice-11
+     - slice
+     - clock tree, rebuilt from committed files on a new machine, 8 threads, 1,035 s; does not equal cts-slice-10 (-1.1 ps, 12,523 um2), cause not traced
+     - -3.0
+     - -0.005
+     - 6.9
+     - -
+     - -
+     - 12,539.5
+     - top_lockup.rst
+   * - grt-slice-13
+     - slice
+     - global route, rebuilt, 8 threads, 1,807 s; grt-slice-12 read -5.5 ps
+     - 0.0
+     - 0.0
+     - 10.1
+     - 0
+     - -
+     - 12,647.8
+     - top_lockup.rst
+   * - route-slice-9
+     - slice
+     - detailed route, rebuilt, 8 threads, 2,467 s; route-slice-8 read -57.4 ps
+     - -44.3
+     - -0.48
+     - 5.9
+     - -
+     - 0
+     - 12,647.8
+     - top_lockup.rst
+   * - fix-slice-13
+     - slice
+     - closure stage on route-slice-9, 6 threads; stopped by hand in detailed route once the stage had left u_reorder/_38294_ (OR4x2, no larger size, on a net detoured to 206.3 um for 72.5 um) at 434.4 ps of slew
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - top_lockup.rst
+   * - place-top-13
+     - top
+     - placement with the RTL's lock-up latches; stopped in the scan check, the stitcher had left the latches' outputs open
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - top_lockup.rst
+   * - place-top-14
+     - top
+     - placement: lane-tag nets up to 456.2 ps of slew at SS, which repair_design reported clean
+     - -352.0
+     - -3.61
+     - -
+     - -
+     - -
+     - -
+     - top_lockup.rst
+   * - place-top-15
+     - top
+     - placement with split_slow_nets: no slew over the limit; scan_in[28] placed 670 um from its latch
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - top_lockup.rst
+   * - place-top-16
+     - top
+     - placement with the slice chains' ports above their slices
+     - -26.6
+     - -
+     - -
+     - -
+     - -
+     - -
+     - top_lockup.rst
+   * - place-top-17
+     - top
+     - placement with the flow SDC's 20% on the slice chain inputs
+     - -26.6
+     - -
+     - -
+     - -
+     - -
+     - -
+     - top_lockup.rst
+   * - trial-top-2
+     - top
+     - scratch clock tree and global route on place-top-16 and the slice's global-route views; latch branches balanced at SS: hold -39.2 ps at FF on every latch input
+     - 0.0
+     - 0.0
+     - -39.2
+     - 0
+     - -
+     - 8,163.3
+     - top_lockup.rst
+   * - trial-top-3
+     - top
+     - the same on place-top-17 with branches balanced across SS and FF: latches +3.5 to +15.5 ps from the registers at FF
+     - -15.9
+     - -0.12
+     - -7.8
+     - 0
+     - -
+     - 8,164.0
+     - top_lockup.rst
 
 The bench, coverage, mutant and trace runs (bench-1 to bench-5, coverage-1,
 mutants-1 to mutants-3, trace-1 and trace-2) are recorded in

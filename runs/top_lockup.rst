@@ -1,0 +1,163 @@
+==============================================
+Top scan lock-up latches, lane-tag nets, ports
+==============================================
+
+The whole top run ``signoff-top-4`` failed ``equiv`` and ``rtl`` on the 32
+slice scan inputs and ``clocks`` on port skew, all at the lock-up latches
+that the clock-tree stage inserted between each slice chain's port and its
+slice pin. It also left the slew of the lane-tag nets and the functional
+timing of the slices' chain ends to ``scan_out`` open. This record covers
+the changes made for those four items and the runs that judged them before
+the top was built again on the slice's final views.
+
+Cause
+=====
+
+.. code-block:: text
+
+   fail equiv: 32 of 3,136 macro inputs differ (u_slice0/scan_in[0] ...)
+   fail port_skew/func/SS/clk: 0.19775 ns (at most 0.050863),
+        clock_lockup_0/CLK at 0.3894, mean 0.5871; 32 of 378 port registers over
+
+The latches were added by the clock-tree stage, so neither the RTL nor the
+synthesized netlist held them, and ``[[inserted]]`` names ports only. They
+hung on the slice taps of the clock spine, about 200 ps before the top's
+registers, while every register on a port path must be clocked within 5%
+of the period of the mean.
+
+Changes
+=======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Change
+   * - ``rtl/rdm_lockup.sv``, ``rtl/icefield_rdm.sv``
+     - A wrapper of the kit's DLLx1 (open while the clock is low), one for
+       each slice chain input, between ``scan_in[31:0]`` and the slice
+       pins (``u_scan_lockup``). An RTL change after the freeze, with
+       ``signoff-top-4`` as its reason.
+   * - ``scripts/scan_stitch.tcl``, ``scripts/check_scan.py``
+     - The stitcher keeps the RTL's latch between port and slice, and
+       stops if a slice chain input has none. The scan check follows a
+       chain through a latch and fails unless exactly one latch stands
+       ahead of each slice and none between flops.
+   * - ``flow/cts.tcl``
+     - Each slice's four latches hang on a buffer of their own from the
+       slice's tap, and delay buffers bring them to the top's registers'
+       mean, counted to split the difference between SS and FF.
+   * - ``flow/floorplan_top.tcl``
+     - The slice chains' ports are held above their slice. With the latch
+       between port and slice, the pin placer no longer saw the slice and
+       put ``scan_in[28]`` near the centre, 670 um from its latch.
+   * - ``flow/settings_backend.tcl``, ``flow/place.tcl``,
+       ``flow/grt.tcl``
+     - ``split_slow_nets`` gives a net over the slew limit with more than
+       eight loads one buffer for each group of loads, at the top's
+       placement. The top's electrical repair aims 20% under the limit at
+       placement and global route, as the slice's does.
+   * - ``constraints/icefield_rdm*.sdc``, ``signoff/icefield_rdm.toml``
+     - ``scan_out[31:0]`` keep 20% of the period outside in ``func``
+       (``scan_output_share``). In the flow's SDC only, the slice chain
+       inputs keep 20% (``scan_input_share``), so that hold repair finds
+       setup room at the latches.
+   * - ``flow/eco_fix.tcl``
+     - The top's closure stage aims hold at 20 ps, where fix-top-3's
+       reroute took four slice 3 pins from the 8 ps target to -5.6 ps.
+
+Runs
+====
+
+Every placement run is ``make place-top -o build/rdm_slice/place.odb
+THREADS=4`` on the slice's placement abstract. The trials ran the top's
+clock-tree and global-route stages in a scratch folder on the views of the
+slice's global route (``grt-slice-13``), with the flow's own SDC.
+
+``place-top-13`` stopped in the scan check: the stitcher had connected
+each slice chain input straight to its port again, and the latches' outputs
+were left open (``KeyError: 'Q'`` in the check). ``place-top-14`` read
+-352.0 ps, and the timer read up to 456.2 ps of slew at SS on the lane-tag
+nets (``u_lane_tags/setup_fe_col[1]``, a BUFx2 with 33 loads over
+140 x 35 um), which ``repair_design`` had reported clean. With
+``split_slow_nets`` (``place-top-15``) no pin was over the limit, but the
+worst path ran from ``scan_in[28]`` to its latch over 443 ps of wire,
+because the port had been placed near the centre. ``place-top-16`` holds
+the ports above their slices and reads -26.6 ps. ``place-top-17`` has the
+flow SDC's 20% on the chain inputs and reads the same.
+
+``trial-top-2`` (tree on ``place-top-16``, branches balanced at SS)
+brought the latches within 7.1 ps of the top's registers at SS, but at FF
+they came out about 42 ps later (393.7 ps for slice 0's latches against a
+mean of 351.5 ps), and hold repair left every latch input at -39.2 ps at FF
+after global route:
+
+.. code-block:: text
+
+   1079.0  u_scan_lockup.g_bit[12].u_latch/D    data arrival (input 406.9 ps)
+   10.3    time borrowed from endpoint
+   0.0     slack (MET)
+   RSZ-0064: Unable to repair all hold checks within margin.
+
+At 40% the scan bit arrives after the latch opens at speed, so the latch
+borrows and repair sees no setup slack for a delay cell.
+``trial-top-3`` (``place-top-17``, both corners) read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - trial-top-2
+     - trial-top-3
+   * - Latches from the registers' mean after the tree, SS
+     - -7.1 to +0.3 ps
+     - -7.1 to +0.3 ps
+   * - The same at FF
+     - about +42 ps (slice 0, path report)
+     - +3.5 to +15.5 ps
+   * - Hold after global route, SS / FF
+     - -28.2 / -39.2 ps
+     - +26.4 / -7.8 ps
+   * - Setup after global route
+     - 0.0 ps
+     - -15.9 ps
+   * - Overflow
+     - 0
+     - 0
+
+The worst setup endpoints of ``trial-top-3`` are lane walker registers
+behind the new split buffers, and the worst hold endpoints are
+``bc_llr[40]`` of slices 3 and 4. The lock-up inputs end between -0.4 and
++1.4 ps, short of the 10 ps margin.
+
+The scan check was seen to fail on a bad input: a copy of
+``place-top-16``'s netlist with latch 5 replaced by a BUFx2 gave ``FAIL
+chain 5: enters u_slice1 through 0 lock-up latches, not one`` and exit
+status 1. The good netlist passed with 37 chains and 5,395 flops.
+
+The top RTL with the latches passed bench, coverage and mutants under the
+sign-off command (``ci_icefield_rdm``, 3 threads), its early run passed
+``lock`` and ``sdc``, and the trace comparison passed (``make ci-rtl``).
+
+The slice was built again from committed files on this machine (``make
+route-slice THREADS=8 ROUTE_THREADS=8``), with the same thread counts as
+the runs that it had equalled before, but it did not repeat them. The
+clock-tree stage read -3.0 ps and 12,539.5 um2 where ``cts-slice-10`` read
+-1.1 ps and 12,523 um2, global route read 0.0 ps where ``grt-slice-12``
+read -5.5 ps, and detailed route read -44.3 ps where ``route-slice-8`` read
+-57.4 ps. The slice's stages were unchanged by this work, and other flow
+and check runs shared the machine while they ran. The cause was not traced,
+so the slice's layout is a new one and gets its own whole run.
+
+The closure stage on ``route-slice-9`` (``fix-slice-13``) found the
+slew of ``u_reorder/_38294_`` at 434.4 ps at SS. Its driver is an OR4x2,
+which has no larger size, and detailed route had detoured the net to
+206.3 um for 72.5 um. The stage left such a net as it was, so it was
+stopped, and it now puts a BUFx6f beside a driver with no larger size and
+moves every load onto it. ``fix-slice-14`` read 59.5 ps on that net after
+the buffer.
+
+Not checked here: whether the latch branches stay within the port skew
+band after routing, and the composed budgets of the slices' scan ports
+(design review, findings L1 and L3).
