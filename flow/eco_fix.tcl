@@ -315,9 +315,16 @@ foreach {pin slack} [lsort -real -stride 2 -index 1 $hold_slack] {
   set setup_room [expr {[dict exists $setup_slack $pin] ? [dict get $setup_slack $pin] : 200.0}]
   set before_fast [pin_slack $sta_pin min fast]
   set before_slow [pin_slack $sta_pin max slow]
+  set load_inst [sta::sta_to_db_inst [$sta_pin instance]]
+  # a lock-up latch's input borrows at speed in sign-off's func mode, where
+  # its slack reads 0 and the path behind the latch keeps the rest; the
+  # flow's SDC keeps the scan bit ahead of the opening edge, so the room is
+  # read there
+  if {[info exists lockup_latch] && [[$load_inst getMaster] getName] eq $lockup_latch} {
+    set setup_room $before_slow
+  }
   # a block's origin is its corner, so a delay cell ahead of a block pin
   # starts at the pin
-  set load_inst [sta::sta_to_db_inst [$sta_pin instance]]
   if {[[$load_inst getMaster] isBlock]} {
     lassign [[$load_inst findITerm [lindex [split $pin /] end]] getAvgXY] found x y
     if {!$found} {
