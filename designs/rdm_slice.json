@@ -45,6 +45,7 @@
       "rtl/rdm_counters.sv",
       "rtl/rdm_snapshot.sv",
       "rtl/rdm_ring.sv",
+      "rtl/rdm_lockup.sv",
       "rtl/icefield_rdm.sv",
       "tb/*.sv"
     ],

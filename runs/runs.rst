@@ -1841,6 +1841,16 @@ produce the figure.
      - -
      - -
      - top_lockup.rst
+   * - fix-slice-14
+     - slice
+     - closure stage with the drive buffer, 6 and 12 threads, 848 s: setup 0.0 ps, hold 6.0 ps at FF, no slew pin, 0 DRC, 26 cells added; stopped at its summary line by an edit of its script made while it ran, after which make deleted its database
+     - 0.0
+     - 0.0
+     - 6.0
+     - -
+     - 0
+     - 12,649.4
+     - top_lockup.rst
    * - place-top-13
      - top
      - placement with the RTL's lock-up latches; stopped in the scan check, the stitcher had left the latches' outputs open

@@ -156,7 +156,10 @@ which has no larger size, and detailed route had detoured the net to
 206.3 um for 72.5 um. The stage left such a net as it was, so it was
 stopped, and it now puts a BUFx6f beside a driver with no larger size and
 moves every load onto it. ``fix-slice-14`` read 59.5 ps on that net after
-the buffer.
+the buffer, and 0.0 ps of setup, 6.0 ps of hold at FF and no slew pin in
+all. It stopped at its last lines because its script was edited while it
+ran (OpenROAD had not read the whole file), and make deleted the database
+that it had written, so the same stage ran again as ``fix-slice-15``.
 
 Not checked here: whether the latch branches stay within the port skew
 band after routing, and the composed budgets of the slices' scan ports
