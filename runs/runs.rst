@@ -1921,6 +1921,116 @@ produce the figure.
      - -
      - 8,164.0
      - top_lockup.rst
+   * - fix-slice-15
+     - slice
+     - closure stage again, 6 and 12 threads, 930 s: equals fix-slice-14
+     - 0.0
+     - 0.0
+     - 6.0
+     - -
+     - 0
+     - 12,649.4
+     - top_lockup.rst
+   * - final-slice-10
+     - slice
+     - fill, GDS and views of fix-slice-15, one session a corner; register insertion at SS 209.7 / 237.0 / 266.4 ps
+     - -
+     - -
+     - 6.8
+     - -
+     - -
+     - -
+     - top_lockup.rst
+   * - signoff-slice-11
+     - slice
+     - whole sign-off run of final-slice-10, -j 6 --record: 22 passed; bench, coverage, mutants, gatesim, power and ir failed, the bench not building without rtl/rdm_lockup.sv
+     - +10.0
+     - -
+     - 6.9
+     - -
+     - -
+     - 12,566.6
+     - top_lockup.rst
+   * - bench-slice-7
+     - slice
+     - lock, design and bench with the wrapper in the slice's bench list: 15 of 15
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - top_lockup.rst
+   * - signoff-slice-12
+     - slice
+     - whole sign-off run of final-slice-10, -j 6 --record: SIGNOFF PASS, 28 passed, power 34.155 mW
+     - +10.0
+     - -
+     - 6.9
+     - -
+     - -
+     - 12,566.6
+     - top_lockup.rst
+   * - cts-top-13
+     - top
+     - clock tree on place-top-17 and the views of final-slice-10, 6 threads, 265 s: lock-up latches -8.6 to -1.0 ps (SS) and +3.1 to +15.0 ps (FF) from the registers' mean
+     - -67.7
+     - -0.21
+     - 3.2
+     - -
+     - -
+     - 8,161.1
+     - top_lockup.rst
+   * - grt-top-18
+     - top
+     - global route, 6 threads, 847 s
+     - 0.0
+     - 0.0
+     - -8.7
+     - 0
+     - -
+     - 8,178.4
+     - top_lockup.rst
+   * - route-top-8
+     - top
+     - detailed route, 8 threads, 2,970 s
+     - -119.6
+     - -6.12
+     - -46.5
+     - -
+     - 0
+     - 8,178.4
+     - top_lockup.rst
+   * - fix-top-4
+     - top
+     - closure stage on route-top-8, 8 threads, 2,035 s: 3,342 flavour swaps, 3,016 delay cells, 2,756 hold endpoints to the 20 ps target and 102 short (the lock-up inputs and slice broadcast pins, setup room spent after two cells), 2 slew pins, 0 DRC; the flow's view
+     - -15.2
+     - -0.05
+     - 3.7
+     - -
+     - 0
+     - 8,375.1
+     - top_lockup.rst
+   * - final-top-4
+     - top
+     - fill, GDS and netlist of fix-top-4
+     - -15.6
+     - -0.05
+     - 4.0
+     - -
+     - -
+     - 8,375.1
+     - top_lockup.rst
+   * - checks-slice-7
+     - slice
+     - slice utilization alone on final-slice-10: 52.51%, FAIL against 52%
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 12,649.4
+     - top_lockup.rst
 
 The bench, coverage, mutant and trace runs (bench-1 to bench-5, coverage-1,
 mutants-1 to mutants-3, trace-1 and trace-2) are recorded in

@@ -161,6 +161,57 @@ all. It stopped at its last lines because its script was edited while it
 ran (OpenROAD had not read the whole file), and make deleted the database
 that it had written, so the same stage ran again as ``fix-slice-15``.
 
+The rebuilt slice (``final-slice-10``) passed its whole run
+(``signoff-slice-12``: SIGNOFF PASS, 28 checks, setup +10.0 ps, hold
++6.9 ps). The run before it (``signoff-slice-11``) failed the bench and
+the five checks that need it, because the slice's bench reads the top RTL
+and its file list lacked ``rtl/rdm_lockup.sv``.
+
+Top on the final slice views
+============================
+
+``make final-top -o build/rdm_slice/views.hash -o build/rdm_slice/route.odb
+-o build/rdm_slice/place.odb -o build/rdm_slice/fix.odb -o
+build/rdm_slice/6_final.odb THREADS=6 ROUTE_THREADS=8``, from
+``place-top-17``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup (ps)
+     - Hold SS / FF (ps)
+     - Note
+   * - ``cts-top-13``
+     - -67.7
+     - +24.0 / +3.2
+     - latches -8.6 to -1.0 ps (SS) and +3.1 to +15.0 ps (FF) from the
+       registers' mean
+   * - ``grt-top-18``
+     - 0.0
+     - +26.4 / -8.7
+     - no overflow
+   * - ``route-top-8``
+     - -119.6
+     - -0.7 / -46.5
+     - no DRC, 2,970 s
+   * - ``fix-top-4``
+     - -15.2
+     - +42.5 / +3.7
+     - the flow's view; 102 hold endpoints short, 2 slew pins
+
+Routing cost the lock-up inputs and the slices' broadcast pins about 40 ps
+of hold at FF against global route. The closure stage put up to two delay
+cells ahead of each and then found no setup room for a third: 102
+endpoints ended short of its 20 ps target, the worst of them the latch
+inputs (-46.5 ps before the stage) and pins such as ``u_slice2/bc_valid[5]``
+(-43.6 ps). In sign-off's ``func`` mode the path from a latch into its
+slice read -21.2 ps at SS (``u_slice4/scan_in[0]``), since at 40% of the
+period the scan bit arrives after the latch opens and the latch borrows.
+At speed ``scan_in`` is not used by a capture, so the next step is to give
+the slice chain inputs the same 20% in ``func`` as their outputs, which
+also returns the latches' setup room for hold.
+
 Not checked here: whether the latch branches stay within the port skew
 band after routing, and the composed budgets of the slices' scan ports
 (design review, findings L1 and L3).

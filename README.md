@@ -17,12 +17,13 @@ to 127 and reads 1 in the ring's REVISION field; it is a functional ECO on
 revision A's routed databases (see the specification's section Revisions
 and the integration notes).
 
-The slice `rdm_slice` is signed off in both revisions: `signoff` gives
-SIGNOFF PASS on revision A's final layout (signoff-slice-10, and
-signoff-slice-9 before it on an equal layout) and on revision B's ECO
-layout (signoff-revb-slice-4). The top `icefield_rdm` is **not signed
-off** in either revision, and release 1.0 has not been made; the open items are listed
-below and in [signoff/pending](signoff/pending).
+The slice `rdm_slice` is signed off: `signoff` gives SIGNOFF PASS on
+revision A's final layout as rebuilt at ee6b0b4 to d587bc8
+(signoff-slice-12). Revision B's slice passed (signoff-revb-slice-4) on the
+layout before that rebuild, and its ECO has not been run on the rebuilt
+one. The top `icefield_rdm` is **not signed off** in either revision, and
+release 1.0 has not been made; the open items are listed below and in
+[signoff/pending](signoff/pending).
 Every figure names the run that made it (records in [runs/](runs/runs.rst))
 and the commit whose files the run read.
 
@@ -36,8 +37,12 @@ the slot store mapped into the reorder bank, 4e726db the closure stage's
 detour reroute, 9884e6f the top's router options and broadcast stems, and
 c201878 the timing-driven global route of both levels, 7efcc63 the
 closure stage's driver sizing and the top's clock rule at legal widths,
-b5435db the closure stage's delay-cell chains (the slice's signed-off
-layout), and ad906d0 revision B's fast flavour for new cells near a miss.
+b5435db the closure stage's delay-cell chains, ad906d0 revision B's fast
+flavour for new cells near a miss, cbe3b57 and b073b67 the top's RTL
+lock-up latches with their clock branches, split lane-tag nets and scan
+port budgets, and ee6b0b4 to d587bc8 the closure stage's drive buffer and
+latch hold room and the slice bench list (the slice's rebuilt signed-off
+layout and the top of route-top-8 and fix-top-4).
 
 | Target | Specification | Measured | Run | Commit |
 | --- | --- | --- | --- | --- |
@@ -50,13 +55,13 @@ layout), and ad906d0 revision B's fast flavour for new cells near a miss.
 | Sign-off RTL check, slice | pass | passes on the final netlist of the new synthesis (7 of 7 items) | signoff-slice-4 | 4e726db |
 | `COMBINE_LANES` | 16 to 32 | 32 (review case C4) | | |
 | Cells, slice | about 22,000 (limit 44,000, 1.5 times for synthesis) | 71,859 after synthesis (64,290 buffers and ties aside, size check passes), 85,205 in the final layout | signoff-slice-9, fix-slice-11 | b5435db |
-| Cells, top logic | about 15,000 (limit 30,000) | 44,960 after synthesis; 64,858 after global route | place-top-5, grt-top-10 | 757634f |
-| Slice utilization | 52% | 52.47% in the final layout (52.71% and 53.11% before) | checks-slice-6 (checks-slice-5) | b5435db (c201878) |
-| Slice routing | no overflow, no violation | no overflow, and no violation after detailed route and after the closure stage's reroute of 826 nets; sign-off's routing and DRC checks pass | grt-slice-11, route-slice-7, fix-slice-11, signoff-slice-9 | b5435db |
-| Slice setup and hold, SS and FF | no negative slack | setup +10.1 ps (func SS), hold +7.3 ps (func FF), slew met at every corner; global route -5.5 ps, detailed route -57.4 ps, and the closure stage (flavour swaps, driver sizing, 35 delay cells) 0.0 ps | signoff-slice-9, grt-slice-11, route-slice-7, fix-slice-11 | b5435db |
-| Sign-off, slice | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks passing (slack, electrical, RTL check, equivalence, DRC, LVS, routing, clocks, power 34.118 mW, drop 1.83 mV, gatesim, bench, mutants and the die-area goal among them); `runs/signoff.csv` holds its figures | signoff-slice-9 (and signoff-slice-7 before it) | b5435db (7efcc63) |
+| Cells, top logic | about 15,000 (limit 30,000) | 44,992 after synthesis with the 32 lock-up latches; 64,981 after global route, 67,997 after the closure stage | place-top-17, grt-top-18, fix-top-4 | b073b67, b45344f |
+| Slice utilization | 52% | 52.51% in the rebuilt final layout (52.47%, 52.71% and 53.11% before) | checks-slice-7 (checks-slice-6, checks-slice-5) | d587bc8 (b5435db, c201878) |
+| Slice routing | no overflow, no violation | no overflow, and no violation after detailed route and after the closure stage's reroute; sign-off's routing and DRC checks pass | grt-slice-13, route-slice-9, fix-slice-15, signoff-slice-12 | d587bc8 |
+| Slice setup and hold, SS and FF | no negative slack | setup +10.0 ps (func SS), hold +6.9 ps (func FF), slew met at every corner; global route 0.0 ps, detailed route -44.3 ps, and the closure stage (798 flavour swaps, one driver sized, one OR4x2 buffered, 25 delay cells) 0.0 ps | signoff-slice-12, grt-slice-13, route-slice-9, fix-slice-15 | d587bc8 |
+| Sign-off, slice | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks passing (slack, electrical, RTL check, equivalence, DRC, LVS, routing, clocks, power 34.155 mW, gatesim, bench, mutants and the die-area goal among them); `runs/signoff.csv` holds its figures. The first run on this layout failed the bench and the five checks that need it, since the slice's bench list lacked the new wrapper | signoff-slice-12 (signoff-slice-11) | d587bc8 (b45344f) |
 | Top clock tree | balanced against the slices' registers | after global route: top registers 605 to 785 ps at SS, slice pins within 51.7 ps, top registers 199.9 ps ahead of the slices' register mean (grt-top-10); the register tree's columns end about 80 ps apart at SS (trunk-top-7) | grt-top-10, trunk-top-7 | 757634f, 9884e6f |
-| Top setup and hold | no negative slack | on the views of the slice's signed-off layout: global route -2.1 ps (TNS -4.7 ps), hold +23.3 ps at SS and +1.9 ps at FF; detailed route -144.8 ps (TNS -9.72 ns), hold -35.4 ps at FF; after the closure stage -42.1 ps at func SS (TNS -137.4 ps), all six misses on core scan outputs, hold -5.6 ps at FF on four pins of slice 3, 37 slew pins | grt-top-17, route-top-7, fix-top-3, fix-top-sta-1 | b5435db |
+| Top setup and hold | no negative slack | on the views of the rebuilt signed-off slice: global route 0.0 ps, hold -8.7 ps at FF; detailed route -119.6 ps (TNS -6.12 ns), hold -46.5 ps at FF; the closure stage reads -15.6 ps and +4.0 ps in the flow's view and leaves 102 hold endpoints short of its target (lock-up inputs and broadcast pins with no setup room for a third delay cell) | grt-top-18, route-top-8, fix-top-4 | b45344f |
 | Sign-off, top | SIGNOFF PASS | the last whole run (first routed top) failed on slack, slew, clocks, parasitics and levels, with 24 checks passing, DRC and LVS among them | signoff-top-3 | 93172fa |
 | Revision B slice ECO | at most 300 cells added or moved | 256 added, 0 moved, routed with no violation on revision A's signed-off layout; setup -12.7 ps with the new cells in their fill's flavour, 0.0 ps with one clip cell in the fast flavour | eco-revb-9, eco-revb-11 | b5435db, ad906d0 |
 | Sign-off, revision B slice | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks passing (frozen, equivalence against the patched RTL, the ECO goal 256 of 300, slack +10.0 ps, electrical, DRC, LVS, clocks, power 33.93 mW among them); before the fast-flavour edit it was open on slack alone (-12.7 ps) | signoff-revb-slice-4 (signoff-revb-slice-3) | ad906d0 (b5435db) |
@@ -81,13 +86,17 @@ Closed, with the runs that show it:
   against 66,000, and the size, RTL and equivalence checks pass on the
   final netlist (slice_size.rst, signoff-slice-4).
 - The slice is signed off: SIGNOFF PASS with 28 checks passing, setup
-  +10.1 ps, hold +7.3 ps, no slew pin, power 34.118 mW (signoff-slice-10 on
-  final-slice-9, and signoff-slice-9 on an equal layout). It is built from
-  committed files by `make`, and two rebuilds on new machines gave the same
-  figures stage by stage. The closure stage on the routed layout times each
-  mode and corner in a session of its own, as sign-off does, swaps
-  flavours, sizes up slew drivers and puts chains of delay cells ahead of
-  hold misses (slice_closure.rst).
+  +10.0 ps, hold +6.9 ps, no slew pin, power 34.155 mW (signoff-slice-12 on
+  final-slice-10). It is built from committed files by `make`. This
+  machine's rebuild did not repeat the earlier stage figures (cts-slice-11
+  -3.0 ps against -1.1 ps, route-slice-9 -44.3 ps against -57.4 ps; cause
+  not traced), and the closure stage now buffers a slew driver that has no
+  larger size (top_lockup.rst).
+- The top's lock-up latches are in the RTL (`rdm_lockup`), the stitcher
+  keeps them and the scan check requires one ahead of each slice; the
+  clock-tree stage brings them within -8.6 to +15.0 ps of the top's
+  registers' mean at SS and FF (cts-top-13). The lane-tag nets are split
+  at placement (no slew pin over the limit in place-top-17).
 - The top's broadcast trunk and status return meet setup at global route,
   with resistance-aware layer assignment for the critical nets, sized stem
   drivers and the credit registers on the late status clock; the top's
@@ -106,36 +115,32 @@ Closed, with the runs that show it:
 
 Open, with figures in [signoff/pending](signoff/pending):
 
-- The top is not signed off. On the slice's signed-off views it routes
-  with no violation and reads -144.8 ps after detailed route (route-top-7).
-  Its closure stage (fix-top-3) takes it to -42.1 ps at func SS, with hold
-  -5.6 ps at FF on four broadcast pins of slice 3 and 37 slew pins
-  (fix-top-sta-1). Two causes are out of that stage's reach. The core
-  scan outputs are timed at speed in func mode, against the top's
-  registers, which are clocked about 230 ps ahead of the slices' registers.
-  And `u_lane_tags/setup_fe_col[1]` and nets like it (one BUFx24 for 32
-  loads along the die) break the slew limit by up to 72 ps after the
-  closure stage (124 ps on the scratch top), which needs a repeater tree
-  at placement (top_trunk.rst). The whole sign-off run of the top on the
-  final slice views had not ended at this writing; by then it had failed equivalence and the RTL check on the 32 slice scan
-  inputs, which the clock-tree stage feeds through lock-up latches that
-  the RTL does not hold, failed port skew on those latches (197.8 ps
-  against 50.9 ps at SS), read the slack and slew above, and passed LVS,
-  routing, drop, power and 17 more checks (signoff-top-4).
-- The slice's utilization is 52.47% against 52% (checks-slice-6). The
-  layout keeps about 7,560 buffers of synthesis (556.5 um2). Removed ahead
-  of placement, placement's repair put 8,493 back (rmbuf-slice-1), so the
+- The top is not signed off. On the views of the rebuilt signed-off slice
+  it routes with no violation (route-top-8, -119.6 ps, hold -46.5 ps at
+  FF). The closure stage (fix-top-4) leaves 102 hold endpoints short,
+  the lock-up inputs and slice broadcast pins, where two delay cells spent
+  the setup room, and the path from a latch into its slice reads -21.2 ps
+  at func SS because the scan bit at 40% of the period arrives after the
+  latch opens. The whole run on this layout is signoff-top-5 (section
+  below).
+- The slice's utilization is 52.51% against 52% (checks-slice-7). The
+  layout keeps about 7,560 buffers of synthesis. Removed ahead of
+  placement, placement's repair put 8,493 back (rmbuf-slice-1), so the
   flow was not changed.
-- Revision B's top ECO stopped in detailed route at 19 GB (eco-revb-top-1),
-  so revision B's top and its views do not exist, and `make views` stops in
-  its manifest unless `MANIFEST_REVISIONS=A`.
-- Flat timing on the final layouts fails in func at slow (setup -671.7 ps,
-  hold -500.6 ps, flat-timing-2), its worst paths through ports whose
-  external clock the script takes at 0 ps where sign-off budgets from the
-  registers' mean arrival; it also leaves 12,749 drivers without
-  parasitics. The IR sum, the scan flush through all 37 chains and the
-  four-state check have not run on the new layouts.
-- The top bench takes about 56 to 63 s against the 40 s guidance.
+- Revision B: the slice's ECO and sign-off (eco-revb-11,
+  signoff-revb-slice-4) were made on the slice's layout before this
+  machine's rebuild and were not repeated on the rebuilt one. The top's ECO
+  stopped in detailed route at 19 GB (eco-revb-top-1), so revision B's top
+  and its views do not exist, and `make views` stops in its manifest
+  unless `MANIFEST_REVISIONS=A`.
+- Flat timing now reads the SDC again once the parasitics are in, so that
+  port budgets count from the flat layout's mean arrival, as sign-off's
+  count from the top's (flat-timing-3, section below). The IR sum, the
+  scan flush through all 37 chains and the four-state check have not run
+  on the new layouts.
+- The composed scan port budgets of slice and top (design review L1 and
+  L3) are not derived again.
+- The top bench takes about 49 to 63 s against the 40 s guidance.
 
 ## RTL freeze
 
@@ -143,7 +148,11 @@ The RTL was frozen at commit d1a22e6. From there on an RTL change needs a
 reason from a report, a review or a failing test. The slice's RTL changed
 once since, at c578488, for the setup misses of signoff-slice-2, and the
 restructured RTL gives the specification RTL's port traces on both
-workloads. The outline was derived at the freeze from the measured cell
+workloads. The top's RTL changed once, at cbe3b57, for the equivalence,
+RTL and port skew failures of signoff-top-4: the lock-up latches on the 32
+slice chain inputs, which the clock-tree stage used to insert, are kit cells
+behind the wrapper `rdm_lockup` (design review, section Changes after the
+RTL freeze). The outline was derived at the freeze from the measured cell
 area at 52% of the core less the banks, with the die at 6:1: 170.0 x
 183.3 um per slice and 1,431.0 x 238.4 um for the die, now locked.
 
