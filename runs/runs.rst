@@ -2031,6 +2031,36 @@ produce the figure.
      - -
      - 12,649.4
      - top_lockup.rst
+   * - signoff-top-5
+     - top
+     - whole sign-off run of final-top-4, -j 12 --record, 5,385 s: 26 passed; equiv, rtl, levels, drc, lvs and routing pass; clocks fail (port skew 95.0 ps on 16 lock-up latches), electrical fails (2 slew pins), slack open (9 setup endpoints)
+     - -15.9
+     - -0.06
+     - 3.7
+     - -
+     - -
+     - 8,200.1
+     - top_lockup.rst
+   * - flat-timing-3
+     - both
+     - flat timing with the SDC read again after the parasitics, func slow: -240.3 ps through the port dec_req_word[0], hold +22.0 ps; stopped by hand to judge paths between registers
+     - -240.3
+     - -48.2
+     - 22.0
+     - -
+     - -
+     - -
+     - top_lockup.rst
+   * - flat-timing-4
+     - both
+     - flat timing, verdict on paths between registers: func slow setup -12.1 ps (u_dispatch/bc_stream[11] into u_slice7), hold +22.0 ps; func typical passes; later sessions not ended at this writing
+     - -12.1
+     - -
+     - 22.0
+     - -
+     - -
+     - -
+     - top_lockup.rst
 
 The bench, coverage, mutant and trace runs (bench-1 to bench-5, coverage-1,
 mutants-1 to mutants-3, trace-1 and trace-2) are recorded in

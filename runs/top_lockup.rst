@@ -212,6 +212,76 @@ At speed ``scan_in`` is not used by a capture, so the next step is to give
 the slice chain inputs the same 20% in ``func`` as their outputs, which
 also returns the latches' setup room for hold.
 
+Whole top run
+=============
+
+``signoff-top-5``: ``signoff run signoff/icefield_rdm.toml -j 12 --record``
+on ``final-top-4``, with the pending rows for equiv, rtl, clocks,
+electrical, levels and record taken out beforehand.
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed
+   PASS  rtl          7 of 7 items passed
+   FAIL  electrical   11 of 13 items passed
+         fail slew/func/SS: 2 pins over; worst fix_hold_505718/A 0.3215 ns (at most 0.32)
+   OPEN  slack        29 of 30 items passed
+         fail setup/func/SS: -0.015943 ns (at least 0), dec_req_word[0] to
+         u_slice0/dec_req_word[0]; 9 of 13927 endpoints miss
+   FAIL  clocks       13 of 16 items passed
+         fail port_skew/func/SS/clk: 0.094966 ns (at most 0.050863),
+         u_scan_lockup.g_bit[9].u_latch/CLK at 0.6893, mean 0.5943;
+         16 of 380 port registers over
+
+The lock-up latches now pass equivalence and the RTL check, and hold
+passes in every mode and corner, the latch inputs included, although the
+closure stage had counted 102 endpoints short of its own 20 ps target.
+Setup misses by 15.9 ps on nine endpoints, the worst a decoder request
+port into slice 0 behind the hold cells that placement, the tree and the
+closure stage put on that port path. Two closure-stage delay cells see
+321.5 and 320.1 ps of slew against 320 ps. The latch branches, within
+-8.6 to +15.0 ps of the registers' mean at the tree's estimate, came out
+up to 95.0 ps late at SS after routing and the closure stage (76.2 ps at
+FF); the cause was not traced.
+
+The rest of the run passed: levels (the slice's whole run on the same
+GDS passed), DRC, LVS, routing, drop, power (293.74 mW), placement, macros,
+grid, the SDC checks, bench, gatesim, coverage and mutants.
+
+Flat timing
+===========
+
+``scripts/flat_timing.tcl`` read the top's port budgets against a clock at
+0 ps, since it read the SDC before the tree had parasitics. It now reads
+the SDC again after the SPEF with the tree marked built, so the ports count
+from the mean arrival over every register of the flat layout, the slices'
+included, where sign-off counts them from the top's registers alone.
+``flat-timing-3`` read -240.3 ps in func at slow through
+``dec_req_word[0]``, whose reference register sits at 822.0 ps against
+742.3 ps at the slice register. The verdict now rests on the paths between
+registers, and the port paths are reported. ``flat-timing-4``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup between registers (ps)
+     - Hold (ps)
+     - With ports, setup (ps)
+   * - func, slow
+     - -12.1 (``u_dispatch/bc_stream[11]`` into ``u_slice7``)
+     - +22.0
+     - -240.3
+   * - func, typical
+     - +206.6
+     - +15.4
+     - not read
+
+The other sessions had not ended at this writing. Of the 12,742 drivers
+without parasitics, 12,697 are the clock tree's dummy loads (``clkload*``),
+which drive no net; the other 45 were not traced. The changed verdict was
+not run on a bad input.
+
 Not checked here: whether the latch branches stay within the port skew
 band after routing, and the composed budgets of the slices' scan ports
 (design review, findings L1 and L3).

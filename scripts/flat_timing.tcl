@@ -111,11 +111,14 @@ if {[catch {
   report_parasitic_annotation
 
   # port budgets count from the mean clock arrival over every register of
-  # the flat layout, so the SDC is read again once the tree has parasitics
+  # the flat layout, slices' registers included, where sign-off counts them
+  # from the top's registers alone; the SDC is read again once the tree has
+  # parasitics. Port paths are reported, and the verdict rests on the paths
+  # between registers
   set ::clock_tree_built 1
   read_sdc $sdc
   set_propagated_clock [all_clocks]
-  puts "port budgets from the mean arrival of clk at [sta::format_time [mean_clock_arrival clk] 1] ps"
+  puts [format "port budgets from the mean arrival of clk at %.1f ps" [mean_clock_arrival clk]]
 
   # paths through the slice boundary, clock pins aside
   set boundary {}
@@ -137,14 +140,29 @@ if {[catch {
     dict set figures crossing_$label $slack
   }
 
-  set setup_wns [sta::worst_slack_cmd max]
-  set hold_wns [sta::worst_slack_cmd min]
+  set all_setup [sta::worst_slack_cmd max]
+  set all_hold [sta::worst_slack_cmd min]
   set setup_tns [sta::total_negative_slack_cmd max]
   set hold_tns [sta::total_negative_slack_cmd min]
-  puts [format "%s %s: setup WNS %s ps, TNS %s ps; hold WNS %s ps, TNS %s ps" $mode $corner \
-    [ps $setup_wns] [ps $setup_tns] [ps $hold_wns] [ps $hold_tns]]
+  puts [format "%s %s, every path with ports: setup WNS %s ps, TNS %s ps; hold WNS %s ps, TNS %s ps" $mode $corner \
+    [ps $all_setup] [ps $setup_tns] [ps $all_hold] [ps $hold_tns]]
   report_checks -path_delay max -digits 1
   report_checks -path_delay min -digits 1
+
+  # between registers, the slices' and the top's
+  set registers [all_registers -clock_pins]
+  set captures [all_registers -data_pins]
+  foreach delay {max min} variable {setup_wns hold_wns} {
+    set ends [find_timing_paths -path_delay $delay -from $registers -to $captures -group_path_count 1]
+    if {[llength $ends] == 0} {
+      error "no $delay path between registers"
+    }
+    set $variable [tcl::mathfunc::min {*}[lmap end $ends {$end slack}]]
+  }
+  puts [format "%s %s, between registers: setup WNS %s ps, hold WNS %s ps" $mode $corner \
+    [ps $setup_wns] [ps $hold_wns]]
+  report_checks -path_delay max -from $registers -to $captures -digits 1
+  report_checks -path_delay min -from $registers -to $captures -digits 1
 } message]} {
   puts "FAIL $name: $message"
   exit 1

@@ -62,7 +62,7 @@ layout and the top of route-top-8 and fix-top-4).
 | Sign-off, slice | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks passing (slack, electrical, RTL check, equivalence, DRC, LVS, routing, clocks, power 34.155 mW, gatesim, bench, mutants and the die-area goal among them); `runs/signoff.csv` holds its figures. The first run on this layout failed the bench and the five checks that need it, since the slice's bench list lacked the new wrapper | signoff-slice-12 (signoff-slice-11) | d587bc8 (b45344f) |
 | Top clock tree | balanced against the slices' registers | after global route: top registers 605 to 785 ps at SS, slice pins within 51.7 ps, top registers 199.9 ps ahead of the slices' register mean (grt-top-10); the register tree's columns end about 80 ps apart at SS (trunk-top-7) | grt-top-10, trunk-top-7 | 757634f, 9884e6f |
 | Top setup and hold | no negative slack | on the views of the rebuilt signed-off slice: global route 0.0 ps, hold -8.7 ps at FF; detailed route -119.6 ps (TNS -6.12 ns), hold -46.5 ps at FF; the closure stage reads -15.6 ps and +4.0 ps in the flow's view and leaves 102 hold endpoints short of its target (lock-up inputs and broadcast pins with no setup room for a third delay cell) | grt-top-18, route-top-8, fix-top-4 | b45344f |
-| Sign-off, top | SIGNOFF PASS | the last whole run (first routed top) failed on slack, slew, clocks, parasitics and levels, with 24 checks passing, DRC and LVS among them | signoff-top-3 | 93172fa |
+| Sign-off, top | SIGNOFF PASS | not signed off: 26 checks pass (equivalence, RTL check, levels, DRC, LVS, routing, drop, power 293.74 mW, bench, gatesim, mutants among them); setup -15.9 ps on 9 endpoints (open), hold +3.7 ps, 2 slew pins at 321.5 and 320.1 ps, port skew 95.0 ps at SS on 16 lock-up latches | signoff-top-5 | c374bce |
 | Revision B slice ECO | at most 300 cells added or moved | 256 added, 0 moved, routed with no violation on revision A's signed-off layout; setup -12.7 ps with the new cells in their fill's flavour, 0.0 ps with one clip cell in the fast flavour | eco-revb-9, eco-revb-11 | b5435db, ad906d0 |
 | Sign-off, revision B slice | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks passing (frozen, equivalence against the patched RTL, the ECO goal 256 of 300, slack +10.0 ps, electrical, DRC, LVS, clocks, power 33.93 mW among them); before the fast-flavour edit it was open on slack alone (-12.7 ps) | signoff-revb-slice-4 (signoff-revb-slice-3) | ad906d0 (b5435db) |
 | Revision B top ECO | at most 30 cells | 2 cells; stopped in detailed route by memory | eco-revb-top-1 | 3f52462 |
@@ -121,8 +121,14 @@ Open, with figures in [signoff/pending](signoff/pending):
   the lock-up inputs and slice broadcast pins, where two delay cells spent
   the setup room, and the path from a latch into its slice reads -21.2 ps
   at func SS because the scan bit at 40% of the period arrives after the
-  latch opens. The whole run on this layout is signoff-top-5 (section
-  below).
+  latch opens. The whole run on this layout (signoff-top-5) passes 26
+  checks, equivalence, the RTL check, levels, DRC and LVS among them, and
+  hold in every mode and corner. It fails on port skew at 16 of the 32
+  lock-up latches (95.0 ps at SS against 50.9 ps, where the tree's
+  estimate had them within 15 ps; not traced) and on two delay cells'
+  input slew (321.5 and 320.1 ps against 320 ps), and setup misses by
+  15.9 ps on nine endpoints, the worst a decoder request port into slice
+  0 behind its hold cells.
 - The slice's utilization is 52.51% against 52% (checks-slice-7). The
   layout keeps about 7,560 buffers of synthesis. Removed ahead of
   placement, placement's repair put 8,493 back (rmbuf-slice-1), so the
@@ -133,11 +139,13 @@ Open, with figures in [signoff/pending](signoff/pending):
   stopped in detailed route at 19 GB (eco-revb-top-1), so revision B's top
   and its views do not exist, and `make views` stops in its manifest
   unless `MANIFEST_REVISIONS=A`.
-- Flat timing now reads the SDC again once the parasitics are in, so that
-  port budgets count from the flat layout's mean arrival, as sign-off's
-  count from the top's (flat-timing-3, section below). The IR sum, the
-  scan flush through all 37 chains and the four-state check have not run
-  on the new layouts.
+- Flat timing judges the paths between registers and reports the port
+  paths, whose budgets it counts from the flat layout's mean arrival where
+  sign-off counts them from the top's registers. In func at slow it fails
+  by 12.1 ps on the broadcast into slice 7 (hold +22.0 ps); func at
+  typical passes (flat-timing-4, the other modes and corners had not ended
+  at this writing). The IR sum, the scan flush through all 37 chains and
+  the four-state check have not run on the new layouts.
 - The composed scan port budgets of slice and top (design review L1 and
   L3) are not derived again.
 - The top bench takes about 49 to 63 s against the 40 s guidance.
