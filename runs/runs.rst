@@ -2053,7 +2053,7 @@ produce the figure.
      - top_lockup.rst
    * - flat-timing-4
      - both
-     - flat timing, verdict on paths between registers: func slow setup -12.1 ps (u_dispatch/bc_stream[11] into u_slice7), hold +22.0 ps; func typical passes; later sessions not ended at this writing
+     - flat timing, verdict on paths between registers: func slow setup -12.1 ps (u_dispatch/bc_stream[11] into u_slice7), hold +22.0 ps; func typical passes; func fast hold -2.0 ps; shift sessions not ended at this writing
      - -12.1
      - -
      - 22.0

@@ -276,6 +276,10 @@ registers, and the port paths are reported. ``flat-timing-4``:
      - +206.6
      - +15.4
      - not read
+   * - func, fast
+     - +269.4
+     - -2.0
+     - not read
 
 The other sessions had not ended at this writing. Of the 12,742 drivers
 without parasitics, 12,697 are the clock tree's dummy loads (``clkload*``),

@@ -142,9 +142,9 @@ Open, with figures in [signoff/pending](signoff/pending):
 - Flat timing judges the paths between registers and reports the port
   paths, whose budgets it counts from the flat layout's mean arrival where
   sign-off counts them from the top's registers. In func at slow it fails
-  by 12.1 ps on the broadcast into slice 7 (hold +22.0 ps); func at
-  typical passes (flat-timing-4, the other modes and corners had not ended
-  at this writing). The IR sum, the scan flush through all 37 chains and
+  by 12.1 ps on the broadcast into slice 7 (hold +22.0 ps), func at
+  typical passes, and func at fast misses hold by 2.0 ps (flat-timing-4;
+  the shift sessions had not ended at this writing). The IR sum, the scan flush through all 37 chains and
   the four-state check have not run on the new layouts.
 - The composed scan port budgets of slice and top (design review L1 and
   L3) are not derived again.
