@@ -36,10 +36,20 @@ if {[info exists ram_master]} {
   }
 }
 
-# arrival of a rising clock at a pin, seconds by corner
-proc clock_arrival_at {pin clock} {
+# arrival of a clock at a pin, seconds by corner, less the edge's time in
+# the period: a register's or latch's own active edge, which sign-off takes
+# for its port skew (the fall for the negative lock-up latch, which came out
+# 48 to 55 ps behind its rise at the top's global route, grt-top-18), and
+# the rise at any other pin, or the edge given
+proc clock_arrival_at {pin clock {edge ""}} {
   set vertex [lindex [[sta::get_port_pin_error pin $pin] vertices] 0]
-  set times [::clock_arrival::at_vertex $vertex rise 1]
+  if {$edge eq ""} {
+    set edge [::clock_arrival::active_edge $vertex]
+  }
+  if {$edge eq ""} {
+    set edge rise
+  }
+  set times [::clock_arrival::at_vertex $vertex $edge 1]
   if {![dict exists $times $clock]} {
     return {}
   }
@@ -103,11 +113,11 @@ if {$::env(KIND) eq "top"} {
 
   # mean arrival over clock pins, ps by corner; the arrivals are read from
   # the search, which the slack query brings up to date
-  proc mean_arrival {pins} {
+  proc mean_arrival {pins {edge ""}} {
     sta::worst_slack_cmd max
     set sums {}
     foreach pin $pins {
-      dict for {corner time} [clock_arrival_at $pin clk] {
+      dict for {corner time} [clock_arrival_at $pin clk $edge] {
         set sum [expr {[dict exists $sums $corner] ? [dict get $sums $corner] : 0.0}]
         dict set sums $corner [expr {$sum + 1e12 * $time}]
       }
@@ -370,8 +380,8 @@ if {$::env(KIND) eq "top"} {
       set mean [mean_arrival $pins]
       set head [dict get $latch_heads $slice]
       set buffer [[[$head getNet] getFirstOutput] getInst]
-      set input [mean_arrival [list [$buffer getName]/A]]
-      set output [mean_arrival [list [$buffer getName]/Y]]
+      set input [mean_arrival [list [$buffer getName]/A] fall]
+      set output [mean_arrival [list [$buffer getName]/Y] fall]
       set short 0.0
       set steps 0.0
       foreach corner {slow fast} {
@@ -689,9 +699,41 @@ if {$::env(KIND) eq "top"} {
   }
   create_ndr -name clock_double -width $widths -spacing $spacings
   set rule [$block findNonDefaultRule clock_double]
+
+  # the spine also keeps two free tracks on each side on M6, where it runs
+  # east and west: at standard spacing its routed stages took 8 to 15 fF of
+  # coupling to the wires beside them in the west half and about half that
+  # in the east, which put slices 2 and 3 45 ps behind the estimate and
+  # slices 6 and 7 46 ps ahead of it (route-top-8 against grt-top-18), and
+  # the lock-up latches on their taps with them
+  set spine_spacings {}
+  foreach {layer spacing} $spacings {
+    if {$layer eq "M6"} {
+      set tech_layer [$tech findLayer $layer]
+      set spacing [expr {4.0 * [$tech_layer getSpacing] / [$tech getDbUnitsPerMicron]}]
+    }
+    lappend spine_spacings $layer $spacing
+  }
+  create_ndr -name clock_spine -width $widths -spacing $spine_spacings
+  set spine_rule [$block findNonDefaultRule clock_spine]
   set ruled 0
+  set spine_ruled 0
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    # the taps onto the slice clock pins keep the plain rule, since the
+    # pin access under a wider rule was not tried
+    set driver [$net getFirstOutput]
+    set on_block 0
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        set on_block 1
+      }
+    }
+    if {$driver ne "NULL" && !$on_block && [regexp {^clock_(root|spine)} [[$driver getInst] getName]]} {
+      $net setNonDefaultRule $spine_rule
+      incr spine_ruled
       continue
     }
     set leaf 0
@@ -707,7 +749,7 @@ if {$::env(KIND) eq "top"} {
       incr ruled
     }
   }
-  puts "clock nets at double spacing: $ruled"
+  puts "clock nets at double spacing: $ruled, spine nets with two free tracks each side on M6: $spine_ruled"
 }
 
 write_stage_timing cts

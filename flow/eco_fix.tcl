@@ -26,6 +26,105 @@ report_tns -digits 1
 report_worst_slack -min -digits 1
 est::set_parasitics_src placement
 
+# the lock-up latches of each slice against the registers' mean on the
+# routed wires, at the latch's opening edge (the fall), as sign-off takes its
+# port skew: the branch's delay buffers and its head change flavour, which
+# keeps every footprint and wire. The tree balanced them within -15.7 to
+# +8.2 ps at its estimate (cts-top-14), but the routed spine moved the
+# slices' taps by up to 46 ps either way (route-top-8 against grt-top-18).
+# The cells change before the clock-tree check below takes its reference.
+proc faster_or_slower {master_name direction} {
+  if {![regexp {^(.*)_(SL|L|R)$} $master_name -> base flavour]} {
+    return ""
+  }
+  set order {R L SL}
+  set index [expr {[lsearch $order $flavour] + ($direction eq "faster" ? 1 : -1)}]
+  if {$index < 0 || $index >= [llength $order]} {
+    return ""
+  }
+  set twin [[ord::get_db] findMaster ${base}_[lindex $order $index]]
+  expr {$twin eq "NULL" ? "" : $twin}
+}
+# mean fall arrival of latches less the registers' mean, ps by corner
+proc latch_offsets {latches register_means} {
+  sta::worst_slack_cmd max
+  set sums {}
+  foreach inst $latches {
+    set vertex [lindex [[sta::find_pin [$inst getName]/CLK] vertices] 0]
+    dict for {corner time} [dict get [::clock_arrival::at_vertex $vertex fall 1] clk] {
+      dict set sums $corner [expr {([dict exists $sums $corner] ? [dict get $sums $corner] : 0.0) + 1e12 * $time}]
+    }
+  }
+  dict map {corner sum} $sums {
+    expr {$sum / [llength $latches] - 1e12 * [dict get $register_means $corner]}
+  }
+}
+set latch_trim_limit 8.0
+set latch_trimmed 0
+if {[info exists lockup_latch]} {
+  set block [ord::get_db_block]
+  lassign [::clock_arrival::measure clk] - - register_means
+  set latch_groups {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $lockup_latch} {
+      set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+      if {$driver eq "NULL"} {
+        error "fix: lock-up latch [$inst getName] has no clock driver"
+      }
+      dict lappend latch_groups [[$driver getInst] getName] $inst
+    }
+  }
+  dict for {head latches} $latch_groups {
+    # the head and the delay buffers ahead of it that drive nothing else
+    set chain [list [$block findInst $head]]
+    set inst [lindex $chain 0]
+    while {1} {
+      set up_net [[$inst findITerm A] getNet]
+      set up [$up_net getFirstOutput]
+      if {$up eq "NULL" || ![string match clock_delay_* [[$up getInst] getName]] || [llength [$up_net getITerms]] != 2} {
+        break
+      }
+      set inst [$up getInst]
+      lappend chain $inst
+    }
+    set offsets [latch_offsets $latches $register_means]
+    set start $offsets
+    set swaps {}
+    while {1} {
+      set offset [expr {([dict get $offsets slow] + [dict get $offsets fast]) / 2.0}]
+      if {abs($offset) <= $latch_trim_limit} {
+        break
+      }
+      set direction [expr {$offset > 0 ? "faster" : "slower"}]
+      set changed ""
+      foreach inst $chain {
+        set twin [faster_or_slower [[$inst getMaster] getName] $direction]
+        if {$twin ne "" && [$twin getWidth] == [[$inst getMaster] getWidth]} {
+          set changed [list $inst [$inst getMaster]]
+          $inst swapMaster $twin
+          break
+        }
+      }
+      if {$changed eq ""} {
+        break
+      }
+      set next [latch_offsets $latches $register_means]
+      set next_offset [expr {([dict get $next slow] + [dict get $next fast]) / 2.0}]
+      if {abs($next_offset) >= abs($offset)} {
+        lassign $changed inst master
+        $inst swapMaster $master
+        break
+      }
+      lappend swaps "[[lindex $changed 0] getName]:[[[lindex $changed 0] getMaster] getName]"
+      set offsets $next
+    }
+    incr latch_trimmed [llength $swaps]
+    puts [format "fix: lock-up %s, %d latches, %d cells: %+.1f ps slow, %+.1f ps fast, to %+.1f and %+.1f ps with %d swaps %s" \
+      $head [llength $latches] [llength $chain] [dict get $start slow] [dict get $start fast] \
+      [dict get $offsets slow] [dict get $offsets fast] [llength $swaps] $swaps]
+  }
+}
+
 # endpoint slack by mode and corner, ps, from sessions of one corner each
 set hold_slack {}
 set setup_slack {}
@@ -495,6 +594,59 @@ if {$clock_changed} {
 
 write_db $out/fix.odb
 annotate_extracted $out/fix.spef
+
+# slew after the reroute: a pin over the limit on the extracted wires gets
+# its driver one flavour faster, which keeps the cell's footprint and every
+# wire, so the extraction stands. Two delay cells of a chain read 321.5 and
+# 320.1 ps at their inputs at sign-off, each driven by the chain's earlier
+# delay cell over its routed wire (fix-top-4, signoff-top-5)
+proc faster_flavour {master_name} {
+  if {![regexp {^(.*)_(L|R)$} $master_name -> base flavour]} {
+    return ""
+  }
+  set twin [[ord::get_db] findMaster ${base}_[dict get {R L L SL} $flavour]]
+  expr {$twin eq "NULL" ? "" : $twin}
+}
+set slew_swapped 0
+for {set round 0} {$round < 2 && [sta::max_slew_violation_count] > 0} {incr round} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set slew_text [sta::redirect_string_end]
+  set drivers {}
+  foreach line [split $slew_text "\n"] {
+    if {![string match *VIOLATED* $line]} {
+      continue
+    }
+    set pin [get_pins -quiet [lindex $line 0]]
+    if {$pin eq ""} {
+      error "fix: slew report line not read: $line"
+    }
+    # the clock tree stays as built
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [$net getSigType] ne "CLOCK"} {
+      dict set drivers [[$driver getInst] getName] [$driver getInst]
+    }
+  }
+  dict for {name inst} $drivers {
+    set before [[$inst getMaster] getName]
+    set twin [faster_flavour $before]
+    if {$twin eq "" || [[$inst getMaster] isSequential] || [$twin getWidth] != [[$inst getMaster] getWidth]} {
+      puts "fix: slew at the loads of $name ($before) left, no faster flavour"
+      continue
+    }
+    $inst swapMaster $twin
+    incr slew_swapped
+    puts "fix: slew at the loads of $name, $before to [$twin getName]"
+  }
+  if {![dict size $drivers]} {
+    break
+  }
+}
+if {$slew_swapped} {
+  write_db $out/fix.odb
+}
+puts "fix: $slew_swapped drivers one flavour faster for slew after the reroute, [sta::max_slew_violation_count] slew pins left"
 write_stage_timing fix
 report_wns -digits 1
 report_tns -digits 1
