@@ -700,17 +700,20 @@ if {$::env(KIND) eq "top"} {
   create_ndr -name clock_double -width $widths -spacing $spacings
   set rule [$block findNonDefaultRule clock_double]
 
-  # the spine also keeps two free tracks on each side on M6, where it runs
+  # the spine also keeps a free track on each side on M6, where it runs
   # east and west: at standard spacing its routed stages took 8 to 15 fF of
   # coupling to the wires beside them in the west half and about half that
   # in the east, which put slices 2 and 3 45 ps behind the estimate and
   # slices 6 and 7 46 ps ahead of it (route-top-8 against grt-top-18), and
-  # the lock-up latches on their taps with them
+  # the lock-up latches on their taps with them. At four times the spacing
+  # (two free tracks) global route kept overflow at the clock root after 50
+  # extra iterations and read -301.9 ps (grt-top-19, stopped); at twice it
+  # took 6 iterations to none and read -30.7 ps (trial-top-4)
   set spine_spacings {}
   foreach {layer spacing} $spacings {
     if {$layer eq "M6"} {
       set tech_layer [$tech findLayer $layer]
-      set spacing [expr {4.0 * [$tech_layer getSpacing] / [$tech getDbUnitsPerMicron]}]
+      set spacing [expr {2.0 * [$tech_layer getSpacing] / [$tech getDbUnitsPerMicron]}]
     }
     lappend spine_spacings $layer $spacing
   }
@@ -749,7 +752,7 @@ if {$::env(KIND) eq "top"} {
       incr ruled
     }
   }
-  puts "clock nets at double spacing: $ruled, spine nets with two free tracks each side on M6: $spine_ruled"
+  puts "clock nets at double spacing: $ruled, spine nets with a free track each side on M6: $spine_ruled"
 }
 
 write_stage_timing cts

@@ -1,0 +1,135 @@
+=====================================
+Top port skew at the lock-up latches
+=====================================
+
+``signoff-top-5`` failed ``clocks`` on the port skew of 16 of the 32 lock-up
+latches on the slice chain inputs. This record gives the cause, read from
+the databases of ``grt-top-18``, ``route-top-8`` and ``fix-top-4`` and from
+sign-off's own parasitics, the changes, and the runs after them.
+
+.. code-block:: text
+
+   fail port_skew/func/SS/clk: 0.094966 ns (at most 0.050863),
+        u_scan_lockup.g_bit[9].u_latch/CLK at 0.6893, mean 0.5943;
+        16 of 380 port registers over
+
+Cause
+=====
+
+Three effects add up. Each was read in a scratch session (OpenROAD, SS
+Liberty, the func SDC, the stage's own parasitics) that measured the clock
+arrivals the way the SDC helper of sign-off measures them: at each
+register's active edge, less that edge's time in the period, midway between
+early and late. On the final layout with sign-off's SS parasitics it read
+94.6 ps for ``g_bit[9]`` against sign-off's 95.0 ps (``port-skew-probe-1``).
+
+1. **The wrong edge.** The DLLx1 latch is open while the clock is low, so
+   its active edge is the fall. The clock-tree stage balanced the latch
+   branches on the rise. Through the branch's chain of BUFx4 delay buffers
+   the fall arrives 48 to 55 ps after the rise (less half the period), so
+   the latches stood +48 to +55 ps from the registers' mean at global route
+   where the stage had reported -8.6 to +15.0 ps (``cts-top-13``,
+   ``grt-top-18``).
+
+2. **The routed spine.** The spine's stages, estimated alike, came out
+   unlike after detailed routing. Each west stage took about 12 ps more
+   than its estimate and each east stage about 6 ps less, so the slice
+   clock pins, and the latch branches on the same taps, moved by:
+
+   .. list-table::
+      :header-rows: 1
+
+      * - Pin
+        - Global route (ps)
+        - Detailed route (ps)
+        - Change (ps)
+      * - ``u_slice0/clk``
+        - 439.6
+        - 456.6
+        - +17.0
+      * - ``u_slice2/clk``
+        - 438.8
+        - 483.8
+        - +45.0
+      * - ``u_slice4/clk``
+        - 429.8
+        - 403.0
+        - -26.8
+      * - ``u_slice7/clk``
+        - 428.6
+        - 381.5
+        - -47.1
+
+   The wires are alike: ``clock_spine0_2_net`` (west) and
+   ``clock_spine1_2_net`` (east) each run about 90 um on M6 with the same
+   vias. Their extracted load is not: 20.4 fF against 9.3 fF, nearly all of
+   the difference coupling to signal wires on the neighbouring M6 tracks,
+   which the double-spacing rule did not cover (it is on M5 and M7 only).
+   Sign-off's extraction gave the same arrivals within 0.1 ps.
+
+3. **The registers' mean** (rise, registers of ``clk`` alone) moved from
+   627.0 ps at global route to 633.1 ps on the final layout, which is small
+   beside the two above.
+
+Changes
+=======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Change
+   * - ``flow/cts.tcl``
+     - Arrivals are read at each clock pin's active edge through the SDC
+       helper's own edge query, so the latches are balanced at their fall.
+       The delay of the branch's buffer, which sets the count, is read at
+       the fall too.
+   * - ``flow/cts.tcl``
+     - The spine's nets, from the clock root to the last buffer ahead of
+       the slice taps, get a rule of their own with twice the spacing on
+       M6 as well as on M5 and M7, which keeps a free track on each side.
+       The taps onto the slice clock pins keep the plain rule. Four times
+       the spacing (two free tracks) left overflow at the clock root after
+       50 extra iterations of global route and -301.9 ps
+       (``grt-top-19``, stopped); twice took 6 iterations to none and
+       -30.7 ps before repair (``trial-top-4``).
+   * - ``flow/eco_fix.tcl``
+     - Before its repairs, the closure stage measures each slice's latches
+       on the routed wires at their fall against the registers' mean at SS
+       and FF, and changes the flavour of the branch's delay buffers and
+       head, one cell a step, until the mean of the two corners' offsets is
+       within 8 ps or no step helps. Footprints and wires stay. On
+       ``route-top-8`` in a scratch session it took slices 6 and 7 from
+       about -33 ps to +7 and +5 ps at SS (4 cells to the slower flavour
+       each), and slices 0 to 3 from +65 to +95 ps down by 35 ps (all 7
+       cells to the fastest flavour), which shows the reach: about 35 ps
+       earlier, 40 ps or more later (``trim-probe-1``).
+   * - ``flow/eco_fix.tcl``
+     - After its reroute, a slew pin over the limit on the extracted wires
+       gets its driver one flavour faster. On ``fix-top-4`` in a scratch
+       session this took the two delay cells of ``signoff-top-5``'s
+       electrical miss (321.5 and 320.1 ps) under the limit, with hold
+       unchanged at +4.0 ps (``slew-probe-1``).
+
+Runs
+====
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it read
+   * - ``cts-top-14``
+     - clock tree with the active edge and four times the spine spacing on
+       M6: latches -15.7 to -12.0 ps (SS) and -5.8 to +8.2 ps (FF) from the
+       registers' mean; port registers within 8.5 ps (SS) and 5.4 ps (FF)
+       at the stage's estimate
+   * - ``grt-top-19``
+     - global route on it: one overflow on M3 after 50 extra iterations,
+       -301.9 ps before repair, with repair still in its first pass after
+       17 minutes; stopped
+   * - ``trial-top-4``
+     - the same clock tree with twice the spacing, in a folder of its own:
+       global route to no overflow in 6 extra iterations, -30.7 ps before
+       repair; stopped once the main build was started again
