@@ -529,3 +529,43 @@ against 300), slack, electrical, DRC, LVS, clocks, power and mutants:
 ``--record`` changed one figure in ``runs/signoff.csv``: revision B's setup
 slack, from -12.7 ps (``signoff-revb-slice-3``) to +10.0 ps; hold stays at
 +7.2 ps and power at 33.926 mW.
+
+On revision A's rebuilt layout
+------------------------------
+
+The slice was rebuilt on this machine (``final-slice-10``, signed off as
+``signoff-slice-12``), so the ECO ran again on that layout. Run
+``eco-revb-12``: ``make eco-revb-slice THREADS=5`` with the slice's own
+stages held (``-o`` on its databases), 1,898 s, beside the top's clock tree
+and global route. Synthesis of the patched RTL, the cone search and the ECO
+ran from the committed scripts:
+
+.. code-block:: text
+
+   eco: u_combine/g_lane\[16\].u_lane_add/revb_3 to NAND2x1_ASAP7_75t_SL at 27.7 ps
+   eco: 2 new cells to the fast flavour
+   eco: worst setup slack at a new cell's output 35.3 ps over 256 outputs
+   eco: 256 cells added, 0 removed, 0 resized, 0 moved; fill 928 out, 0 in
+   eco: 1437 nets to route again
+   stage eco time_s 1898 setup_wns_slow 0.0 ... hold_worst_fast 6.7 ... drc 0 cells_added 256 ... slew_violations 0
+
+Its views were written one corner a session (insertion 209.7, 237.1 and
+266.5 ps at SS, TT and FF, the same as revision A's within 0.1 ps).
+
+Run ``signoff-revb-slice-5``: ``signoff run signoff/rdm_slice_revb.toml -j 6
+--record``, about 2,000 s. **SIGNOFF PASS**, 29 checks passing:
+
+.. code-block:: text
+
+   PASS  frozen       6 of 6 items passed, 303 s
+   PASS  equiv        6 of 6 items passed, 442 s
+   PASS  lvs          7 of 7 items passed, 460 s
+   PASS  electrical   13 of 13 items passed, 606 s
+   PASS  slack        36 of 36 items passed, 617 s
+   PASS  power        3 of 3 items passed, 1732 s
+   PASS  drc          3 of 3 items passed, 1933 s
+   PASS  goals        3 of 3 items passed, 0 s
+   SIGNOFF PASS rdm_slice_revb: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+``--record`` wrote setup +9.8 ps, hold +6.8 ps, power 33.964 mW, cell area
+12,591.8 um2 and the ECO figure 256 to ``runs/signoff.csv``.

@@ -2061,6 +2061,116 @@ produce the figure.
      - -
      - -
      - top_lockup.rst
+   * - port-skew-probe-1
+     - top
+     - scratch: clock arrivals at each register's active edge as the SDC helper measures them, on route-top-8 and on the final layout with sign-off's SS parasitics: g_bit[9] +94.6 ps from the mean (sign-off 95.0 ps); the latches' fall 48 to 55 ps after their rise at global route; spine stages west +12 ps and east -6 ps each against the estimate
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - top_port_skew.rst
+   * - trim-probe-1
+     - top
+     - scratch: the closure stage's latch-branch trim on route-top-8, no write: slices 6 and 7 from about -33 ps to +7 and +5 ps, slices 0 to 3 down by 35 ps with every cell at the fastest flavour
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - top_port_skew.rst
+   * - slew-probe-1
+     - top
+     - scratch: the closure stage's slew step on fix-top-4, no write: two drivers one flavour faster, 2 slew pins to 0, hold +4.0 ps
+     - -
+     - -
+     - 4.0
+     - -
+     - -
+     - -
+     - top_port_skew.rst
+   * - cts-top-14
+     - top
+     - clock tree with latches at their fall and four times the spine spacing on M6, 8 threads: latches -15.7 to -12.0 ps (SS), -5.8 to +8.2 ps (FF) from the registers' mean
+     - -67.2
+     - -0.19
+     - 9.8
+     - -
+     - -
+     - 8,157.8
+     - top_port_skew.rst
+   * - grt-top-19
+     - top
+     - global route on cts-top-14: 1 overflow after 50 extra iterations, -301.9 ps before repair, repair in its first pass after 17 min; stopped
+     - -301.9
+     - -
+     - -35.0
+     - 1
+     - -
+     - -
+     - top_port_skew.rst
+   * - trial-top-4
+     - top
+     - cts and global route with twice the spine spacing, build/trial_top2, 4 threads: no overflow after 6 extra iterations, -30.7 ps before repair; stopped
+     - -30.7
+     - -
+     - -3.5
+     - 0
+     - -
+     - -
+     - top_port_skew.rst
+   * - trial-top-5
+     - top
+     - cts with the plain spine rule, build/trial_top3, as a fallback; stopped in global route once trial-top-4 showed no overflow
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - top_port_skew.rst
+   * - cts-top-15
+     - top
+     - clock tree as committed at d571581 (twice the spine spacing), 8 threads, 317 s: latches as in cts-top-14, port registers within 8.5 ps (SS) and 5.4 ps (FF)
+     - -67.2
+     - -0.19
+     - 9.8
+     - -
+     - -
+     - 8,157.8
+     - top_port_skew.rst
+   * - grt-top-20
+     - top
+     - global route, 8 threads, 631 s
+     - -1.6
+     - -0.01
+     - -4.8
+     - 0
+     - -
+     - 8,170.2
+     - top_port_skew.rst
+   * - eco-revb-12
+     - slice
+     - revision B ECO on the rebuilt slice (final-slice-10), 5 threads, 1,898 s: 256 cells added, 0 moved, 1,437 nets rerouted
+     - 0.0
+     - 0
+     - 6.7
+     - -
+     - 0
+     - 12,674.6
+     - revb_eco.rst
+   * - signoff-revb-slice-5
+     - slice
+     - whole run of eco-revb-12, -j 6 --record: SIGNOFF PASS, 29 passed (frozen, equivalence, goal 256 of 300 among them), power 33.964 mW
+     - 9.8
+     - 0
+     - 6.8
+     - -
+     - 0
+     - 12,592
+     - revb_eco.rst
 
 The bench, coverage, mutant and trace runs (bench-1 to bench-5, coverage-1,
 mutants-1 to mutants-3, trace-1 and trace-2) are recorded in
