@@ -11,10 +11,17 @@ and registers are defined in the specification (Icefield-RDM rate de-matcher)
 and in Icefield-RDM interfaces. This document gives what a chip team needs in
 addition to place, time, power and test the block.
 
-The design is not signed off. The sign-off command has not given SIGNOFF PASS
-at either level, and the open items are listed at the end. Every figure below
-names the run that produced it. Figures that no run has produced are marked
-as not measured.
+The slice is signed off in both revisions. The sign-off command gave SIGNOFF
+PASS on revision A's final slice layout (signoff-slice-12, 28 checks) and on
+revision B's (signoff-revb-slice-5, 29 checks). The top is not signed off.
+Its latest whole run, signoff-top-5 on the layout of final-top-4, ended in
+SIGNOFF FAIL with 26 checks passing. It failed the clock check on port skew
+at the scan lock-up latches and the electrical check on two slew pins, and
+it left setup open at -15.9 ps. The top figures below are those of
+signoff-top-5 and its layout unless another run is named. Revision B's top
+does not exist, because its ECO stopped in detailed route (eco-revb-top-1).
+Every figure names the run that produced it, and figures that no run has
+produced are marked as not measured. The open items are listed at the end.
 
 
 Outline and pins
@@ -26,7 +33,8 @@ Top level
 Slice n is placed in orientation R0 at x = 180.144 n um, 2.16 um above the
 south edge. The band below the slices holds the top's decoder port buffers,
 so a slice pin is never a port of the macro. Signals of the top route up to
-M7, and M8 and M9 carry power only.
+M7, and M8 and M9 carry power only. The pins below are those of the final
+layout (final-top-4).
 
 .. list-table::
    :header-rows: 1
@@ -52,8 +60,13 @@ M7, and M8 and M9 carry power only.
      - north
      - x = 0 to 60 um, above the ring
      - M5
-   * - ``scan_en``, ``scan_in[31:0]``, ``scan_out[31:0]``
-     - 65
+   * - ``scan_in[31:0]``, ``scan_out[31:0]``
+     - 64
+     - north
+     - above their slice, chains 4n to 4n+3 over ``u_slice<n>``
+     - M5
+   * - ``scan_en``
+     - 1
      - north
      - anywhere
      - M5
@@ -84,6 +97,8 @@ band.
 
 Slice
 -----
+
+The counts are those of the slice's LEF abstract (final-slice-10).
 
 .. list-table::
    :header-rows: 1
@@ -143,61 +158,112 @@ cells.
 Insertion delay
 ---------------
 
-Each figure is the late arrival at the slow (SS), typical (TT) or fast (FF)
-corner, from the clock port of the level, on the final SPEF.
+The slice rows give the rising clock arrival at every slice register behind
+the slice's ``clk`` pin, as the slice's views record it
+(``rdm_slice_insertion_*.txt`` beside the Liberty views). They are taken on
+the final SPEF with the flow's SDC, without derates and without a driver on
+the clock port. The sign-off rows give the mean arrival at the level's own
+registers, from which the SDC counts the port budgets. Sign-off takes it at
+each register's active edge, midway between early and late, with the mode
+SDC's BUFx4 driving the clock port.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 22 14 14 16
+   :widths: 34 18 16 16 16
 
    * - Path
-     - Layout
+     - Run
      - SS (ps)
      - TT (ps)
      - FF (ps)
-   * - Slice ``clk`` pin to slice registers, from the slice's views
-     - route-slice-3
-     - 289.1 to 431.3
-     - 222.5 to 338.5
-     - 184.8 to 287.4
-   * - Top ``clk`` to top registers (mean)
-     - route-top-1
-     - 1,084.2 to 1,525.6 (1,128.4)
-     - 834.5 to 1,224.6 (870.9)
-     - 694.4 to 1,055.2 (726.4)
-   * - Top ``clk`` to the slice clock pins
-     - route-top-1
-     - 620.5 to 728.3
-     - 487.6 to 564.0
-     - 413.6 to 472.5
-   * - ``ring_clk`` to ring registers
-     - route-top-1
-     - 613.5 to 616.2
-     - 527.8 to 530.3
-     - 482.4 to 485.0
-   * - Top ``clk`` to every ``clk`` register, slices included
-     - route-top-1
-     - 1,002.1 to 1,525.6
+   * - Slice ``clk`` pin to slice registers, earliest to latest (mean),
+       from the views
+     - final-slice-10
+     - 338.2 to 418.4 (379.5)
+     - 255.9 to 317.3 (288.4)
+     - 209.7 to 266.4 (237.0)
+   * - The same, revision B
+     - eco-revb-12
+     - 338.2 to 418.4 (379.6)
+     - 255.9 to 317.3 (288.4)
+     - 209.7 to 266.5 (237.1)
+   * - Slice ``clk`` pin to slice registers, mean as sign-off takes it
+     - signoff-slice-12
+     - 396.3
+     - 296.4
+     - 241.4
+   * - Top ``clk`` to top registers, mean as sign-off takes it
+     - signoff-top-5
+     - 594.3
+     - 454.5
+     - 373.2
+   * - Top ``clk`` to the slice clock pins, four of eight read
+     - port-skew-probe-1
+     - 381.5 (``u_slice7``) to 483.8 (``u_slice2``)
      - not measured
-     - 651.4 to 1,055.2
+     - not measured
+   * - ``ring_clk`` to ring registers, mean as sign-off takes it
+     - signoff-top-5
+     - 84.9
+     - 62.7
+     - 51.4
+   * - Top ``clk`` to every ``clk`` register, slices included
+     -
+     - not measured
+     - not measured
+     - not measured
 
-All rows but the first come from run checks-top-2, which also read the slice
-views of the first row. The slice's final layout (fix-slice-7) clocks its
-12,189 registers 338.5 to 416.6 ps behind the ``clk`` pin at SS (mean
-378.9 ps), 256.3 to 317.5 ps at TT (mean 287.7 ps) and 210.0 to 266.1 ps at
-FF (mean 236.3 ps), without derates, as its views give them
-(``rdm_slice_insertion_*.txt`` beside the Liberty views). The sign-off clock
-checks pass on that layout (signoff-slice-6). The banks inside a slice are clocked 41.2 ps ahead of
-the registers that drive them at FF, with parasitics estimated from placement
-(checks-slice-2).
+The views count the slice's 12,189 registers. Revision B's sign-off means
+are within 0.1 ps of revision A's (signoff-revb-slice-5). The range of the
+top's register arrivals was not measured on the final layout. The four SRAM
+banks of a slice are clocked ahead of the slice's register mean, by 40.3 to
+42.0 ps at FF and 69.4 to 70.8 ps at SS at the clock-tree estimate of the
+current slice layout (cts-slice-11). The lead was not measured on the final
+parasitics.
 
-The reworked top (route-top-2) has had no clock report. Its clock tree
-estimated a register mean of 846.0 ps at SS and 551.7 ps at FF (cts-top-5),
-with the slice clock pins at 531 to 614 ps at SS (cts-top-4 and cts-top-5).
-After routing, a broadcast register of ``u_dispatch`` is clocked at
-1,177.2 ps and ``u_slice7/clk`` at 423.4 ps at SS (route-top-2). The top's
-register insertion exceeds one period at SS on both layouts, so the chip's
-clock tree must balance the block's ``clk`` port against it.
+Sign-off's clock checks, mode ``func``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 17 17 24 18
+
+   * - Figure
+     - ``rdm_slice``, signoff-slice-12
+     - Revision B slice, signoff-revb-slice-5
+     - ``icefield_rdm``, signoff-top-5
+     - Limit
+   * - Port registers from their mean, SS
+     - 23.0 ps
+     - 22.9 ps
+     - 95.0 ps, 16 of 380 registers over (fails)
+     - 50.9 ps, 5% of the period
+   * - The same at TT and FF
+     - 21.9 and 21.9 ps
+     - 21.8 and 21.9 ps
+     - 83.3 and 76.2 ps (fails)
+     - 50.9 ps
+   * - Clock slew, TT
+     - 24.9 ps
+     - 24.9 ps
+     - 23.4 ps
+     - 60 ps
+   * - Clock skew
+     - 78.6 ps
+     - 78.6 ps
+     - 154.6 ps
+     - not checked
+
+The top's tree places the mean of the top's registers 200 ps ahead of the
+slices' register mean at SS, and clocks the status capture registers about
+100 ps later than the rest. Each slice's four lock-up latches hang on the
+slice's spine tap behind delay buffers that bring them to the top's register
+mean. At the clock-tree estimate every latch lay within -8.6 to +15.0 ps of
+that mean (cts-top-13). On the final layout the latch
+``u_scan_lockup.g_bit[9]`` is clocked at 689.3 ps against a mean of 594.3 ps
+at SS, and 16 of the 32 latches are over the limit (signoff-top-5). The
+cause is given in Top port skew at the lock-up latches, section Cause. The
+chip's clock tree must balance the block's ``clk`` port against the
+insertion above.
 
 
 Resets
@@ -234,7 +300,9 @@ in Icefield-RDM interfaces, section Resets.
 
 Apply a ring reset with ``clk`` running before the first counter snapshot,
 because the snapshot and its acknowledge have no reset. A slice's ``rst_n``
-pin is an ordinary synchronous input with the ``bc_`` budget.
+pin is an ordinary synchronous input with the ``bc_`` budget. The final top
+netlist passes the bench's core, ring and snapshot reset tests in gate-level
+simulation (signoff-top-5).
 
 
 Port budgets
@@ -244,7 +312,8 @@ A budget is the delay outside the level. The SDC counts it from the mean clock
 arrival at the level's registers, and every minimum delay is zero. Every
 input is driven by BUFx4_ASAP7_75t_R and every output loaded with 2.0 fF in
 sign-off. The time left inside is derived in the specification (Icefield-RDM
-rate de-matcher, section Port budgets).
+rate de-matcher, section Port budgets). The tables give the budgets with
+which signoff-slice-12, signoff-revb-slice-5 and signoff-top-5 were run.
 
 .. list-table::
    :header-rows: 1
@@ -271,13 +340,21 @@ rate de-matcher, section Port budgets).
      - ``ring_clk``
      - 5.0 ns
      - 5.0 ns
-   * - ``scan_en``, ``scan_in``
-     - ``clk``, chain 36 on ``ring_clk``
+   * - ``scan_en``, ``scan_in[35:0]``
+     - ``clk``
      - 406 ps
      - 4.0 ns
-   * - ``scan_out``
-     - ``clk``, chain 36 on ``ring_clk``
+   * - ``scan_out[35:32]``
+     - ``clk``
+     - 406 ps
+     - 4.0 ns
+   * - ``scan_out[31:0]``
+     - ``clk``
      - 203 ps
+     - 4.0 ns
+   * - ``scan_in[36]``, ``scan_out[36]``
+     - ``ring_clk``
+     - 406 ps
      - 4.0 ns
 
 .. list-table::
@@ -307,61 +384,75 @@ rate de-matcher, section Port budgets).
 
 In mode ``func`` the scan ports are held out of use by ``scan_en`` = 0. The
 slice's ``bc_`` and ``sts_`` budgets are the top's 60% of the period, so they
-concern only the top. The top's ``scan_out`` keeps 20% of the period outside
-in ``func``: at speed a capture ends in the chains' own registers and
-``scan_out`` is read only in ``shift``, and the slices' chain ends reach the
-ports with no top register while the clock tree clocks the top's registers
-ahead of the slices' (the whole top run signoff-top-4 read -42.1 ps there
-against 40%).
+concern only the top. The slices' chain ends (``scan_out[31:0]``) keep 20% of
+the period outside in ``func``. At speed a capture ends in the chains' own
+registers and ``scan_out`` is read only in ``shift``, and these chain ends
+reach the ports with no top register while the tree clocks the top's
+registers ahead of the slices'. At 40% the whole top run signoff-top-4 read
+-42.1 ps there.
+
+The flow's own SDC, with which the top is built and its views are written,
+gives the slice chain inputs (``scan_in[31:0]``) 20% in place of 40%. At 40%
+a bit reaches its lock-up latch after the latch opens at speed, and hold
+repair then finds no setup room at the latch.
 
 
 Power and IR drop
 =================
 
-Power is taken on the sustained workload (``test=sustained``). The static
-IR-drop limit is 3% of the supply, of which 1% is allotted to the slice and
-2% to the top from the bumps to the slice pins. The top's drop was analysed
-with 560 VDD and 725 VSS source points on the M9 straps under bumps of 50 um
-pitch.
+Power is taken on the sustained workload (``test=sustained``) in mode ``func``
+at TT. The static IR-drop limit is 3% of the supply, of which 1% is allotted
+to the slice and 2% to the top from the bumps to the slice pins. The slice's
+drop is analysed with each rail fed over its 102 M6 pin shapes. The top's
+drop is analysed with 560 VDD and 725 VSS source points on the M9 straps
+under bumps of 50 um pitch.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 20 15 20 15
+   :widths: 22 16 12 17 17 16
 
    * - Level
      - Layout
      - Power (mW)
-     - Static drop
+     - Static drop, VDD
+     - Static drop, VSS
      - Run
    * - ``rdm_slice``
-     - fix-slice-7
-     - 34.1
-     - 0.26% of 1% (1.83 mV)
-     - signoff-slice-6
+     - final-slice-10
+     - 34.16
+     - 0.255% of 1% (1.79 mV)
+     - 0.260% of 1% (1.82 mV)
+     - signoff-slice-12
+   * - ``rdm_slice``, revision B
+     - eco-revb-12
+     - 33.96
+     - 0.253% of 1% (1.77 mV)
+     - 0.258% of 1% (1.81 mV)
+     - signoff-revb-slice-5
    * - ``icefield_rdm``, slices included
-     - route-top-1
-     - 283.8
-     - 1.264% of 2%
-     - signoff-top-3, drop signoff-top-1
+     - final-top-4
+     - 293.74
+     - 1.312% of 2% (9.18 mV)
+     - 1.155% of 2% (8.08 mV)
+     - signoff-top-5
    * - Sum of both levels
-     - route-top-1
      -
-     - 1.557% of 3%
-     - checks-top-2
-   * - ``icefield_rdm``, reworked
-     - route-top-2
+     -
      - not measured
      - not measured
      -
-   * - Revision B, both levels
-     -
+   * - ``icefield_rdm``, revision B
+     - none
+     - not measured
      - not measured
      - not measured
      -
 
-In the top's power check each slice counts 32.96 mW, the figure of its own
-run (signoff-top-1). The worst VDD drop of the top is 8.85 mV
-(signoff-top-1).
+In the top's power each slice counts with the 34.16 mW of its own run,
+273.24 mW for the eight. The top's worst VDD drop is at ``u_slice7`` and its
+worst VSS drop at ``u_slice2``. The power and drop checks of signoff-top-5
+passed, although the run as a whole failed. The sum of the two levels'
+drops against 3% has not been taken on these layouts.
 
 
 Scan
@@ -372,9 +463,8 @@ its test enable on ``scan_en``. In mode ``shift``, ``scan_en`` = 1 and ``clk``
 and ``ring_clk`` run at 10 ns. Mode ``func`` with ``scan_en`` = 0 is also the
 at-speed capture mode. The chains are stitched at placement, so the
 synthesized netlist has no chains apart from the lock-up latches on
-``scan_in[31:0]``, and ties ``scan_out`` to zero. Test
-patterns must be generated on the hand-off netlist, which carries the
-chains.
+``scan_in[31:0]``, and ties ``scan_out`` to zero. Test patterns must be
+generated on the hand-off netlist, which carries the chains.
 
 .. list-table::
    :header-rows: 1
@@ -388,34 +478,40 @@ chains.
    * - Slice chains 0 to 3
      - ``scan_in[3:0]``, ``scan_out[3:0]``
      - ``clk``
-     - 2,964 or 2,965
-     - checks-slice-2
+     - 3,047, 3,047, 3,047, 3,048
+     - cts-slice-11
    * - Top chains 0 to 31, chains 4n to 4n+3 through ``u_slice<n>``
      - ``scan_in[31:0]``, ``scan_out[31:0]``
      - ``clk``
      - those of the slice, none of the top, behind one lock-up latch
-     - place-top-9
+     - place-top-17
    * - Top core chains 32 to 35
      - ``scan_in[35:32]``, ``scan_out[35:32]``
      - ``clk``
      - 1,328, 1,329, 1,328, 1,329
-     - place-top-9
+     - place-top-17
    * - Ring chain 36
      - ``scan_in[36]``, ``scan_out[36]``
      - ``ring_clk``
      - 81
-     - place-top-9
+     - place-top-17
+
+The slice's chains are stitched again in clock-tree order, and the scan
+check traced all 12,189 flops in them (cts-slice-11). The top's scan check
+traced 37 chains with 5,395 top flops and one lock-up latch ahead of each
+slice chain (place-top-17).
 
 Each slice chain enters its slice through a lock-up latch of the top's RTL
 (``u_scan_lockup``, the kit's DLLx1, open while the clock is low), clocked
-with the top's registers: it holds each shifted bit for half a cycle across
+with the top's registers. It holds each shifted bit for half a cycle across
 the skew between the top's registers and the slice's. The latch does not
 invert and adds no shift cycle.
 
-The top has 37 chains. The scan flop's output is inverting, so a chain
-inverts its data once per flop, and a chain of odd length shifts out the
-complement. The whole top shifts a pattern through all 37 chains in
-simulation of its final netlist (checks-top-2, first routed top).
+The scan flop's output is inverting, so a chain inverts its data once per
+flop, and a chain of odd length shifts out the complement. A shift through
+all 37 chains in simulation of the final top netlist has not been run on
+final-top-4. Sign-off's equivalence and RTL checks compare with ``scan_en``
+= 0 and leave ``scan_out`` out, so they do not cover the chains either.
 
 
 Revisions
@@ -442,13 +538,48 @@ chains. Software tells them apart by the REVISION field of a ring capture
      - none
      - the clip of every ``rdm_lane_add`` (32 a slice) and the REVISION
        constant of the ring
-   * - Back-end figures
-     - as in this document
-     - not measured
+   * - Slice layout
+     - final-slice-10
+     - ECO on revision A's final slice layout, 256 cells added, none moved
+       or resized (eco-revb-12)
+   * - Top layout
+     - final-top-4
+     - none, the ECO stopped (eco-revb-top-1)
 
-No back-end run of revision B is recorded, so its timing, power, drop and
-cell count are not measured. Its hand-off files will take the layout of
-revision A's under ``build/revb/``.
+Sign-off's frozen check found no change to revision A's ports, pins, pin
+order, outline, clock tree or placement in revision B's slice, and the ECO
+goal of at most 300 cells passed with 256 (signoff-revb-slice-5). Revision
+B's slice views were written one corner a session, like revision A's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Slice figure
+     - Revision A, signoff-slice-12
+     - Revision B, signoff-revb-slice-5
+   * - Verdict
+     - SIGNOFF PASS, 28 checks
+     - SIGNOFF PASS, 29 checks
+   * - Cells after synthesis
+     - 71,859
+     - 72,211
+   * - Cell area
+     - 12,566.6 um2
+     - 12,591.8 um2
+   * - Setup, ``func`` SS
+     - +10.0 ps
+     - +9.8 ps
+   * - Hold, ``func`` FF
+     - +6.9 ps
+     - +6.8 ps
+   * - Slew pins over 320 ps
+     - 0
+     - 0
+
+The top's ECO (2 cells on the ring's capture) stopped in detailed route at
+19 GB of memory (eco-revb-top-1), so revision B has no top layout, no top
+figures and no top hand-off files.
 
 
 SRAM model
@@ -461,7 +592,7 @@ estimates:
 - Every bank arc, which is the typical arc with a 10% derate at every
   corner. This covers the slice's timing into and out of the banks, the bank
   hold margin that the early bank clock provides, and the slice's Liberty
-  views at all three corners.
+  views at all three corners, through which the top's timing reads them.
 - Power and IR drop of both levels, in which each SRAM counts 3 mW, 96 mW for
   the 32 banks.
 
@@ -511,18 +642,20 @@ own clock driver.
      - Copies of the mode constraints used in sign-off, clock driver
        included
 
-The ``views/`` folders lie in ``build/<level>/``. ``make views-manifest``
-lists the 36 files of both revisions with size and sha256 in
-``build/views_manifest.txt`` and fails if any of them is missing or empty.
-``make views`` runs it last. ``MANIFEST_REVISIONS=A`` limits it to one
-revision.
+The ``views/`` folders lie in ``build/<level>/``. They also hold the flow's
+SDC as the timer wrote it in the SS session (``<level>.sdc``) and, for the
+slice, the insertion figures of each corner. ``make views-manifest`` lists
+the 36 files of both revisions with size and sha256 in
+``build/views_manifest.txt`` and fails, leaving no manifest, if any of them
+is missing or empty. ``make views`` runs it last. ``MANIFEST_REVISIONS=A``
+limits it to one revision.
 
 Two points need care when the files are written or read:
 
 - The top's Liberty embeds the slice's timing from the slice views that the
-  make run points to. These are the views of the slice's global route unless
-  ``SLICE_VIEWS_FROM=final`` is set, and the hand-off views must be written
-  with that setting.
+  make run points to. By default these are the final slice's views.
+  ``SLICE_VIEWS_FROM=grt`` points the top at the views of the slice's global
+  route, which must not be used for hand-off files.
 - The mode SDCs read the level's common constraints by their repository path
   and use the sign-off command's SDC procedures (``at_mean_arrival``), so
   they are read from the repository root on a machine with that command.
@@ -535,46 +668,61 @@ Two points need care when the files are written or read:
      - Layout
      - State
    * - A, ``rdm_slice``
-     - route-slice-4
+     - final-slice-10
      - GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the mode SDCs
-       written from the routed database, the layout of signoff-slice-3
+       written from the final database of fix-slice-15. Signed off
+       (signoff-slice-12)
    * - A, ``icefield_rdm``
-     - route-top-2
-     - No views written. views-top-1 wrote the views of the first routed top
-       (route-top-1), which the reworked top replaces
-   * - B, both levels
-     -
-     - Not built
+     - final-top-4
+     - GDS and netlist written from the final database of fix-top-4. No
+       views have been written for this layout, so the top has no LEF, no
+       Liberty and no copies of its netlist, SPEF and mode SDCs in
+       ``views/``. Not signed off (signoff-top-5)
+   * - B, ``rdm_slice``
+     - eco-revb-12
+     - GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the mode SDCs
+       written. Signed off (signoff-revb-slice-5)
+   * - B, ``icefield_rdm``
+     - none
+     - Does not exist (eco-revb-top-1)
+
+The manifest has not been written for these layouts, because the top's
+views of both revisions are missing.
 
 
 Open items
 ==========
 
 The items below come from the sign-off's pending list and the run records.
+Every top item refers to the layout of final-top-4.
 
-- Slice timing. Setup misses by 74.5 ps at SS on 13 endpoints and 6 pins
-  exceed the slew limit at SS, worst 473.5 ps, on one net of ten loads in
-  the reorder bank whose BUFx2 driver the closure stage cannot size up.
-  Hold is met at every corner (signoff-slice-6).
-- Slice utilization is 52.47% against 52% (checks-slice-5).
-- Top timing. The reworked top with its designed clock tree is not yet
-  routed on the final slice views. At global route it misses setup by
-  15.4 ps at SS and hold by 8.2 ps at FF (grt-top-13). The routed top of route-top-2
-  missed setup by 416.6 ps at SS and 102.2 ps at TT, hold by
-  71.9 ps at SS from ``scan_in`` into the slices and 40.9 ps at FF, and 277
-  pins exceed the slew limit at SS (partial-top-4). Port skew is 76.9 ps
-  against 50.9 ps and clock slew 82.8 ps against 60 ps at TT (partial-top-4).
-  The top's clock tree loses its balance after routing, by up to about
-  300 ps (route-top-2).
-- The reworked top has had no whole sign-off run, so DRC, LVS, power and drop
-  have not read it, and the recorded sign-off figures are those of the first
-  routed top (signoff-top-3).
-- Timing across the slice boundary fails in the flat netlist, with setup
-  -885.0 ps and hold -1,065.3 ps at SS, and setup -348.8 ps and hold
-  -665.6 ps at FF in mode ``func`` (flat-timing-1, first routed top). The
-  reworked top has not been timed flat.
-- Revision B's slice was built by the ECO on revision A's earlier layout
-  (eco-revb-5) and has not been rebuilt on the new one (eco-revb-6 was
-  killed for memory). Revision B's top does not exist (eco-revb-top-1).
-- The hand-off files of the reworked top and of revision B have not been
-  written, and the mode SDCs are not self-contained.
+- Top port skew. At ``func`` SS, 16 of the 32 lock-up latches are clocked
+  more than 50.9 ps from the top's register mean, worst 95.0 ps, with
+  83.3 ps at TT and 76.2 ps at FF. The clock check fails (signoff-top-5).
+- Top slew. Two pins exceed the 320 ps slew limit at SS in both modes. They
+  are the inputs of two closure-stage delay cells, ``fix_hold_505718/A`` at
+  321.5 ps and ``fix_hold_825750/A`` at 320.1 ps. The electrical check fails
+  (signoff-top-5).
+- Top setup. Setup misses by 15.9 ps at ``func`` SS on 9 of 13,927
+  endpoints, the worst from ``dec_req_word[0]`` into ``u_slice0`` behind
+  the hold cells that placement, the tree and the closure stage put on that
+  port path. Hold passes in every mode and corner (+3.7 ps at FF). The
+  slack check is open (signoff-top-5).
+- Flat timing. Sign-off times the slices by their Liberty views. The
+  project's flat timing of the final layouts (top of fix-top-4, slice of
+  fix-slice-15) judges the paths between registers. In ``func`` at slow
+  it misses setup by 12.1 ps from ``u_dispatch/bc_stream[11]`` into
+  ``u_slice7`` (hold +22.0 ps), at typical it passes, and at fast it misses
+  hold by 2.0 ps. Mode ``shift`` has no result (flat-timing-4). It counts
+  the port budgets from the mean arrival over every register of the flat
+  layout, and with the port paths ``func`` at slow reads -240.3 ps
+  (flat-timing-4). Of 12,742 drivers without parasitics, 12,697 are the
+  clock tree's dummy loads, which drive no net, and 45 were not traced.
+- Slice utilization is 52.51% against 52% (checks-slice-7).
+- The composed scan port budgets of slice and top are not derived again
+  (Design review, section Changes after the RTL freeze, findings L1 and L3).
+- The sum of both levels' drop, the scan flush through all 37 chains and the
+  four-state check have not been run on the current layouts.
+- Revision B's top does not exist (eco-revb-top-1).
+- The top's views of both revisions and the manifest have not been written,
+  and the mode SDCs are not self-contained.

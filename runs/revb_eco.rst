@@ -549,8 +549,9 @@ ran from the committed scripts:
    eco: 1437 nets to route again
    stage eco time_s 1898 setup_wns_slow 0.0 ... hold_worst_fast 6.7 ... drc 0 cells_added 256 ... slew_violations 0
 
-Its views were written one corner a session (insertion 209.7, 237.1 and
-266.5 ps at SS, TT and FF, the same as revision A's within 0.1 ps).
+Its views were written one corner a session. The register insertion
+behind the clock pin is 338.2 to 418.4 ps at SS and 209.7 to 266.5 ps at FF,
+the same as revision A's within 0.1 ps.
 
 Run ``signoff-revb-slice-5``: ``signoff run signoff/rdm_slice_revb.toml -j 6
 --record``, about 2,000 s. **SIGNOFF PASS**, 29 checks passing:

@@ -1933,7 +1933,7 @@ produce the figure.
      - top_lockup.rst
    * - final-slice-10
      - slice
-     - fill, GDS and views of fix-slice-15, one session a corner; register insertion at SS 209.7 / 237.0 / 266.4 ps
+     - fill, GDS and views of fix-slice-15, one session a corner; register insertion earliest / mean / latest 338.2 / 379.5 / 418.4 ps at SS, 209.7 / 237.0 / 266.4 ps at FF (an earlier version of this row gave the FF figures as SS)
      - -
      - -
      - 6.8
