@@ -26,105 +26,6 @@ report_tns -digits 1
 report_worst_slack -min -digits 1
 est::set_parasitics_src placement
 
-# the lock-up latches of each slice against the registers' mean on the
-# routed wires, at the latch's opening edge (the fall), as sign-off takes its
-# port skew: the branch's delay buffers and its head change flavour, which
-# keeps every footprint and wire. The tree balanced them within -15.7 to
-# +8.2 ps at its estimate (cts-top-14), but the routed spine moved the
-# slices' taps by up to 46 ps either way (route-top-8 against grt-top-18).
-# The cells change before the clock-tree check below takes its reference.
-proc faster_or_slower {master_name direction} {
-  if {![regexp {^(.*)_(SL|L|R)$} $master_name -> base flavour]} {
-    return ""
-  }
-  set order {R L SL}
-  set index [expr {[lsearch $order $flavour] + ($direction eq "faster" ? 1 : -1)}]
-  if {$index < 0 || $index >= [llength $order]} {
-    return ""
-  }
-  set twin [[ord::get_db] findMaster ${base}_[lindex $order $index]]
-  expr {$twin eq "NULL" ? "" : $twin}
-}
-# mean fall arrival of latches less the registers' mean, ps by corner
-proc latch_offsets {latches register_means} {
-  sta::worst_slack_cmd max
-  set sums {}
-  foreach inst $latches {
-    set vertex [lindex [[sta::find_pin [$inst getName]/CLK] vertices] 0]
-    dict for {corner time} [dict get [::clock_arrival::at_vertex $vertex fall 1] clk] {
-      dict set sums $corner [expr {([dict exists $sums $corner] ? [dict get $sums $corner] : 0.0) + 1e12 * $time}]
-    }
-  }
-  dict map {corner sum} $sums {
-    expr {$sum / [llength $latches] - 1e12 * [dict get $register_means $corner]}
-  }
-}
-set latch_trim_limit 8.0
-set latch_trimmed 0
-if {[info exists lockup_latch]} {
-  set block [ord::get_db_block]
-  lassign [::clock_arrival::measure clk] - - register_means
-  set latch_groups {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq $lockup_latch} {
-      set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
-      if {$driver eq "NULL"} {
-        error "fix: lock-up latch [$inst getName] has no clock driver"
-      }
-      dict lappend latch_groups [[$driver getInst] getName] $inst
-    }
-  }
-  dict for {head latches} $latch_groups {
-    # the head and the delay buffers ahead of it that drive nothing else
-    set chain [list [$block findInst $head]]
-    set inst [lindex $chain 0]
-    while {1} {
-      set up_net [[$inst findITerm A] getNet]
-      set up [$up_net getFirstOutput]
-      if {$up eq "NULL" || ![string match clock_delay_* [[$up getInst] getName]] || [llength [$up_net getITerms]] != 2} {
-        break
-      }
-      set inst [$up getInst]
-      lappend chain $inst
-    }
-    set offsets [latch_offsets $latches $register_means]
-    set start $offsets
-    set swaps {}
-    while {1} {
-      set offset [expr {([dict get $offsets slow] + [dict get $offsets fast]) / 2.0}]
-      if {abs($offset) <= $latch_trim_limit} {
-        break
-      }
-      set direction [expr {$offset > 0 ? "faster" : "slower"}]
-      set changed ""
-      foreach inst $chain {
-        set twin [faster_or_slower [[$inst getMaster] getName] $direction]
-        if {$twin ne "" && [$twin getWidth] == [[$inst getMaster] getWidth]} {
-          set changed [list $inst [$inst getMaster]]
-          $inst swapMaster $twin
-          break
-        }
-      }
-      if {$changed eq ""} {
-        break
-      }
-      set next [latch_offsets $latches $register_means]
-      set next_offset [expr {([dict get $next slow] + [dict get $next fast]) / 2.0}]
-      if {abs($next_offset) >= abs($offset)} {
-        lassign $changed inst master
-        $inst swapMaster $master
-        break
-      }
-      lappend swaps "[[lindex $changed 0] getName]:[[[lindex $changed 0] getMaster] getName]"
-      set offsets $next
-    }
-    incr latch_trimmed [llength $swaps]
-    puts [format "fix: lock-up %s, %d latches, %d cells: %+.1f ps slow, %+.1f ps fast, to %+.1f and %+.1f ps with %d swaps %s" \
-      $head [llength $latches] [llength $chain] [dict get $start slow] [dict get $start fast] \
-      [dict get $offsets slow] [dict get $offsets fast] [llength $swaps] $swaps]
-  }
-}
-
 # endpoint slack by mode and corner, ps, from sessions of one corner each
 set hold_slack {}
 set setup_slack {}
@@ -399,6 +300,181 @@ set new_cells {}
 foreach buffer $drive_buffers {
   dict set new_cells [$buffer getName] $buffer
 }
+# the lock-up latches of each slice against the registers' mean on the
+# routed wires, at the latch's opening edge (the fall), as sign-off takes its
+# port skew. The tree balanced them within -15.7 to +8.2 ps at its estimate
+# (cts-top-15), but the routed spine reached the slices' taps 26 to 61 ps
+# earlier than estimated, and the latches on them came out 34 to 96 ps early
+# at SS (route-top-9). An early branch gets a delay buffer ahead of each of
+# its cells in turn, as many as the offset needs, placed and routed with the
+# hold cells; then the branch's cells change flavour one at a time until the
+# mean of the SS and FF offsets is within the limit or no step helps.
+proc faster_or_slower {master_name direction} {
+  if {![regexp {^(.*)_(SL|L|R)$} $master_name -> base flavour]} {
+    return ""
+  }
+  set order {R L SL}
+  set index [expr {[lsearch $order $flavour] + ($direction eq "faster" ? 1 : -1)}]
+  if {$index < 0 || $index >= [llength $order]} {
+    return ""
+  }
+  set twin [[ord::get_db] findMaster ${base}_[lindex $order $index]]
+  expr {$twin eq "NULL" ? "" : $twin}
+}
+
+# fall arrival at pins, ps by corner, less the fall's time in the period
+proc fall_arrival {pin_names} {
+  sta::worst_slack_cmd max
+  set sums {}
+  foreach name $pin_names {
+    set vertex [lindex [[sta::find_pin $name] vertices] 0]
+    dict for {corner time} [dict get [::clock_arrival::at_vertex $vertex fall 1] clk] {
+      dict set sums $corner [expr {([dict exists $sums $corner] ? [dict get $sums $corner] : 0.0) + 1e12 * $time}]
+    }
+  }
+  dict map {corner sum} $sums {expr {$sum / [llength $pin_names]}}
+}
+proc latch_offsets {latches register_means} {
+  set arrivals [fall_arrival [lmap inst $latches {string cat [$inst getName] /CLK}]]
+  dict map {corner arrival} $arrivals {expr {$arrival - 1e12 * [dict get $register_means $corner]}}
+}
+proc mean_offset {offsets} {
+  expr {([dict get $offsets slow] + [dict get $offsets fast]) / 2.0}
+}
+
+set latch_trim_limit 8.0
+set latch_trim_swapped {}
+set latch_trim_added 0
+if {[info exists lockup_latch]} {
+  lassign [::clock_arrival::measure clk] - - register_means
+  set latch_groups {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $lockup_latch} {
+      set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+      if {$driver eq "NULL"} {
+        error "fix: lock-up latch [$inst getName] has no clock driver"
+      }
+      dict lappend latch_groups [[$driver getInst] getName] $inst
+    }
+  }
+  dict for {head latches} $latch_groups {
+    # the head and the delay buffers ahead of it that drive nothing else
+    set chain [list [$block findInst $head]]
+    set inst [lindex $chain 0]
+    while {1} {
+      set up_net [[$inst findITerm A] getNet]
+      set up [$up_net getFirstOutput]
+      if {$up eq "NULL" || ![string match clock_delay_* [[$up getInst] getName]] || [llength [$up_net getITerms]] != 2} {
+        break
+      }
+      set inst [$up getInst]
+      lappend chain $inst
+    }
+    # hold at the latch inputs and at the slice pins behind the latches, in
+    # this session's view, before the branch changes
+    set moved_pins {}
+    foreach latch $latches {
+      lappend moved_pins [get_pins [$latch getName]/D]
+      set nets [list [[$latch findITerm Q] getNet]]
+      while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach load [$net getITerms] {
+          if {![$load isInputSignal]} {
+            continue
+          }
+          if {[[[$load getInst] getMaster] isBlock]} {
+            lappend moved_pins [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
+          } elseif {[[$load getInst] findITerm Y] ne "NULL"} {
+            lappend nets [[[$load getInst] findITerm Y] getNet]
+          }
+        }
+      }
+    }
+    set hold_before {}
+    foreach sta_pin $moved_pins {
+      dict set hold_before [get_full_name $sta_pin] [pin_slack $sta_pin min fast]
+    }
+
+    set start [latch_offsets $latches $register_means]
+    set offsets $start
+
+    # delay buffers of the tree's own kind
+    set added {}
+    if {[mean_offset $offsets] < -$latch_trim_limit} {
+      set step 0.0
+      dict for {corner delay} [fall_arrival [list $head/Y]] {
+        set step [expr {$step + ($delay - [dict get [fall_arrival [list $head/A]] $corner]) / 2.0}]
+      }
+      set count [expr {min([llength $chain], int(round(-[mean_offset $offsets] / $step)))}]
+      foreach inst [lrange $chain 0 [expr {$count - 1}]] {
+        set name latch_trim_$latch_trim_added
+        insert_buffer -buffer_cell $clock_delay_buffer -load_pins [get_pins [$inst getName]/A] \
+          -location [lmap value [$inst getLocation] {ord::dbu_to_microns $value}] \
+          -buffer_name $name -net_name ${name}_net
+        set buffer [[[$inst findITerm A] getNet] getFirstOutput]
+        if {$buffer eq "NULL" || [dict exists $cells_before [[$buffer getInst] getName]]} {
+          error "fix: no delay buffer ahead of [$inst getName]"
+        }
+        set buffer [$buffer getInst]
+        [[$buffer findITerm Y] getNet] setSigType CLOCK
+        dict set new_cells [$buffer getName] $buffer
+        lappend added $buffer
+        incr latch_trim_added
+      }
+      set offsets [latch_offsets $latches $register_means]
+    }
+
+    # flavour steps over the branch
+    set swaps {}
+    while {1} {
+      set offset [mean_offset $offsets]
+      if {abs($offset) <= $latch_trim_limit} {
+        break
+      }
+      set direction [expr {$offset > 0 ? "faster" : "slower"}]
+      set changed ""
+      foreach inst [concat $added $chain] {
+        set twin [faster_or_slower [[$inst getMaster] getName] $direction]
+        if {$twin ne "" && [$twin getWidth] == [[$inst getMaster] getWidth]} {
+          set changed [list $inst [$inst getMaster]]
+          $inst swapMaster $twin
+          break
+        }
+      }
+      if {$changed eq ""} {
+        break
+      }
+      set next [latch_offsets $latches $register_means]
+      if {abs([mean_offset $next]) >= abs($offset)} {
+        lassign $changed inst master
+        $inst swapMaster $master
+        break
+      }
+      lassign $changed inst
+      dict set latch_trim_swapped [$inst getName] 1
+      lappend swaps [$inst getName]:[[$inst getMaster] getName]
+      set offsets $next
+    }
+    puts [format "fix: lock-up %s, %d latches, %d cells: %+.1f ps slow, %+.1f ps fast, to %+.1f and %+.1f ps with %d buffers added and %d swaps %s" \
+      $head [llength $latches] [llength $chain] [dict get $start slow] [dict get $start fast] \
+      [dict get $offsets slow] [dict get $offsets fast] [llength $added] [llength $swaps] $swaps]
+
+    # hold there moves with the clock: a listed endpoint's slack moves by
+    # the change in this session, and a latch input joins the list with its
+    # slack read here
+    foreach sta_pin $moved_pins {
+      set pin [get_full_name $sta_pin]
+      set slack [pin_slack $sta_pin min fast]
+      if {[dict exists $hold_slack $pin]} {
+        dict set hold_slack $pin [format %.1f [expr {[dict get $hold_slack $pin] + $slack - [dict get $hold_before $pin]}]]
+      } elseif {$slack < 30.0} {
+        dict set hold_slack $pin [format %.1f $slack]
+      }
+    }
+  }
+}
+
 set hold_fixed 0
 set hold_left {}
 foreach {pin slack} [lsort -real -stride 2 -index 1 $hold_slack] {
@@ -578,7 +654,8 @@ puts "fix: $added cells added, $flavours swapped in flavour, [dict size $resized
 # the clock tree stays as built: no cell that drives a clock net may change
 set clock_changed 0
 foreach inst [$block getInsts] {
-  if {![dict exists $cells_before [$inst getName]] || [[$inst getMaster] getName] eq [dict get $cells_before [$inst getName]]} {
+  if {![dict exists $cells_before [$inst getName]] || [[$inst getMaster] getName] eq [dict get $cells_before [$inst getName]]
+      || [dict exists $latch_trim_swapped [$inst getName]]} {
     continue
   }
   foreach iterm [$inst getITerms] {
@@ -652,6 +729,7 @@ report_wns -digits 1
 report_tns -digits 1
 report_worst_slack -min -digits 1
 write_stage_summary fix $start drc $violations cells_added $added cells_swapped $flavours \
+  latch_buffers_added $latch_trim_added latch_cells_swapped [dict size $latch_trim_swapped] \
   cells_resized [dict size $resized] cells_moved $moved drive_left [llength $drive_left] \
   hold_fixed $hold_fixed hold_short [llength $hold_left] nets_rerouted [dict size $rerouted] \
   slew_violations [sta::max_slew_violation_count]

@@ -212,3 +212,7 @@ failed`` in 995 s.
 
 Run ``ci-fresh-5``: the same on 5814893, which changed records only.
 ``ci: 6 passed, 0 failed`` in 978 s.
+
+Run ``ci-fresh-6``: ``.ci/run`` in a fresh clone of d571581 with an empty
+HOME, beside the top's detailed route on 10 threads. ``ci: 6 passed, 0
+failed`` in 1,040 s (17 min 20 s).

@@ -2171,6 +2171,16 @@ produce the figure.
      - 0
      - 12,592
      - revb_eco.rst
+   * - ci-fresh-6
+     - both
+     - make ci through .ci/run in a fresh clone of d571581 with an empty HOME, beside route-top-9: 6 passed, 0 failed, 1,040 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ci_time.rst
 
 The bench, coverage, mutant and trace runs (bench-1 to bench-5, coverage-1,
 mutants-1 to mutants-3, trace-1 and trace-2) are recorded in

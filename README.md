@@ -19,9 +19,8 @@ and the integration notes).
 
 The slice `rdm_slice` is signed off: `signoff` gives SIGNOFF PASS on
 revision A's final layout as rebuilt at ee6b0b4 to d587bc8
-(signoff-slice-12). Revision B's slice passed (signoff-revb-slice-4) on the
-layout before that rebuild, and its ECO has not been run on the rebuilt
-one. The top `icefield_rdm` is **not signed off** in either revision, and
+(signoff-slice-12), and so does revision B's slice, patched into that layout
+by the ECO (signoff-revb-slice-5). The top `icefield_rdm` is **not signed off** in either revision, and
 release 1.0 has not been made; the open items are listed below and in
 [signoff/pending](signoff/pending).
 Every figure names the run that made it (records in [runs/](runs/runs.rst))
@@ -63,10 +62,10 @@ layout and the top of route-top-8 and fix-top-4).
 | Top clock tree | balanced against the slices' registers | after global route: top registers 605 to 785 ps at SS, slice pins within 51.7 ps, top registers 199.9 ps ahead of the slices' register mean (grt-top-10); the register tree's columns end about 80 ps apart at SS (trunk-top-7) | grt-top-10, trunk-top-7 | 757634f, 9884e6f |
 | Top setup and hold | no negative slack | on the views of the rebuilt signed-off slice: global route 0.0 ps, hold -8.7 ps at FF; detailed route -119.6 ps (TNS -6.12 ns), hold -46.5 ps at FF; the closure stage reads -15.6 ps and +4.0 ps in the flow's view and leaves 102 hold endpoints short of its target (lock-up inputs and broadcast pins with no setup room for a third delay cell) | grt-top-18, route-top-8, fix-top-4 | b45344f |
 | Sign-off, top | SIGNOFF PASS | not signed off: 26 checks pass (equivalence, RTL check, levels, DRC, LVS, routing, drop, power 293.74 mW, bench, gatesim, mutants among them); setup -15.9 ps on 9 endpoints (open), hold +3.7 ps, 2 slew pins at 321.5 and 320.1 ps, port skew 95.0 ps at SS on 16 lock-up latches | signoff-top-5 | c374bce |
-| Revision B slice ECO | at most 300 cells added or moved | 256 added, 0 moved, routed with no violation on revision A's signed-off layout; setup -12.7 ps with the new cells in their fill's flavour, 0.0 ps with one clip cell in the fast flavour | eco-revb-9, eco-revb-11 | b5435db, ad906d0 |
-| Sign-off, revision B slice | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks passing (frozen, equivalence against the patched RTL, the ECO goal 256 of 300, slack +10.0 ps, electrical, DRC, LVS, clocks, power 33.93 mW among them); before the fast-flavour edit it was open on slack alone (-12.7 ps) | signoff-revb-slice-4 (signoff-revb-slice-3) | ad906d0 (b5435db) |
+| Revision B slice ECO | at most 300 cells added or moved | 256 added, 0 moved, routed with no violation on revision A's rebuilt signed-off layout, two new clip cells in the fast flavour, setup 0.0 ps and hold +6.7 ps in the stage's view (before the rebuild: eco-revb-11, the same counts) | eco-revb-12 (eco-revb-11) | 8e381da (ad906d0) |
+| Sign-off, revision B slice | SIGNOFF PASS | **SIGNOFF PASS** on the rebuilt layout, 29 checks passing (frozen, equivalence against the patched RTL, the ECO goal 256 of 300, setup +9.8 ps, hold +6.8 ps, electrical, DRC, LVS, clocks, power 33.964 mW among them); on the layout before the rebuild it had passed too (signoff-revb-slice-4) | signoff-revb-slice-5 (signoff-revb-slice-4) | 8e381da (ad906d0) |
 | Revision B top ECO | at most 30 cells | 2 cells; stopped in detailed route by memory | eco-revb-top-1 | 3f52462 |
-| CI time | 20 min | 978 s in a fresh clone with an empty HOME, beside the top's detailed route on 8 threads; 6 passed, 0 failed (995 s at f8aded6) | ci-fresh-5, ci-fresh-4 | 5814893, f8aded6 |
+| CI time | 20 min | 1,040 s in a fresh clone with an empty HOME, beside the top's detailed route on 10 threads; 6 passed, 0 failed (978 s at 5814893) | ci-fresh-6, ci-fresh-5 | d571581, 5814893 |
 
 ## Closed and open
 
@@ -102,11 +101,10 @@ Closed, with the runs that show it:
   drivers and the credit registers on the late status clock; the top's
   global route on the final slice views reads -54.3 ps, against -161.3 ps
   before (top_trunk.rst, grt-top-11).
-- Revision B's slice is signed off: the ECO on revision A's signed-off
-  layout adds 256 cells, moves none, gives the one new clip cell near a
-  setup miss the fast flavour, and passes 29 checks with frozen,
-  equivalence and the ECO goal among them (eco-revb-11,
-  signoff-revb-slice-4).
+- Revision B's slice is signed off on revision A's rebuilt layout: the ECO
+  adds 256 cells, moves none, gives the new clip cells near a setup miss
+  the fast flavour, and passes 29 checks with frozen, equivalence and the
+  ECO goal among them (eco-revb-12, signoff-revb-slice-5).
 - Top mutant 101 is killed by 1,024 rejected blocks; CI runs its jobs side
   by side and fails on a failed package install.
 - The top's surviving mutants 93, 105 and 27 are proved equivalent by
@@ -133,9 +131,7 @@ Open, with figures in [signoff/pending](signoff/pending):
   layout keeps about 7,560 buffers of synthesis. Removed ahead of
   placement, placement's repair put 8,493 back (rmbuf-slice-1), so the
   flow was not changed.
-- Revision B: the slice's ECO and sign-off (eco-revb-11,
-  signoff-revb-slice-4) were made on the slice's layout before this
-  machine's rebuild and were not repeated on the rebuilt one. The top's ECO
+- Revision B: the top's ECO
   stopped in detailed route at 19 GB (eco-revb-top-1), so revision B's top
   and its views do not exist, and `make views` stops in its manifest
   unless `MANIFEST_REVISIONS=A`.
