@@ -2181,6 +2181,26 @@ produce the figure.
      - -
      - -
      - ci_time.rst
+   * - route-top-9
+     - top
+     - detailed route of grt-top-20, 10 threads, 2,785 s, no violation; slice taps 26 to 61 ps earlier than estimated, latches 34 to 96 ps early at SS
+     - -101.5
+     - -5.30
+     - -15.5
+     - -
+     - 0
+     - 8,170.2
+     - top_port_skew.rst
+   * - trim-probe-2
+     - top
+     - scratch: the closure stage's latch trim with delay buffers on route-top-9, no write: 17 buffers, 3 flavour swaps, branches within -5.2 to +6.8 ps (SS), -11.6 to -0.4 ps (FF)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - top_port_skew.rst
 
 The bench, coverage, mutant and trace runs (bench-1 to bench-5, coverage-1,
 mutants-1 to mutants-3, trace-1 and trace-2) are recorded in

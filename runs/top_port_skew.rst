@@ -95,16 +95,18 @@ Changes
        (``grt-top-19``, stopped); twice took 6 iterations to none and
        -30.7 ps before repair (``trial-top-4``).
    * - ``flow/eco_fix.tcl``
-     - Before its repairs, the closure stage measures each slice's latches
-       on the routed wires at their fall against the registers' mean at SS
-       and FF, and changes the flavour of the branch's delay buffers and
-       head, one cell a step, until the mean of the two corners' offsets is
-       within 8 ps or no step helps. Footprints and wires stay. On
-       ``route-top-8`` in a scratch session it took slices 6 and 7 from
-       about -33 ps to +7 and +5 ps at SS (4 cells to the slower flavour
-       each), and slices 0 to 3 from +65 to +95 ps down by 35 ps (all 7
-       cells to the fastest flavour), which shows the reach: about 35 ps
-       earlier, 40 ps or more later (``trim-probe-1``).
+     - The closure stage measures each slice's latches on the routed wires
+       at their fall against the registers' mean at SS and FF. An early
+       branch gets delay buffers of the tree's kind (BUFx4 in the low-Vt
+       flavour), one ahead of each of its cells in turn, as many as the
+       offset needs at the buffer's measured delay, placed in free sites and
+       routed with the hold cells. Then the branch's cells change flavour
+       one at a time until the mean of the two corners' offsets is within
+       8 ps or no step helps. Hold at the latch inputs, and at the slice
+       pins behind the latches, is read again, and the hold repair that
+       follows works on those figures. The first form, flavour alone,
+       reached about 35 ps earlier and 40 ps later on ``route-top-8``
+       (``trim-probe-1``), too little for ``route-top-9``.
    * - ``flow/eco_fix.tcl``
      - After its reroute, a slew pin over the limit on the extracted wires
        gets its driver one flavour faster. On ``fix-top-4`` in a scratch
@@ -133,3 +135,28 @@ Runs
      - the same clock tree with twice the spacing, in a folder of its own:
        global route to no overflow in 6 extra iterations, -30.7 ps before
        repair; stopped once the main build was started again
+   * - ``cts-top-15``
+     - the clock tree as committed, twice the spine spacing: latches and
+       port registers as in ``cts-top-14``
+   * - ``grt-top-20``
+     - global route: -1.6 ps, hold -4.8 ps at FF, no overflow
+   * - ``route-top-9``
+     - detailed route, 2,785 s, no violation: -101.5 ps (TNS -5.30 ns),
+       hold -15.5 ps at FF. The spine came out more even, and fast: every slice
+       tap 26 to 61 ps ahead of the global-route estimate (west 26 to 41
+       ps, east 52 to 61 ps, against -47 to +45 ps in ``route-top-8``). The
+       latches read 34 to 96 ps early at SS and 16 to 58 ps at FF, and the
+       worst setup paths are the broadcast into slice 7, whose clock pin
+       moved 60.6 ps earlier
+   * - ``trim-probe-2``
+     - the closure stage's trim with delay buffers on ``route-top-9`` in a
+       scratch session: 17 buffers and 3 flavour swaps, every branch within
+       -5.2 to +6.8 ps (SS) and -11.6 to -0.4 ps (FF) of the mean at the
+       stage's estimate for the new nets
+
+The estimate of the spine is now pessimistic rather than uneven. The tree
+is estimated with the average of M5 and M6 for clock wires, while the
+spine, with a free track beside it, runs on M6 with little coupling. A
+clock wire setting of its own for the spine in the clock-tree stage would
+put the slices' taps where they are routed. That was not tried in this
+build, which would have needed the tree and both routes again.
