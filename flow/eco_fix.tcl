@@ -396,8 +396,8 @@ if {[info exists lockup_latch]} {
       dict set hold_before [get_full_name $sta_pin] [pin_slack $sta_pin min fast]
     }
 
-    set start [latch_offsets $latches $register_means]
-    set offsets $start
+    set offsets_before [latch_offsets $latches $register_means]
+    set offsets $offsets_before
 
     # delay buffers of the tree's own kind
     set added {}
@@ -457,7 +457,7 @@ if {[info exists lockup_latch]} {
       set offsets $next
     }
     puts [format "fix: lock-up %s, %d latches, %d cells: %+.1f ps slow, %+.1f ps fast, to %+.1f and %+.1f ps with %d buffers added and %d swaps %s" \
-      $head [llength $latches] [llength $chain] [dict get $start slow] [dict get $start fast] \
+      $head [llength $latches] [llength $chain] [dict get $offsets_before slow] [dict get $offsets_before fast] \
       [dict get $offsets slow] [dict get $offsets fast] [llength $added] [llength $swaps] $swaps]
 
     # hold there moves with the clock: a listed endpoint's slack moves by
