@@ -2201,6 +2201,16 @@ produce the figure.
      - -
      - -
      - top_port_skew.rst
+   * - fix-top-5
+     - top
+     - closure stage on route-top-9, 10 threads: latch trim 17 buffers, 3,213 flavour swaps, 7 drivers sized, 2,356 delay cells (56 endpoints short), 0 slew pins; -12.4 ps and +5.5 ps in the flow's view; stopped at its summary by a variable clash in the new trim (the stage's start time overwritten), and make removed the layout
+     - -12.4
+     - -0.07
+     - 5.5
+     - -
+     - 0
+     - -
+     - top_port_skew.rst
 
 The bench, coverage, mutant and trace runs (bench-1 to bench-5, coverage-1,
 mutants-1 to mutants-3, trace-1 and trace-2) are recorded in
