@@ -47,9 +47,11 @@ set_output_delay {*}$ring_outside -max 5000 [get_ports ring_out]
 # 40% in shift, 20% at speed, where scan_out is never read and those ends
 # reach the port with no top register, later than the top's registers by the
 # tree's advance. The slices' chain inputs take scan_input_share: 40% in
-# both sign-off modes, and 20% in the flow, where at 40% a bit reaches its
-# lock-up latch after the latch opens at speed, and hold repair, which then
-# sees no setup slack at the latch, left its hold misses
+# shift, 20% at speed and in the flow. At 40% a bit reaches its lock-up latch
+# after the latch opens at speed, the latch passes the lateness on to the
+# slice, and with the latch clocked at the registers' mean that path missed
+# by 134.8 ps into slice 4 (fix-top-6); hold repair in the flow likewise
+# sees no setup slack at the latch
 set core_scan_in [get_ports {scan_in[32] scan_in[33] scan_in[34] scan_in[35]}]
 set core_scan_out [get_ports {scan_out[32] scan_out[33] scan_out[34] scan_out[35]}]
 set slice_scan_in [delete_from_list [get_ports scan_in*] [concat $core_scan_in [get_ports {scan_in[36]}]]]

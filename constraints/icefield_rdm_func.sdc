@@ -1,6 +1,6 @@
 set clock_period_ps 1017.25
 set scan_output_share 0.2
-set scan_input_share 0.4
+set scan_input_share 0.2
 source constraints/icefield_rdm.sdc
 
 # clock drivers; the flow's own SDC leaves them out, since a timing view

@@ -50,11 +50,13 @@ load_ff = 2.0
 # only in shift mode, so the slices' chain ends (scan_out[31:0]) keep 20% of
 # the period outside, since they reach the port with no top register while
 # the tree clocks the top's registers ahead of the slices' (signoff-top-4).
-# The SDC gives the top's own chains 40%.
+# The slices' chain inputs (scan_in[31:0]) are likewise given 20%, since at
+# 40% the bit passes its lock-up latch late and misses the slice (fix-top-6).
+# The SDC gives the top's own chains 40% of each.
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
-input_ns = [0.0, 0.406]
+input_ns = [0.0, 0.203]
 
 [[timing.port]]
 name = "scan_en"
