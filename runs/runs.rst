@@ -2211,6 +2211,26 @@ produce the figure.
      - 0
      - -
      - top_port_skew.rst
+   * - fix-top-6
+     - top
+     - closure stage on route-top-9 again, 10 threads, 1,255 s: latch trim 17 buffers and 3 swaps, 3,213 flavour swaps, 7 drivers sized, 2,356 delay cells (2,309 endpoints to the target, 56 short), 5,535 nets rerouted, no slew pin
+     - -12.4
+     - -0.07
+     - 5.5
+     - -
+     - 0
+     - 8,311.9
+     - top_port_skew.rst
+   * - final-top-5
+     - top
+     - fill, GDS of fix-top-6; one-corner sessions of the flow with the func SDC: latches 7.0, 9.1 and 10.9 ps from the mean at SS, TT and FF (port-skew-probe-2); setup -134.8 ps into u_slice4/scan_in[0] with the slice chain inputs at 40%, -12.4 ps at u_desc_queue/entry[12] otherwise, no hold miss
+     - -12.4
+     - -
+     - 5.5
+     - -
+     - 0
+     - 8,311.9
+     - top_port_skew.rst
 
 The bench, coverage, mutant and trace runs (bench-1 to bench-5, coverage-1,
 mutants-1 to mutants-3, trace-1 and trace-2) are recorded in

@@ -160,3 +160,23 @@ spine, with a free track beside it, runs on M6 with little coupling. A
 clock wire setting of its own for the spine in the clock-tree stage would
 put the slices' taps where they are routed. That was not tried in this
 build, which would have needed the tree and both routes again.
+   * - ``fix-top-5``
+     - the closure stage with the trim: stopped at its summary, since the
+       trim's offsets overwrote the stage's start time; make removed the
+       layout
+   * - ``fix-top-6``
+     - the same stage again, 1,255 s: 17 buffers and 3 swaps on the latch
+       branches, 2,356 delay cells, no slew pin, -12.4 ps and +5.5 ps in
+       the flow's view
+   * - ``port-skew-probe-2``
+     - the final layout (``final-top-5``) with its own parasitics: latches
+       7.0, 9.1 and 10.9 ps from the registers' mean at SS, TT and FF
+
+With the latches at the mean, one-corner sessions of the flow with the
+func SDC read -134.8 ps into ``u_slice4/scan_in[0]``. At 40% of the period
+outside, the scan bit reaches the latch after it opens, and the latch
+passes the lateness on to the slice. The flow's own SDC had given the slice
+chain inputs 20% since ``b073b67``, so the func SDC and the top's sign-off
+configuration now give them 20% as well, the same share as the chain ends.
+Because every stamp of the top takes every SDC of the level, the next
+``make`` builds the top again from its clock tree.
