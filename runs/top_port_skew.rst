@@ -179,4 +179,4 @@ passes the lateness on to the slice. The flow's own SDC had given the slice
 chain inputs 20% since ``b073b67``, so the func SDC and the top's sign-off
 configuration now give them 20% as well, the same share as the chain ends.
 Because every stamp of the top takes every SDC of the level, the next
-``make`` builds the top again from its clock tree.
+``make`` builds the top again from its floorplan.
