@@ -54,13 +54,13 @@ layout and the top of route-top-8 and fix-top-4).
 | Sign-off RTL check, slice | pass | passes on the final netlist of the new synthesis (7 of 7 items) | signoff-slice-4 | 4e726db |
 | `COMBINE_LANES` | 16 to 32 | 32 (review case C4) | | |
 | Cells, slice | about 22,000 (limit 44,000, 1.5 times for synthesis) | 71,859 after synthesis (64,290 buffers and ties aside, size check passes), 85,205 in the final layout | signoff-slice-9, fix-slice-11 | b5435db |
-| Cells, top logic | about 15,000 (limit 30,000) | 44,992 after synthesis with the 32 lock-up latches; 64,981 after global route, 67,997 after the closure stage | place-top-17, grt-top-18, fix-top-4 | b073b67, b45344f |
+| Cells, top logic | about 15,000 (limit 30,000) | 44,992 after synthesis with the 32 lock-up latches; 64,910 after global route, 67,266 after the closure stage | place-top-17, grt-top-20, fix-top-6 | b073b67, d571581, ece6f73 |
 | Slice utilization | 52% | 52.51% in the rebuilt final layout (52.47%, 52.71% and 53.11% before) | checks-slice-7 (checks-slice-6, checks-slice-5) | d587bc8 (b5435db, c201878) |
 | Slice routing | no overflow, no violation | no overflow, and no violation after detailed route and after the closure stage's reroute; sign-off's routing and DRC checks pass | grt-slice-13, route-slice-9, fix-slice-15, signoff-slice-12 | d587bc8 |
 | Slice setup and hold, SS and FF | no negative slack | setup +10.0 ps (func SS), hold +6.9 ps (func FF), slew met at every corner; global route 0.0 ps, detailed route -44.3 ps, and the closure stage (798 flavour swaps, one driver sized, one OR4x2 buffered, 25 delay cells) 0.0 ps | signoff-slice-12, grt-slice-13, route-slice-9, fix-slice-15 | d587bc8 |
 | Sign-off, slice | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks passing (slack, electrical, RTL check, equivalence, DRC, LVS, routing, clocks, power 34.155 mW, gatesim, bench, mutants and the die-area goal among them); `runs/signoff.csv` holds its figures. The first run on this layout failed the bench and the five checks that need it, since the slice's bench list lacked the new wrapper | signoff-slice-12 (signoff-slice-11) | d587bc8 (b45344f) |
-| Top clock tree | balanced against the slices' registers | after global route: top registers 605 to 785 ps at SS, slice pins within 51.7 ps, top registers 199.9 ps ahead of the slices' register mean (grt-top-10); the register tree's columns end about 80 ps apart at SS (trunk-top-7) | grt-top-10, trunk-top-7 | 757634f, 9884e6f |
-| Top setup and hold | no negative slack | on the views of the rebuilt signed-off slice: global route 0.0 ps, hold -8.7 ps at FF; detailed route -119.6 ps (TNS -6.12 ns), hold -46.5 ps at FF; the closure stage reads -15.6 ps and +4.0 ps in the flow's view and leaves 102 hold endpoints short of its target (lock-up inputs and broadcast pins with no setup room for a third delay cell) | grt-top-18, route-top-8, fix-top-4 | b45344f |
+| Top clock tree | balanced against the slices' registers; lock-up latches within 5% of the period of the registers' mean (port skew) | tree estimate: port registers within 8.5 ps (SS) and 5.4 ps (FF) of the mean, latches at their fall within -15.7 to +8.2 ps; routed spine 26 to 61 ps faster than estimated (route-top-9); after the closure stage's branch trim the latches stand 7.0, 9.1 and 10.9 ps from the mean at SS, TT and FF | cts-top-15, route-top-9, port-skew-probe-2 | d571581, ece6f73 |
+| Top setup and hold | no negative slack | global route -1.6 ps, hold -4.8 ps at FF; detailed route -101.5 ps (TNS -5.30 ns), hold -15.5 ps at FF; the closure stage (3,213 flavour swaps, 2,356 delay cells, 17 latch-branch buffers) reads -12.4 ps and +5.5 ps in the flow's view, no slew pin | grt-top-20, route-top-9, fix-top-6 | d571581, ece6f73 |
 | Sign-off, top | SIGNOFF PASS | not signed off: 26 checks pass (equivalence, RTL check, levels, DRC, LVS, routing, drop, power 293.74 mW, bench, gatesim, mutants among them); setup -15.9 ps on 9 endpoints (open), hold +3.7 ps, 2 slew pins at 321.5 and 320.1 ps, port skew 95.0 ps at SS on 16 lock-up latches | signoff-top-5 | c374bce |
 | Revision B slice ECO | at most 300 cells added or moved | 256 added, 0 moved, routed with no violation on revision A's rebuilt signed-off layout, two new clip cells in the fast flavour, setup 0.0 ps and hold +6.7 ps in the stage's view (before the rebuild: eco-revb-11, the same counts) | eco-revb-12 (eco-revb-11) | 8e381da (ad906d0) |
 | Sign-off, revision B slice | SIGNOFF PASS | **SIGNOFF PASS** on the rebuilt layout, 29 checks passing (frozen, equivalence against the patched RTL, the ECO goal 256 of 300, setup +9.8 ps, hold +6.8 ps, electrical, DRC, LVS, clocks, power 33.964 mW among them); on the layout before the rebuild it had passed too (signoff-revb-slice-4) | signoff-revb-slice-5 (signoff-revb-slice-4) | 8e381da (ad906d0) |
