@@ -283,7 +283,10 @@ advance (about 300 ps at speed) for their hold. The findings and their state fol
        ``u_scan_lockup``
      - open: the slice keeps its signed-off budgets. The top's timing
        reads the slice's setup arc at ``scan_in`` behind the latch in both
-       modes
+       modes. In ``func`` the top now gives ``scan_in[31:0]`` 20% of the
+       period outside, as its flow did, since at 40% the bit passed a latch
+       clocked at the registers' mean late and missed slice 4 by 134.8 ps
+       (final-top-5)
    * - L4
      - The specification does not describe the latch branch of the top's
        clock tree. Section Clocking and SRAM timing names the top's

@@ -340,9 +340,13 @@ which signoff-slice-12, signoff-revb-slice-5 and signoff-top-5 were run.
      - ``ring_clk``
      - 5.0 ns
      - 5.0 ns
-   * - ``scan_en``, ``scan_in[35:0]``
+   * - ``scan_en``, ``scan_in[35:32]``
      - ``clk``
      - 406 ps
+     - 4.0 ns
+   * - ``scan_in[31:0]``
+     - ``clk``
+     - 203 ps
      - 4.0 ns
    * - ``scan_out[35:32]``
      - ``clk``
@@ -391,10 +395,11 @@ reach the ports with no top register while the tree clocks the top's
 registers ahead of the slices'. At 40% the whole top run signoff-top-4 read
 -42.1 ps there.
 
-The flow's own SDC, with which the top is built and its views are written,
-gives the slice chain inputs (``scan_in[31:0]``) 20% in place of 40%. At 40%
-a bit reaches its lock-up latch after the latch opens at speed, and hold
-repair then finds no setup room at the latch.
+The slice chain inputs (``scan_in[31:0]``) likewise keep 20% of the period
+outside in ``func``, in the flow's SDC and at sign-off. At 40% a bit reaches
+its lock-up latch after the latch opens at speed, and the latch passes the
+lateness on to the slice (-134.8 ps into slice 4 on the layout of
+final-top-5).
 
 
 Power and IR drop
