@@ -195,6 +195,8 @@ while {[llength $candidates]} {
       }
     }
   }
+  # a removed cell's sites are filled again, since the final fill stays
+  fill_footprint $block $inst [[$inst getMaster] getWidth] REVB_FOOTPRINT_
   odb::dbInst_destroy $inst
   incr removed
 }

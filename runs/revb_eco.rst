@@ -570,3 +570,32 @@ Run ``signoff-revb-slice-5``: ``signoff run signoff/rdm_slice_revb.toml -j 6
 
 ``--record`` wrote setup +9.8 ps, hold +6.8 ps, power 33.964 mW, cell area
 12,591.8 um2 and the ECO figure 256 to ``runs/signoff.csv``.
+
+The top on the new revision A layout
+------------------------------------
+
+Run ``eco-revb-top-2``: ``make eco-revb-top THREADS=4`` on the layout of
+``final-top-5``, reading revision B's slice views of ``eco-revb-12``, beside
+the top's whole sign-off run. The ECO added 2 cells, removed 1 and moved
+none:
+
+.. code-block:: text
+
+   eco: 2 cells added, 1 removed, 0 resized, 0 moved; fill 5 out, 0 in
+   eco: 19 nets to route again
+   [INFO DRT-0267] cpu time = 01:42:24, elapsed time = 00:26:37, memory = 18268.07 (MB), peak = 18672.76 (MB)
+   summary stage eco time_s 2113 setup_wns_slow -12.4 ... hold_worst_fast 5.5 ... drc 0 cells_added 2 cells_removed 1 ... nets_rerouted 19 slew_violations 0
+
+Detailed routing ended with no violation at a peak of 18.7 GB, with the
+sign-off run beside it and about 5 GB of memory to spare at the lowest. The
+fill check that follows the stage then failed:
+
+.. code-block:: text
+
+   rows 193, not filled 1, open width 0.270 um
+   FAIL check_fill: 1 rows have open sites
+
+The removed cell's sites were left open, since the slice's ECO had never
+removed a cell. make deleted the database. The stage now fills a removed
+cell's footprint with fill of its flavour before the cell is destroyed
+(``flow/eco_revb.tcl``), and ``eco-revb-top-3`` runs it again.
