@@ -599,3 +599,8 @@ The removed cell's sites were left open, since the slice's ECO had never
 removed a cell. make deleted the database. The stage now fills a removed
 cell's footprint with fill of its flavour before the cell is destroyed
 (``flow/eco_revb.tcl``), and ``eco-revb-top-3`` runs it again.
+
+Run ``eco-revb-top-3``: the same with the footprint filled, 2,127 s, with
+the same counts (2 added, 1 removed, 0 moved, fill 5 out), no routing
+violation, ``PASS check_fill`` and the GDS written. Revision B's top has had
+no sign-off run.

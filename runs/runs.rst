@@ -2231,6 +2231,46 @@ produce the figure.
      - 0
      - 8,311.9
      - top_port_skew.rst
+   * - eco-revb-top-2
+     - top
+     - revision B ECO on final-top-5, 4 threads, 2,113 s: 2 added, 1 removed, 0 moved, 19 nets rerouted, no violation at 18.7 GB peak; the fill check then failed on the removed cell's open sites (0.270 um), and make deleted the database
+     - -12.4
+     - -0.07
+     - 5.5
+     - -
+     - 0
+     - 8,312.0
+     - revb_eco.rst
+   * - eco-revb-top-3
+     - top
+     - the same with the removed cell's footprint filled, 2,127 s: 2 added, 1 removed, 0 moved, no violation, fill check passes, GDS written
+     - -12.4
+     - -0.07
+     - 5.5
+     - -
+     - 0
+     - 8,312.0
+     - revb_eco.rst
+   * - flat-timing-5
+     - both
+     - flat timing on fix-top-6 with fix-slice-15, one thread a session: func slow between registers setup -10.9 ps, hold +22.0 ps (-176.4 ps with ports); func fast hold -2.1 ps, setup +260.5 ps; func typical and shift not run
+     - -10.9
+     - -
+     - -2.1
+     - -
+     - -
+     - -
+     - top_port_skew.rst
+   * - signoff-top-6
+     - top
+     - whole sign-off run on final-top-5 with the func scan_in budget at 20%, -j 10 --record: lock, size, structure, design, equiv, bench and rtl passed; the run ended without a verdict or report when the session's processes were stopped
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - top_port_skew.rst
 
 The bench, coverage, mutant and trace runs (bench-1 to bench-5, coverage-1,
 mutants-1 to mutants-3, trace-1 and trace-2) are recorded in

@@ -180,3 +180,15 @@ chain inputs 20% since ``b073b67``, so the func SDC and the top's sign-off
 configuration now give them 20% as well, the same share as the chain ends.
 Because every stamp of the top takes every SDC of the level, the next
 ``make`` builds the top again from its floorplan.
+
+Not settled
+===========
+
+The whole run ``signoff-top-6`` on the layout of ``final-top-5`` passed
+lock, size, structure, design, equivalence, bench and the RTL check, then
+ended without a verdict when the session's processes were stopped, so
+clocks, electrical and slack on this layout are read only in the flow's
+one-corner sessions. Flat timing (``flat-timing-5``) fails func slow by
+10.9 ps between registers and func fast on hold by 2.1 ps; func typical and
+shift were not run. Revision B's top (``eco-revb-top-3``) has no sign-off
+run.

@@ -61,10 +61,10 @@ layout and the top of route-top-8 and fix-top-4).
 | Sign-off, slice | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks passing (slack, electrical, RTL check, equivalence, DRC, LVS, routing, clocks, power 34.155 mW, gatesim, bench, mutants and the die-area goal among them); `runs/signoff.csv` holds its figures. The first run on this layout failed the bench and the five checks that need it, since the slice's bench list lacked the new wrapper | signoff-slice-12 (signoff-slice-11) | d587bc8 (b45344f) |
 | Top clock tree | balanced against the slices' registers; lock-up latches within 5% of the period of the registers' mean (port skew) | tree estimate: port registers within 8.5 ps (SS) and 5.4 ps (FF) of the mean, latches at their fall within -15.7 to +8.2 ps; routed spine 26 to 61 ps faster than estimated (route-top-9); after the closure stage's branch trim the latches stand 7.0, 9.1 and 10.9 ps from the mean at SS, TT and FF | cts-top-15, route-top-9, port-skew-probe-2 | d571581, ece6f73 |
 | Top setup and hold | no negative slack | global route -1.6 ps, hold -4.8 ps at FF; detailed route -101.5 ps (TNS -5.30 ns), hold -15.5 ps at FF; the closure stage (3,213 flavour swaps, 2,356 delay cells, 17 latch-branch buffers) reads -12.4 ps and +5.5 ps in the flow's view, no slew pin | grt-top-20, route-top-9, fix-top-6 | d571581, ece6f73 |
-| Sign-off, top | SIGNOFF PASS | not signed off: 26 checks pass (equivalence, RTL check, levels, DRC, LVS, routing, drop, power 293.74 mW, bench, gatesim, mutants among them); setup -15.9 ps on 9 endpoints (open), hold +3.7 ps, 2 slew pins at 321.5 and 320.1 ps, port skew 95.0 ps at SS on 16 lock-up latches | signoff-top-5 | c374bce |
+| Sign-off, top | SIGNOFF PASS | not signed off. The last whole run with a verdict (signoff-top-5, on final-top-4) passed 26 checks and failed clocks (port skew 95.0 ps at the lock-up latches) and electrical (2 slew pins), with setup -15.9 ps open. On the rebuilt top (final-top-5) the run signoff-top-6 passed lock, size, structure, design, equivalence, bench and the RTL check, then ended without a verdict when the session's processes were stopped; in the flow's one-corner sessions that layout has the latches within 10.9 ps of the mean, no slew pin, no hold miss and setup -12.4 ps on 11 descriptor-queue entries | signoff-top-5, signoff-top-6, final-top-5 | c374bce, aa94f32 |
 | Revision B slice ECO | at most 300 cells added or moved | 256 added, 0 moved, routed with no violation on revision A's rebuilt signed-off layout, two new clip cells in the fast flavour, setup 0.0 ps and hold +6.7 ps in the stage's view (before the rebuild: eco-revb-11, the same counts) | eco-revb-12 (eco-revb-11) | 8e381da (ad906d0) |
 | Sign-off, revision B slice | SIGNOFF PASS | **SIGNOFF PASS** on the rebuilt layout, 29 checks passing (frozen, equivalence against the patched RTL, the ECO goal 256 of 300, setup +9.8 ps, hold +6.8 ps, electrical, DRC, LVS, clocks, power 33.964 mW among them); on the layout before the rebuild it had passed too (signoff-revb-slice-4) | signoff-revb-slice-5 (signoff-revb-slice-4) | 8e381da (ad906d0) |
-| Revision B top ECO | at most 30 cells | 2 cells; stopped in detailed route by memory | eco-revb-top-1 | 3f52462 |
+| Revision B top ECO | at most 30 cells | 2 added, 1 removed, 0 moved, routed with no violation on revision A's layout of final-top-5, fill check passes; not signed off (the first run routed too but left the removed cell's sites open) | eco-revb-top-3 (eco-revb-top-2) | 7cf722d |
 | CI time | 20 min | 1,040 s in a fresh clone with an empty HOME, beside the top's detailed route on 10 threads; 6 passed, 0 failed (978 s at 5814893) | ci-fresh-6, ci-fresh-5 | d571581, 5814893 |
 
 ## Closed and open
@@ -92,10 +92,13 @@ Closed, with the runs that show it:
   not traced), and the closure stage now buffers a slew driver that has no
   larger size (top_lockup.rst).
 - The top's lock-up latches are in the RTL (`rdm_lockup`), the stitcher
-  keeps them and the scan check requires one ahead of each slice; the
-  clock-tree stage brings them within -8.6 to +15.0 ps of the top's
-  registers' mean at SS and FF (cts-top-13). The lane-tag nets are split
-  at placement (no slew pin over the limit in place-top-17).
+  keeps them and the scan check requires one ahead of each slice. The
+  clock-tree stage balances them at their opening edge (the fall), the
+  spine keeps a free track on each side on M6, and the closure stage trims
+  each latch branch on the routed wires, so the latches stand 7.0, 9.1 and
+  10.9 ps from the registers' mean at SS, TT and FF on the final layout
+  (top_port_skew.rst, port-skew-probe-2). The lane-tag nets are split at
+  placement (no slew pin over the limit in place-top-17).
 - The top's broadcast trunk and status return meet setup at global route,
   with resistance-aware layer assignment for the critical nets, sized stem
   drivers and the credit registers on the late status clock; the top's
@@ -113,34 +116,29 @@ Closed, with the runs that show it:
 
 Open, with figures in [signoff/pending](signoff/pending):
 
-- The top is not signed off. On the views of the rebuilt signed-off slice
-  it routes with no violation (route-top-8, -119.6 ps, hold -46.5 ps at
-  FF). The closure stage (fix-top-4) leaves 102 hold endpoints short,
-  the lock-up inputs and slice broadcast pins, where two delay cells spent
-  the setup room, and the path from a latch into its slice reads -21.2 ps
-  at func SS because the scan bit at 40% of the period arrives after the
-  latch opens. The whole run on this layout (signoff-top-5) passes 26
-  checks, equivalence, the RTL check, levels, DRC and LVS among them, and
-  hold in every mode and corner. It fails on port skew at 16 of the 32
-  lock-up latches (95.0 ps at SS against 50.9 ps, where the tree's
-  estimate had them within 15 ps; not traced) and on two delay cells'
-  input slew (321.5 and 320.1 ps against 320 ps), and setup misses by
-  15.9 ps on nine endpoints, the worst a decoder request port into slice
-  0 behind its hold cells.
+- The top is not signed off. Its port skew miss of signoff-top-5 had
+  three causes (top_port_skew.rst): the latches were balanced at the wrong
+  edge, the routed spine was unevenly coupled, and the routed spine came
+  out faster than its estimate. The rebuilt top (cts-top-15 to final-top-5)
+  fixes the first two in the clock-tree stage and the third by a trim in
+  the closure stage. Its whole run (signoff-top-6) ended without a verdict
+  when the session's processes were stopped, so clocks, electrical and
+  slack on this layout rest on the flow's own sessions only. Setup misses
+  by 12.4 ps on 11 descriptor-queue entries behind the hold cells of
+  `desc_valid`. The top's func SDC and sign-off configuration now give
+  `scan_in[31:0]` 20% of the period, which makes the next `make` build
+  the top again from its floorplan.
 - The slice's utilization is 52.51% against 52% (checks-slice-7). The
   layout keeps about 7,560 buffers of synthesis. Removed ahead of
   placement, placement's repair put 8,493 back (rmbuf-slice-1), so the
   flow was not changed.
-- Revision B: the top's ECO
-  stopped in detailed route at 19 GB (eco-revb-top-1), so revision B's top
-  and its views do not exist, and `make views` stops in its manifest
-  unless `MANIFEST_REVISIONS=A`.
-- Flat timing judges the paths between registers and reports the port
-  paths, whose budgets it counts from the flat layout's mean arrival where
-  sign-off counts them from the top's registers. In func at slow it fails
-  by 12.1 ps on the broadcast into slice 7 (hold +22.0 ps), func at
-  typical passes, and func at fast misses hold by 2.0 ps (flat-timing-4;
-  the shift sessions had not ended at this writing). The IR sum, the scan flush through all 37 chains and
+- Revision B: the top's ECO now completes (eco-revb-top-3), but revision
+  B's top has no sign-off run and no views, and `make views` stops in its
+  manifest unless `MANIFEST_REVISIONS=A`.
+- Flat timing (flat-timing-5, on fix-top-6 with fix-slice-15) fails func
+  slow by 10.9 ps between registers (hold +22.0 ps) and func fast on hold
+  by 2.1 ps across the slice boundary; func typical and shift were not run
+  on these layouts. The IR sum, the scan flush through all 37 chains and
   the four-state check have not run on the new layouts.
 - The composed scan port budgets of slice and top (design review L1 and
   L3) are not derived again.
