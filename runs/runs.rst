@@ -2271,6 +2271,16 @@ produce the figure.
      - -
      - -
      - top_port_skew.rst
+   * - signoff-top-7
+     - top
+     - whole sign-off run on final-top-5 at ec0a31c, -j 12 --record, 4,917 s: SIGNOFF OPEN, 28 passed (clocks, electrical, equiv, rtl, levels, drc, lvs, routing, ir, power among them), open on slack: setup -12.4 ps on 11 of 13,927 endpoints at func SS, hold met
+     - -12.4
+     - -0.07
+     - -
+     - -
+     - 0
+     - -
+     - top_port_skew.rst
 
 The bench, coverage, mutant and trace runs (bench-1 to bench-5, coverage-1,
 mutants-1 to mutants-3, trace-1 and trace-2) are recorded in

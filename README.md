@@ -61,7 +61,7 @@ layout and the top of route-top-8 and fix-top-4).
 | Sign-off, slice | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks passing (slack, electrical, RTL check, equivalence, DRC, LVS, routing, clocks, power 34.155 mW, gatesim, bench, mutants and the die-area goal among them); `runs/signoff.csv` holds its figures. The first run on this layout failed the bench and the five checks that need it, since the slice's bench list lacked the new wrapper | signoff-slice-12 (signoff-slice-11) | d587bc8 (b45344f) |
 | Top clock tree | balanced against the slices' registers; lock-up latches within 5% of the period of the registers' mean (port skew) | tree estimate: port registers within 8.5 ps (SS) and 5.4 ps (FF) of the mean, latches at their fall within -15.7 to +8.2 ps; routed spine 26 to 61 ps faster than estimated (route-top-9); after the closure stage's branch trim the latches stand 7.0, 9.1 and 10.9 ps from the mean at SS, TT and FF | cts-top-15, route-top-9, port-skew-probe-2 | d571581, ece6f73 |
 | Top setup and hold | no negative slack | global route -1.6 ps, hold -4.8 ps at FF; detailed route -101.5 ps (TNS -5.30 ns), hold -15.5 ps at FF; the closure stage (3,213 flavour swaps, 2,356 delay cells, 17 latch-branch buffers) reads -12.4 ps and +5.5 ps in the flow's view, no slew pin | grt-top-20, route-top-9, fix-top-6 | d571581, ece6f73 |
-| Sign-off, top | SIGNOFF PASS | not signed off. The last whole run with a verdict (signoff-top-5, on final-top-4) passed 26 checks and failed clocks (port skew 95.0 ps at the lock-up latches) and electrical (2 slew pins), with setup -15.9 ps open. On the rebuilt top (final-top-5) the run signoff-top-6 passed lock, size, structure, design, equivalence, bench and the RTL check, then ended without a verdict when the session's processes were stopped; in the flow's one-corner sessions that layout has the latches within 10.9 ps of the mean, no slew pin, no hold miss and setup -12.4 ps on 11 descriptor-queue entries | signoff-top-5, signoff-top-6, final-top-5 | c374bce, aa94f32 |
+| Sign-off, top | SIGNOFF PASS | not signed off: **SIGNOFF OPEN**, 28 checks passing (clocks with port skew, electrical, equivalence, RTL check, levels, DRC, LVS, routing, drop, power, bench, gatesim, mutants among them), open on slack alone: setup -12.4 ps at func SS on 11 of 13,927 endpoints (desc_valid into u_desc_queue entries), hold met; the run before the rebuild failed clocks and electrical (signoff-top-5) | signoff-top-7 (signoff-top-5) | ec0a31c (c374bce) |
 | Revision B slice ECO | at most 300 cells added or moved | 256 added, 0 moved, routed with no violation on revision A's rebuilt signed-off layout, two new clip cells in the fast flavour, setup 0.0 ps and hold +6.7 ps in the stage's view (before the rebuild: eco-revb-11, the same counts) | eco-revb-12 (eco-revb-11) | 8e381da (ad906d0) |
 | Sign-off, revision B slice | SIGNOFF PASS | **SIGNOFF PASS** on the rebuilt layout, 29 checks passing (frozen, equivalence against the patched RTL, the ECO goal 256 of 300, setup +9.8 ps, hold +6.8 ps, electrical, DRC, LVS, clocks, power 33.964 mW among them); on the layout before the rebuild it had passed too (signoff-revb-slice-4) | signoff-revb-slice-5 (signoff-revb-slice-4) | 8e381da (ad906d0) |
 | Revision B top ECO | at most 30 cells | 2 added, 1 removed, 0 moved, routed with no violation on revision A's layout of final-top-5, fill check passes; not signed off (the first run routed too but left the removed cell's sites open) | eco-revb-top-3 (eco-revb-top-2) | 7cf722d |
@@ -121,9 +121,9 @@ Open, with figures in [signoff/pending](signoff/pending):
   edge, the routed spine was unevenly coupled, and the routed spine came
   out faster than its estimate. The rebuilt top (cts-top-15 to final-top-5)
   fixes the first two in the clock-tree stage and the third by a trim in
-  the closure stage. Its whole run (signoff-top-6) ended without a verdict
-  when the session's processes were stopped, so clocks, electrical and
-  slack on this layout rest on the flow's own sessions only. Setup misses
+  the closure stage. Its whole run signoff-top-7 gives SIGNOFF OPEN with 28
+  checks passing, clocks and electrical among them, and is open on slack
+  alone (signoff-top-6 had ended without a verdict). Setup misses
   by 12.4 ps on 11 descriptor-queue entries behind the hold cells of
   `desc_valid`. The top's func SDC and sign-off configuration now give
   `scan_in[31:0]` 20% of the period, which makes the next `make` build
