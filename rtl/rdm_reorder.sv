@@ -620,11 +620,21 @@ module rdm_reorder
   logic [STREAMS-1:0][4:0] c_pre_rotation;
   logic [4:0] c_total;
 
+  // the closes and the last token act in stage d without c_valid, so a reset
+  // of one cycle must clear them too
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       c_valid <= 1'b0;
+      c_last_token <= 1'b0;
+      c_own <= '0;
+      c_closing <= '0;
+      c_pre_close <= '0;
     end else begin
       c_valid <= b_valid;
+      c_last_token <= last_token;
+      c_own <= b_own & {LANES{b_valid}};
+      c_closing <= b_closing & {LANES{b_valid}};
+      c_pre_close <= b_pre_close & {STREAMS{b_valid}};
     end
   end
 
@@ -632,9 +642,6 @@ module rdm_reorder
     c_half <= b_half;
     c_new <= b_new;
     c_first_token <= first_token;
-    c_last_token <= last_token;
-    c_own <= b_own & {LANES{b_valid}};
-    c_closing <= b_closing & {LANES{b_valid}};
     c_slot <= slot;
     c_position <= b_position;
     c_rotation <= lane_rotation;
@@ -645,7 +652,6 @@ module rdm_reorder
     c_row_low <= row_low;
     c_lane_index <= lane_index;
     c_llr <= b_llr;
-    c_pre_close <= b_pre_close & {STREAMS{b_valid}};
     c_pre_slot <= held_slot;
     c_pre_index <= pre_index;
     c_pre_rotation <= pre_rotation;
