@@ -75,7 +75,7 @@
       "+test=illegal,rejects",
       "+test=core_reset",
       "+test=ring_reset",
-      "+test=snapshot_reset",
+      "+test=snapshot_reset,short_reset",
       "+test=ring_regs",
       "+test=order"
     ],

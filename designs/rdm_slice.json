@@ -65,7 +65,7 @@
       "+test=illegal",
       "+test=core_reset",
       "+test=ring_reset",
-      "+test=snapshot_reset",
+      "+test=snapshot_reset,short_reset",
       "+test=ring_regs",
       "+test=order"
     ],

@@ -1003,6 +1003,196 @@ module icefield_rdm_tb;
     check_counters();
   endtask
 
+  // blocks that no case holds, placed straight into the source and the scoreboard
+  function automatic logic [67:0] descriptor(input bit bg, input int zc, input int qm, input int rv, input int e,
+                                            input int ncb, input int filler, input bit new_data, input bit half);
+    return {1'b0, bg, 9'(zc), 4'(qm), 2'(rv), 20'(e), 15'(ncb), 14'(filler), new_data, half};
+  endfunction
+
+  task automatic own_block(input logic [67:0] fields);
+    u_source.desc_mem[0] = fields;
+    u_source.blocks = 1;
+    u_source.beats = (int'(fields[50:31]) + 15) / 16;
+    u_source.total_llrs = longint'(fields[50:31]);
+    u_source.window_llrs = u_source.total_llrs;
+    u_source.window_first_beat = 0;
+    u_source.desc_limit = 1;
+    u_source.beat_rate = 1024;
+    u_source.restart();
+    u_scoreboard.desc_mem[0] = fields;
+    u_scoreboard.done_mem[0] = {3'b000, fields[0]};
+    u_scoreboard.blocks = 1;
+    u_scoreboard.history_entries = 0;
+    u_scoreboard.passes = 1;
+  endtask
+
+  // 32 LLRs of -3 to 3 meet in each position, so no partial sum clips and the close order
+  // does not matter
+  function automatic int small_llr(input int g);
+    return (g * 13 + g / 5) % 7 - 3;
+  endfunction
+
+  // Expected half of a block with new data, F = 0 and rv = 0 (k0 = 0), so that position p is
+  // simply k mod Ncb. A sum that would clip fails the test, since the image ignores close order.
+  task automatic own_image(input logic [67:0] fields);
+    int qm;
+    int e;
+    int zc;
+    int ncb;
+    int sums [];
+    int column;
+    int index;
+    logic [255:0] word;
+    zc = int'(fields[65:57]);
+    qm = int'(fields[56:53]);
+    e = int'(fields[50:31]);
+    ncb = int'(fields[30:16]);
+    if (fields[52:51] != 0 || fields[15:2] != 0 || !fields[1]) begin
+      fail("own_image takes only rv 0, F 0 and new data");
+    end
+    sums = new[ncb];
+    for (int g = 0; g < e; g++) begin
+      sums[((g % qm) * (e / qm) + g / qm) % ncb] += small_llr(g);
+    end
+
+    for (int i = 0; i < 864; i++) begin
+      u_scoreboard.image_mem[i] = '0;
+    end
+    for (int p = 0; p < ncb; p++) begin
+      if (sums[p] > 127 || sums[p] < -127) begin
+        fail($sformatf("position %0d sums to %0d, which clips", p, sums[p]));
+      end
+      column = p / zc + 2;
+      index = (column % 8) * 108 + (column / 8) * 12 + (p % zc) / 32;
+      word = u_scoreboard.image_mem[index];
+      word[8 * ((p % zc) % 32) +: 8] = 8'(sums[p]);
+      u_scoreboard.image_mem[index] = word;
+    end
+
+    u_scoreboard.counters_mem[0] = 1;
+    u_scoreboard.counters_mem[1] = 0;
+    u_scoreboard.counters_mem[2] = 0;
+  endtask
+
+  // Core reset sampled low at exactly one clk edge, 38 beats into a block. Afterwards every word
+  // must read zero and the next block must complete, so every register that a block in progress
+  // leaves behind has to take that one-cycle reset.
+  task automatic test_short_reset();
+    logic [67:0] fields;
+    logic [95:0] beat;
+    logic [63:0] counters;
+    logic [63:0] expected;
+    int taken;
+    int strict_before;
+    int errors_before;
+    int range_before;
+    longint limit;
+    bit swept;
+
+    set_readers(IDLE, 0, 0);
+    ring_reset(4);
+    core_reset(40);
+    wait_core_ready();
+    range_before = range_requests();
+
+    // block interrupted by the reset
+    fields = descriptor(0, 384, 8, 0, 3528, 25344, 0, 1, 0);
+    own_block(fields);
+    for (int t = 0; t < u_source.beats; t++) begin
+      for (int j = 0; j < 16; j++) begin
+        case ($urandom_range(2))
+          0: beat[6 * j +: 6] = 6'(31);
+          1: beat[6 * j +: 6] = 6'(-31);
+          default: beat[6 * j +: 6] = 6'(-32);
+        endcase
+      end
+      u_source.llr_mem[t] = beat;
+    end
+    deadline = cycle + 2000;
+    u_source.running = 1;
+    taken = 0;
+    while (taken < 38) begin
+      @(posedge clk);
+      if (llr_valid && llr_ready) begin
+        taken++;
+      end
+    end
+
+    // low just after the edge of the 38th beat, high just after the next edge
+    #(period_ns / 4.0);
+    rst_n = 0;
+    u_source.running = 0;
+    @(posedge clk);
+    #(period_ns / 4.0);
+    rst_n = 1;
+    $display("cycle %0d: rst_n sampled low at one edge after %0d beats of %0d", cycle, taken, u_source.beats);
+
+    // sweep of both halves, the first requests in cycle 4 after the release
+    repeat (4) @(posedge clk);
+    #(period_ns / 4.0);
+    if (reset_history != 8'b0001_0000) begin
+      fail($sformatf("rst_n sampled as %b over the last eight edges, not low at exactly one", reset_history));
+    end
+    u_scoreboard.clear();
+    strict_before = u_scoreboard.strict_reads;
+    errors_before = u_scoreboard.errors;
+    for (int s = 0; s < 8; s++) begin
+      start_sweep_of(s);
+    end
+    set_readers(SWEEP, 0, 0);
+    swept = 0;
+    while (!swept) begin
+      @(negedge clk);
+      swept = 1;
+      for (int s = 0; s < 8; s++) begin
+        swept &= reader_swept[s];
+      end
+    end
+    set_readers(IDLE, 0, 0);
+    cycles(6);
+    if (u_scoreboard.strict_reads - strict_before != 2 * 864) begin
+      fail($sformatf("sweep after the short reset compared %0d words, not %0d", u_scoreboard.strict_reads - strict_before, 2 * 864));
+    end
+    if (u_scoreboard.errors != errors_before) begin
+      fail($sformatf("%0d words did not read zero after the short reset", u_scoreboard.errors - errors_before));
+    end
+    $display("cycle %0d: both halves read back after the short reset, %0d nonzero words", cycle,
+             u_scoreboard.errors - errors_before);
+
+    // every stream opens a slot in every beat, and all eight meet in one word
+    fields = descriptor(1, 2, 8, 0, 3200, 100, 0, 1, 0);
+    own_block(fields);
+    own_image(fields);
+    for (int t = 0; t < u_source.beats; t++) begin
+      for (int j = 0; j < 16; j++) begin
+        beat[6 * j +: 6] = 6'(small_llr(16 * t + j));
+      end
+      u_source.llr_mem[t] = beat;
+    end
+    limit = cycle + 9000;
+    deadline = limit + 1000;
+    u_source.running = 1;
+    while (!case_finished() && cycle < limit) begin
+      @(negedge clk);
+    end
+    u_source.running = 0;
+    if (!case_finished()) begin
+      fail($sformatf("block after the short reset not done in 9000 cycles: %0d descriptors and %0d of %0d beats taken, %0d done",
+                     u_scoreboard.accepted, u_source.next_beat, u_source.beats, u_scoreboard.completed));
+      return;
+    end
+    $display("cycle %0d: block after the short reset done, %0d beats from cycle %0d", cycle, u_source.beats,
+             u_source.first_beat_cycle);
+    final_sweep();
+
+    expected = expected_counters(range_requests() - range_before);
+    snapshot_raise(counters, "counters after the short reset");
+    if (counters != expected) begin
+      fail($sformatf("counters %s, expected %s", counter_text(counters), counter_text(expected)));
+    end
+    snapshot_lower("counters after the short reset");
+  endtask
+
   task automatic run_test(input string name);
     $display("cycle %0d: test %s", cycle, name);
     case (name)
@@ -1019,6 +1209,7 @@ module icefield_rdm_tb;
       "snapshot_reset": test_snapshot_reset();
       "ring_regs": test_ring_regs();
       "order": test_order();
+      "short_reset": test_short_reset();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask

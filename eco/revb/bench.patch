@@ -134,7 +134,7 @@
      end
      if (!status[67] && status[63:0] != 0) begin
        fail($sformatf("%s: counter bits %h without SNAP_ACK", when, status[63:0]));
-@@ -1013,6 +1032,7 @@
+@@ -1203,6 +1222,7 @@
        "smallzc": test_smallzc();
        "newdata": test_case("newdata", WALK_LATEST, 512);
        "illegal": test_case("illegal", WALK_LATEST, 512);
@@ -142,7 +142,7 @@
        "rejects": test_rejects();
        "core_reset": test_core_reset();
        "ring_reset": test_ring_reset();
-@@ -1069,6 +1089,7 @@
+@@ -1260,6 +1280,7 @@
      cycles(10);
      $display("cycle %0d: %0d reads compared with an image, %0d while combining, %0d out of range",
               cycle, u_scoreboard.strict_reads, u_scoreboard.combining_reads, u_scoreboard.range_reads);
