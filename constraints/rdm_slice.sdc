@@ -12,6 +12,11 @@ set_timing_derate -late 1.05
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram7_64x256]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram7_64x256]
 
+# its setup and hold checks take the same 10%; an early factor below 1 would
+# lower the hold requirement, so both are 1.10
+set_timing_derate -cell_check -early 1.10 [get_lib_cells */fakeram7_64x256]
+set_timing_derate -cell_check -late 1.10 [get_lib_cells */fakeram7_64x256]
+
 # drivers and loads
 set inputs [delete_from_list [all_inputs] [get_ports clk]]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $inputs

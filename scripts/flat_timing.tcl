@@ -118,6 +118,13 @@ if {[catch {
   set ::clock_tree_built 1
   read_sdc $sdc
   set_propagated_clock [all_clocks]
+
+  # the top's SDC has no SRAM, so the slice's SRAM derates are set here
+  set ram [get_lib_cells */fakeram7_64x256]
+  set_timing_derate -cell_delay -early 0.90 $ram
+  set_timing_derate -cell_delay -late 1.10 $ram
+  set_timing_derate -cell_check -early 1.10 $ram
+  set_timing_derate -cell_check -late 1.10 $ram
   puts [format "port budgets from the mean arrival of clk at %.1f ps" [mean_clock_arrival clk]]
 
   # paths through the slice boundary, clock pins aside
