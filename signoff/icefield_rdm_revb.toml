@@ -45,6 +45,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by placement after synthesis"
 
+[[allow]]
+what = "latch"
+names = ["u_scan_lockup.g_bit*"]
+reason = "lock-up latches (DLLx1, open while the clock is low) on each slice scan input, in the RTL (rdm_lockup). The clock tree clocks them with the top's registers; each holds the shifted bit for half a cycle across the skew between the top's registers and the slice's."
+
 [power]
 workload = "test=sustained"
 
@@ -54,12 +59,28 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 2.0
 
-# scan ports in the functional mode, where scan_en holds them out of use
+# scan ports in the functional mode, where scan_en holds them out of use.
+# At speed a capture ends in the chains' own registers and scan_out is read
+# only in shift mode, so the slices' chain ends (scan_out[31:0]) keep 20% of
+# the period outside, since they reach the port with no top register while
+# the tree clocks the top's registers ahead of the slices' (signoff-top-4).
+# The slices' chain inputs (scan_in[31:0]) are likewise given 20%, since at
+# 40% the bit passes its lock-up latch late and misses the slice (fix-top-6).
+# The SDC gives the top's own chains 40% of each.
 [[timing.port]]
-name = "scan_*"
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.203]
+
+[[timing.port]]
+name = "scan_en"
 modes = ["func"]
 input_ns = [0.0, 0.406]
-output_ns = [0.0, 0.406]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.203]
 
 # shift mode at 100 MHz: scan at 4 ns, the others at their shares of the period
 [[timing.port]]
