@@ -254,11 +254,12 @@ Sign-off's clock checks, mode ``func``:
      - not checked
 
 The top's tree places the mean of the top's registers 200 ps ahead of the
-slices' register mean at SS, and clocks the status capture registers about
-100 ps later than the rest. Each slice's four lock-up latches hang on the
-slice's spine tap behind delay buffers that bring them to the top's register
-mean. At the clock-tree estimate every latch lay within -8.6 to +15.0 ps of
-that mean (cts-top-13). On the final layout the latch
+slices' register mean at SS, and clocks the registers that capture the
+slices' ``sts_`` outputs later than the rest (Icefield-RDM rate de-matcher,
+section Clocking and SRAM timing). Each slice's four lock-up latches hang on
+the slice's spine tap behind delay buffers that bring them to the top's
+register mean. At the clock-tree estimate every latch lay within -8.6 to
++15.0 ps of that mean (cts-top-13). On the final layout the latch
 ``u_scan_lockup.g_bit[9]`` is clocked at 689.3 ps against a mean of 594.3 ps
 at SS, and 16 of the 32 latches are over the limit (signoff-top-5). The
 cause is given in Top port skew at the lock-up latches, section Cause. The
@@ -272,9 +273,10 @@ Resets
 Both reset ports are active low and asynchronous at the port. Each is
 synchronized by two flops in its own domain and then acts as a synchronous
 reset, because ASAP7 has no scan flop with an asynchronous reset. The clock of
-a domain must therefore run while its reset is asserted. A minimum assertion
-length is not specified. The cycle-by-cycle behaviour of every port is given
-in Icefield-RDM interfaces, section Resets.
+a domain must therefore run while its reset is asserted. An assertion that
+one edge of the domain's clock samples low is a full reset of that domain.
+The cycle-by-cycle behaviour of every port is given in Icefield-RDM
+interfaces, section Resets.
 
 .. list-table::
    :header-rows: 1
@@ -288,8 +290,7 @@ in Icefield-RDM interfaces, section Resets.
        slice's pin register. The top logic uses a copy of the same depth
      - Two synchronizer flops
    * - Cleared
-     - Top logic, slices, valid bits and counters. Blocks in progress never
-       complete
+     - Top logic, slices, valid bits and counters
      - Ring registers, to ENABLE = 1, CLEAR = 0 and SNAP_REQ = 0
    * - Not affected
      - Ring registers, snapshot and acknowledge

@@ -38,7 +38,8 @@ bits are given per slice.
      - 1
      -
      -
-     - Core clock, 1017.25 ps in mode ``func``, 10 ns in mode ``shift``
+     - Core clock, period 1017.25 ps or longer in mode ``func``, 10 ns in
+       mode ``shift``
    * - ``rst_n``
      - in
      - 1
@@ -431,12 +432,16 @@ and while ENABLE is 0, and it can be low in any other cycle, for example
 while the descriptor queue is full.
 
 Every descriptor is taken, legal or not. The legality rules are given in
-``plan.rst``. A rejected descriptor still takes its ceil(E/16) beats and
+the specification (Icefield-RDM rate de-matcher, section Descriptor
+legality). A rejected descriptor still takes its ceil(E/16) beats and
 completes in order with ``dec_done_error`` = 1.
 
 The setup of a block takes at most 64 cycles and overlaps the streaming of
 the previous block. To stream without a bubble, the source offers the next
-descriptor as soon as the previous one has been taken.
+descriptor as soon as the previous one has been taken. Blocks of 64 beats or
+more then follow each other without a bubble. A block that follows a block
+shorter than 64 beats, or a pause of the LLR port, can take one cycle more
+than its beats.
 
 
 LLR stream
@@ -447,7 +452,8 @@ high. ``llr_ready`` is a register output. Beats are assigned to blocks in the
 order of their descriptors, and block b takes exactly ceil(E/16) beats
 (none for E = 0). A block always starts on a new beat, and lanes of its last
 beat at or beyond E are ignored. LLR g of a block is lane g mod 16 of the
-block's beat g div 16.
+block's beat g div 16. ``llr_valid`` can rise before the block's descriptor
+has been taken, but no beat of the block is taken before then.
 
 For example, a block with E = 40 takes three beats. Its third beat carries
 LLRs 32 to 39 on lanes 0 to 7, and lanes 8 to 15 are ignored. The next
@@ -669,6 +675,8 @@ beats and complete. CLEAR = 1 holds all four counters at zero. Both reach the
 core through a two-flop synchronizer, so they take effect within four
 ``clk`` cycles of the ``ring_update`` edge. After a ring reset the shift
 register holds the control defaults in bits 64 to 66 and zero elsewhere.
+Once the ring reset has been applied, ``ring_clk`` can stop between ring
+operations, and the core keeps the last ENABLE and CLEAR.
 
 Counter snapshot
 ----------------
@@ -722,7 +730,9 @@ close to the clock edge can move every count below by one cycle.
      - Requests driven in cycles 0 to 3 are ignored. Every request from
        cycle 4 on is answered
    * - ``dec_done_valid``
-     - Blocks in progress are abandoned and never complete
+     - A block can still complete up to cycle 4 of the assertion, because
+       the logic is reset at the edge that ends cycle 4. From cycle 5 on,
+       blocks in progress are abandoned and never complete
    * - Counters and valid bits
      - Zero after the reset. Every read returns zero until the word is
        written again

@@ -88,7 +88,8 @@ exceeds the number of non-filler positions, positions repeat and their LLRs
 are combined.
 
 The descriptor fields (bg, Zc, Qm, rv, E, Ncb, F, new and half) are listed with
-the ports in ``interface.rst``. The following values are derived from them.
+the ports in Icefield-RDM interfaces. The following values are derived from
+them.
 
 .. list-table::
    :header-rows: 1
@@ -236,8 +237,8 @@ comparing the current position with thresholds derived from the descriptor.
 
 The setup (checks, k0, fs, M, the first virtual position and the advances of
 each lane) is iterative and takes at most 64 cycles. It overlaps the previous
-block, so blocks of 64 beats or more (E >= 1024) follow each other without a
-bubble.
+block. The spacing of blocks that results is given in Icefield-RDM
+interfaces, section Descriptor.
 
 
 Broadcast, parts and slots
@@ -252,7 +253,7 @@ LLR, and a per-slice ``bc_valid`` bit for each lane. Lanes without an LLR in
 the part (the lanes of the last beat beyond E, every lane of a rejected
 block, and the lanes left to the other part of a split beat) carry
 ``bc_valid`` = 0 in every slice and local column 15. The field layout is
-given in ``interface.rst``.
+given in Icefield-RDM interfaces, section Slice ports.
 
 A beat is normally sent as one part. Let opened(n) be the number of LLRs of
 the beat that open a slot in slice n under the slot rule below. If opened(n)
@@ -477,7 +478,7 @@ exactly four cycles after the request, and it is never stalled.
 
 A request with a local column above 8 or a word above 11 returns zeros, still
 with ``dec_rd_valid``, and pulses ``sts_range_error``. The port-level timing
-is given in ``interface.rst``.
+is given in Icefield-RDM interfaces, section Decoder read.
 
 
 Completion and counters
@@ -508,6 +509,11 @@ set.
    * - RANGE
      - ``sts_range_error`` pulses of all slices
 
+BLOCKS and REJECTS include a completion from the cycle after its
+``dec_done_valid`` pulse, and by then SATURATED includes every clipped packet
+of that block. RANGE includes an out-of-range request driven in cycle c from
+cycle c + 6.
+
 
 Register ring and clock crossings
 =================================
@@ -515,8 +521,9 @@ Register ring and clock crossings
 The register ring is a 72-bit shift register on ``ring_clk`` (100 MHz,
 asynchronous to ``clk``). It captures status, shifts, and updates three
 control bits (ENABLE, CLEAR and SNAP_REQ). Its bit layout and operations are
-given in ``interface.rst``. ENABLE = 0 keeps ``desc_ready`` low, and blocks
-already accepted still complete. CLEAR = 1 holds the counters at zero.
+given in Icefield-RDM interfaces, section Register ring. ENABLE = 0 keeps
+``desc_ready`` low, and blocks already accepted still complete. CLEAR = 1
+holds the counters at zero.
 
 .. list-table::
    :header-rows: 1
@@ -571,7 +578,8 @@ register stages after the port.
      - Core reset alone
      - Ring reset alone
    * - Top logic and slices
-     - Cleared. Accepted blocks are abandoned without completion
+     - Cleared. Blocks that have not completed when the reset acts are
+       abandoned
      - Not affected. Traffic continues
    * - Valid bits
      - Cleared, so every read returns zero until written
@@ -594,7 +602,7 @@ register stages after the port.
      - The request falls, and the acknowledge follows it
 
 The exact cycles at which each port stops and resumes are given in
-``interface.rst``.
+Icefield-RDM interfaces, section Resets.
 
 
 Throughput
@@ -607,8 +615,9 @@ is a short warm-up block (E = 1024) that carries the first descriptor's setup,
 so the figure is the sum of E over the other blocks divided by the time from
 the first accepted beat of the second block to the last accepted beat,
 counted in whole cycles. Every stall cycle in that window costs about 0.003 G
-LLR/s, so the target leaves room for about ten. The other cases below are measured by the bench, and cells marked
-"to be measured" have not yet been measured.
+LLR/s, so the target leaves room for about ten. The other cases below are
+measured by the bench, and cells marked "to be measured" have not yet been
+measured.
 
 .. list-table::
    :header-rows: 1
@@ -619,8 +628,9 @@ LLR/s, so the target leaves room for about ten. The other cases below are measur
      - Target (G LLR/s)
      - Measured (G LLR/s)
    * - sustained
-     - Legal blocks back to back, the aligned case among them, with the
-       decoder reading every slice every cycle
+     - The twelve blocks of the table below, back to back, with every
+       slice's decoder port reading the half that is not being combined in
+       every cycle
      - 15.7
      - to be measured
    * - aligned
@@ -637,9 +647,155 @@ LLR/s, so the target leaves room for about ten. The other cases below are measur
      - none set
      - to be measured
 
-For blocks shorter than 64 beats the setup is no longer hidden behind the
-previous block. Such a block can take up to 64 cycles, so the rate falls to
-no less than E/64 LLRs per cycle.
+The blocks of the sustained run are offered in the order below. Their halves
+alternate, and in every cycle the decoder port of every slice requests a word
+of the half of the most recently completed block, which is the half not being
+combined. LLR values do not affect the rate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 10 8 8 12 12 10 10 10
+
+   * - Block
+     - bg
+     - Zc
+     - Qm
+     - rv
+     - E
+     - Ncb
+     - F
+     - new
+     - half
+   * - 1
+     - BG2
+     - 64
+     - 2
+     - 0
+     - 1024
+     - 3200
+     - 0
+     - 1
+     - 1
+   * - 2
+     - BG1
+     - 384
+     - 8
+     - 0
+     - 24576
+     - 25344
+     - 0
+     - 1
+     - 0
+   * - 3
+     - BG2
+     - 384
+     - 2
+     - 1
+     - 8000
+     - 19200
+     - 96
+     - 1
+     - 1
+   * - 4
+     - BG1
+     - 384
+     - 8
+     - 2
+     - 4096
+     - 25344
+     - 0
+     - 0
+     - 0
+   * - 5
+     - BG2
+     - 16
+     - 6
+     - 3
+     - 4800
+     - 800
+     - 20
+     - 1
+     - 1
+   * - 6
+     - BG1
+     - 52
+     - 4
+     - 1
+     - 6000
+     - 3432
+     - 30
+     - 1
+     - 0
+   * - 7
+     - BG1
+     - 12
+     - 8
+     - 2
+     - 4800
+     - 792
+     - 0
+     - 1
+     - 1
+   * - 8
+     - BG1
+     - 176
+     - 6
+     - 3
+     - 9000
+     - 11616
+     - 100
+     - 1
+     - 0
+   * - 9
+     - BG2
+     - 104
+     - 4
+     - 2
+     - 6400
+     - 5200
+     - 0
+     - 0
+     - 1
+   * - 10
+     - BG1
+     - 224
+     - 2
+     - 3
+     - 5000
+     - 10000
+     - 0
+     - 1
+     - 0
+   * - 11
+     - BG2
+     - 72
+     - 8
+     - 1
+     - 4000
+     - 3600
+     - 40
+     - 1
+     - 1
+   * - 12
+     - BG2
+     - 40
+     - 6
+     - 0
+     - 3000
+     - 2000
+     - 0
+     - 1
+     - 0
+
+Some legal blocks run below 16 LLRs per cycle even while the decoder reads
+the other half. Besides those of the smallzc run, these are blocks shorter
+than 64 beats and blocks with heavy repetition. For a block shorter than 64
+beats the setup is no longer hidden behind the previous block. Such a block
+can take up to 64 cycles, so the rate falls to no less than E/64 LLRs per
+cycle. Under heavy repetition a few positions take many LLRs. For example, a
+block of BG2 with Zc = 48, Qm = 6, rv = 0, E = 8844, Ncb = 384 and F = 351
+(M = 33) took 946 cycles for its 553 beats on the RTL testbench, with the
+decoder reading the other half in every cycle.
 
 
 Physical design
@@ -835,11 +991,16 @@ views (430 ps after the slice pin at SS), with a chain of delay buffers at
 the root of the register branch. The broadcast leaves a top register near
 the centre and needs up to 715 um of trunk, so the top takes about 200 ps of
 that chain out again at SS, and the top's registers are clocked ahead of the
-slices' registers by that much. The status paths back to the top pay for it,
-so their 24 capture registers (``done_q``, ``range_q`` and ``saturated_q``)
-are clocked about 100 ps later through three buffers each; their own fan-out
-is short. The top's clock nets route on M5 to M7, because the trunk fills M4
-in the strip. Each slice has one clock.
+slices' registers by that much. The ``sts_`` paths back to the top pay for
+it, so the registers that capture them are clocked 150 ps later than the
+top's other registers at SS. These are the 24 status capture registers
+(``u_completion/done_q``, ``u_counters/range_q`` and
+``u_counters/saturated_q``) and the dispatch's eight credit registers
+(``u_dispatch/credit_q``). Each of them gets its own chain of
+BUFx4_ASAP7_75t_L at its clock pin, with the number of buffers that comes
+closest to 150 ps at SS (six in cts-top-8). Their own fan-out is short. The
+top's clock nets route on M5 to M7, because the trunk fills M4 in the strip.
+Each slice has one clock.
 
 The 32 lock-up latches on the slice chains' inputs are port registers, so
 they must be clocked within 5% of the period of the top's registers' mean.
@@ -850,10 +1011,10 @@ advance for hold (about 300 ps at speed and 4.8 ns in shift), and it loses
 the same half period for setup. The latch therefore works only while the
 slice's registers lag the latch by less than half a period.
 
- The ring clock has its
-own nodes at the west end of the strip. In mode ``func`` the core clock has a
-period of 1017.25 ps, and in mode ``shift`` (scan shift, ``scan_en`` = 1) it
-runs at 10 ns. The ring clock is 10 ns in both modes.
+The ring clock has its own nodes at the west end of the strip. In mode
+``func`` the core clock has a period of 1017.25 ps, and in mode ``shift``
+(scan shift, ``scan_en`` = 1) it runs at 10 ns. The ring clock is 10 ns in
+both modes.
 
 Setup is checked at SS (0.63 V, 100 C) with 30 ps uncertainty and a 5% derate.
 Hold is checked at SS and FF with 8 ps uncertainty. The SRAM's Liberty view is
@@ -894,8 +1055,8 @@ Port budgets
 ------------
 
 The port budgets (the delay outside the block, listed per port in
-``interface.rst``) leave the following time inside, after the 30 ps setup
-uncertainty.
+Icefield-RDM interfaces, section Top ports) leave the following time inside,
+after the 30 ps setup uncertainty.
 
 .. list-table::
    :header-rows: 1
