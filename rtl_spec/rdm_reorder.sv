@@ -455,11 +455,19 @@ module rdm_reorder
   logic [STREAMS-1:0][SLOT_BITS-1:0] c_pre_slot;
   logic [STREAMS-1:0][4:0] c_pre_sequence;
 
+  // the closes and the lane ownership act in stage d without c_valid, so a
+  // reset of one cycle must clear them too
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       c_valid <= 1'b0;
+      c_own <= '0;
+      c_closing <= '0;
+      c_pre_close <= '0;
     end else begin
       c_valid <= b_valid;
+      c_own <= b_own & {LANES{b_valid}};
+      c_closing <= b_closing & {LANES{b_valid}};
+      c_pre_close <= b_pre_close & {STREAMS{b_valid}};
     end
   end
 
@@ -470,9 +478,7 @@ module rdm_reorder
     c_last_token <= last_token;
     c_first_sequence <= sequence_next;
     c_last_sequence <= close_base + close_total;
-    c_own <= b_own & {LANES{b_valid}};
     c_opens <= b_opens & {LANES{b_valid}};
-    c_closing <= b_closing & {LANES{b_valid}};
     c_slot <= slot;
     c_position <= b_position;
     for (int j = 0; j < LANES; j++) begin
@@ -482,7 +488,6 @@ module rdm_reorder
     c_stream <= b_stream;
     c_lane_offset <= lane_offset;
     c_llr <= b_llr;
-    c_pre_close <= b_pre_close & {STREAMS{b_valid}};
     c_pre_slot <= held_slot;
     c_pre_sequence <= pre_sequence;
   end
