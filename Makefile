@@ -223,6 +223,8 @@ checks:
 	LEVEL=$(SLICE) DB=$(BUILD)/$(SLICE)/6_final.odb $(OPENROAD_RUN) scripts/check_floorplan.tcl
 	LEVEL=$(TOP) DB=$(BUILD)/$(TOP)/6_final.odb $(OPENROAD_RUN) scripts/check_floorplan.tcl
 	DB=$(BUILD)/$(SLICE)/6_final.odb $(OPENROAD_RUN) scripts/slice_utilization.tcl
+	for corner in SS TT FF; do DB=$(BUILD)/$(SLICE)/6_final.odb SPEF=$(BUILD)/$(SLICE)/6_final.spef CORNER=$$corner \
+	  $(OPENROAD_RUN) scripts/bank_pin_slack.tcl || exit 1; done
 	$(PYTHON) scripts/slvt_share.py $(BUILD)/$(SLICE)/6_final.v
 	$(PYTHON) scripts/slvt_share.py $(BUILD)/$(TOP)/6_final.v
 	DB=$(BUILD)/$(SLICE)/6_final.odb $(OPENROAD_RUN) scripts/hold_buffers.tcl
@@ -234,6 +236,8 @@ checks:
 	scripts/scan_shift_sim.sh $(SLICE) $(BUILD)/$(SLICE)/6_final.v
 	scripts/scan_shift_sim.sh $(TOP) $(BUILD)/$(TOP)/6_final.v
 	scripts/xcheck_sim.sh
+	tests/reset/run_reset.sh --build $(BUILD)/reset
+	tests/reset/run_reset.sh --rtl rtl_spec --build $(BUILD)/reset_spec
 	tests/trace/run_trace.sh --netlist $(BUILD)/$(SLICE)/6_final.v --build $(BUILD)/trace_netlist
 
 # the top's bump sources for the drop check, from its power grid; the file is
