@@ -257,30 +257,36 @@ ROUTE_END_ITER ?= 64
 TYPICAL_LIBS := $(call lib_unzipped,$(call lib_sources,TT))
 BACKEND_TCL := flow/settings_backend.tcl flow/libs_backend.tcl flow/stage_report.tcl
 
-# the top's back end reads the final slice's views, as its sign-off does;
-# SLICE_VIEWS_FROM=grt gives it the views of the slice's global route
-# instead, so that it can start while the slice is routed
-SLICE_VIEWS_FROM ?= final
+# the top's clock tree and routes are built on the views of the slice's
+# global route, so that they run beside the slice's detailed route; the top's
+# closure stage, fill and views read the final slice's views, as its sign-off
+# does, so its last repairs are made against them. SLICE_VIEWS_FROM=final
+# builds the tree on the final views as well
+SLICE_VIEWS_FROM ?= grt
 SLICE_VIEW_DIR := $(if $(filter grt,$(SLICE_VIEWS_FROM)),$(BUILD)/$(SLICE)_grt,$(BUILD)/$(SLICE))
-SLICE_FINAL_VIEWS := $(foreach corner,SS TT FF,$(SLICE_VIEW_DIR)/views/$(SLICE)_$(corner).lib $(SLICE_VIEW_DIR)/views/$(SLICE)_insertion_$(corner).txt) \
-  $(SLICE_VIEW_DIR)/views/$(SLICE).lef
+slice_views = $(foreach corner,SS TT FF,$(1)/views/$(SLICE)_$(corner).lib $(1)/views/$(SLICE)_insertion_$(corner).txt) $(1)/views/$(SLICE).lef
+SLICE_TREE_VIEWS := $(call slice_views,$(SLICE_VIEW_DIR))
+SLICE_FINAL_VIEWS := $(call slice_views,$(BUILD)/$(SLICE))
 export TYPICAL_LIBS
 
 # FINAL_SOURCE_slice or FINAL_SOURCE_top names the database that a level's
-# fill, GDS and views come from: fix, the closure stage on the routed layout,
-# eco, the repair stage, or route, the routed layout as it stands. The
+# fill, GDS and views come from: clean, the closure stage with the nets of
+# its routing violations routed again in a session of their own, fix, the
+# closure stage on the routed layout, eco, the repair stage, or route, the
+# routed layout as it stands. The
 # repair stage's reroute of 3,565 nets took the slice's setup from -23.0 to
 # -112.4 ps (route-slice-4, eco-slice-7), so both levels take the closure
 # stage, which moves only the cells that it adds or sizes up and routes only
 # the nets that it changes.
-FINAL_SOURCE_slice ?= fix
-FINAL_SOURCE_top ?= fix
+FINAL_SOURCE_slice ?= clean
+FINAL_SOURCE_top ?= clean
 
 # CTS_REPAIR_slice, GRT_REPAIR_top, ECO_REPAIR_top and so on name the repairs
 # of the clock-tree, global-route and repair stages of each level (setup and
 # hold when unset); the top's repair stage repairs hold only
 ECO_REPAIR_top ?= hold
-# level template: design, kind, SDC, extra inputs, extra LEFs, extra GDS
+# level template: design, kind, SDC, extra inputs of the tree, extra LEFs,
+# extra GDS, extra inputs of the closure
 define backend
 $(BUILD)/$(1)/cts.hash: $(BUILD)/$(1)/place.odb $(4) FORCE
 	@$(STAMP) $$@ $(BUILD)/$(1)/place.odb $(3) $$(wildcard constraints/$(1)*.sdc) flow/cts.tcl flow/settings_$(2).tcl $(BACKEND_TCL) $(4) \
@@ -321,27 +327,36 @@ $(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco.hash
 # its own, as at sign-off, then flavour swaps on the setup misses and delay
 # cells ahead of the hold misses, placed in free sites, with only their nets
 # routed again
-$(BUILD)/$(1)/fix_slack.hash: $(BUILD)/$(1)/route.odb FORCE
-	@$(STAMP) $$@ $(BUILD)/$(1)/route.odb $(BUILD)/$(1)/route.spef flow/eco_fix_sta.tcl $$(wildcard constraints/$(1)*.sdc) flow/settings_$(2).tcl
+$(BUILD)/$(1)/fix_slack.hash: $(BUILD)/$(1)/route.odb $(7) FORCE
+	@$(STAMP) $$@ $(BUILD)/$(1)/route.odb $(BUILD)/$(1)/route.spef flow/eco_fix_sta.tcl $$(wildcard constraints/$(1)*.sdc) flow/settings_$(2).tcl $(7)
 
 $(foreach mode,func shift,$(foreach corner,SS TT FF,$(BUILD)/$(1)/fix_slack_$(mode)_$(corner).txt)): $(BUILD)/$(1)/fix_slack.hash | $(SLOW_LIBS) $(FAST_LIBS) $(TYPICAL_LIBS)
-	DESIGN=$(1) KIND=$(2) OUT_DIR=$(BUILD)/$(1) SLICE_DIR=$(SLICE_VIEW_DIR) FIX_SOURCE=route \
+	DESIGN=$(1) KIND=$(2) OUT_DIR=$(BUILD)/$(1) SLICE_DIR=$(BUILD)/$(SLICE) FIX_SOURCE=route \
 	  MODE=$$(word 3,$$(subst _, ,$$(basename $$(@F)))) CORNER=$$(word 4,$$(subst _, ,$$(basename $$(@F)))) \
 	  $(OPENROAD) -exit -no_init -threads 2 -log $$(basename $$@).log flow/eco_fix_sta.tcl
 
 $(BUILD)/$(1)/fix.hash: $(foreach mode,func shift,$(foreach corner,SS TT FF,$(BUILD)/$(1)/fix_slack_$(mode)_$(corner).txt)) FORCE
 	@$(STAMP) $$@ $(BUILD)/$(1)/route.odb $(BUILD)/$(1)/route.spef $$(filter %.txt,$$^) flow/eco_fix.tcl scripts/eco_place.tcl \
-	  scripts/eco_m2_pins.tcl $$(wildcard constraints/$(1)*.sdc) flow/settings_$(2).tcl $(BACKEND_TCL)
+	  scripts/eco_m2_pins.tcl $$(wildcard constraints/$(1)*.sdc) flow/settings_$(2).tcl $(BACKEND_TCL) $(7)
 
 $(BUILD)/$(1)/fix.odb: $(BUILD)/$(1)/fix.hash
-	DESIGN=$(1) KIND=$(2) OUT_DIR=$(BUILD)/$(1) SDC_FILE=$(3) SLICE_DIR=$(SLICE_VIEW_DIR) THREADS=$(ROUTE_THREADS) \
+	DESIGN=$(1) KIND=$(2) OUT_DIR=$(BUILD)/$(1) SDC_FILE=$(3) SLICE_DIR=$(BUILD)/$(SLICE) THREADS=$(ROUTE_THREADS) \
 	  $(OPENROAD) -exit -no_init -threads $(ROUTE_THREADS) -log $(BUILD)/$(1)/fix.log flow/eco_fix.tcl
 
-$(BUILD)/$(1)/final.hash: $(BUILD)/$(1)/$(FINAL_SOURCE_$(2)).odb FORCE
-	@$(STAMP) $$@ $(BUILD)/$(1)/$(FINAL_SOURCE_$(2)).odb flow/final.tcl flow/settings_$(2).tcl $(BACKEND_TCL) scripts/check_fill.tcl
+# the closure stage's violations routed again in a session of their own
+$(BUILD)/$(1)/clean.hash: $(BUILD)/$(1)/fix.odb FORCE
+	@$(STAMP) $$@ $(BUILD)/$(1)/fix.odb $(BUILD)/$(1)/fix.spef $(BUILD)/$(1)/fix_drc.rpt flow/eco_clean.tcl scripts/eco_place.tcl \
+	  scripts/eco_m2_pins.tcl $$(wildcard constraints/$(1)*.sdc) flow/settings_$(2).tcl $(BACKEND_TCL) $(7)
+
+$(BUILD)/$(1)/clean.odb: $(BUILD)/$(1)/clean.hash
+	DESIGN=$(1) KIND=$(2) OUT_DIR=$(BUILD)/$(1) SDC_FILE=$(3) SLICE_DIR=$(BUILD)/$(SLICE) THREADS=$(ROUTE_THREADS) \
+	  $(OPENROAD) -exit -no_init -threads $(ROUTE_THREADS) -log $(BUILD)/$(1)/clean.log flow/eco_clean.tcl
+
+$(BUILD)/$(1)/final.hash: $(BUILD)/$(1)/$(FINAL_SOURCE_$(2)).odb $(7) FORCE
+	@$(STAMP) $$@ $(BUILD)/$(1)/$(FINAL_SOURCE_$(2)).odb flow/final.tcl flow/settings_$(2).tcl $(BACKEND_TCL) scripts/check_fill.tcl $(7)
 
 $(BUILD)/$(1)/6_final.odb: $(BUILD)/$(1)/final.hash
-	DESIGN=$(1) KIND=$(2) OUT_DIR=$(BUILD)/$(1) SDC_FILE=$(3) SLICE_DIR=$(SLICE_VIEW_DIR) FINAL_SOURCE=$(FINAL_SOURCE_$(2)) \
+	DESIGN=$(1) KIND=$(2) OUT_DIR=$(BUILD)/$(1) SDC_FILE=$(3) SLICE_DIR=$(BUILD)/$(SLICE) FINAL_SOURCE=$(FINAL_SOURCE_$(2)) \
 	  $(OPENROAD_RUN) -log $(BUILD)/$(1)/final.log flow/final.tcl
 	DB=$$@ $(OPENROAD) -exit -no_init scripts/check_fill.tcl | tee $(BUILD)/$(1)/final_fill.txt | tail -1 | grep -q '^PASS'
 
@@ -363,7 +378,7 @@ $(BUILD)/$(1)/views/$(1).lef $(foreach corner,SS TT FF,$(BUILD)/$(1)/views/$(1)_
   $(if $(filter slice,$(2)),$(foreach corner,SS TT FF,$(BUILD)/$(1)/views/$(1)_insertion_$(corner).txt)) &: $(BUILD)/$(1)/views.hash | $(SLOW_LIBS) $(FAST_LIBS) $(TYPICAL_LIBS)
 	@mkdir -p $$(@D)
 	for corner in SS TT FF; do \
-	  DESIGN=$(1) KIND=$(2) OUT_DIR=$(BUILD)/$(1) SDC_FILE=$(3) SLICE_DIR=$(SLICE_VIEW_DIR) CORNER=$$$$corner \
+	  DESIGN=$(1) KIND=$(2) OUT_DIR=$(BUILD)/$(1) SDC_FILE=$(3) SLICE_DIR=$(BUILD)/$(SLICE) CORNER=$$$$corner \
 	    $(OPENROAD_RUN) -log $(BUILD)/$(1)/views_$$$$corner.log flow/views.tcl || exit 1; \
 	done
 	cp $(BUILD)/$(1)/6_final.v $(BUILD)/$(1)/6_final.spef constraints/$(1)_func.sdc constraints/$(1)_shift.sdc $$(@D)/
@@ -373,6 +388,7 @@ grt-$(2): $(BUILD)/$(1)/grt.odb
 route-$(2): $(BUILD)/$(1)/route.odb
 eco-$(2): $(BUILD)/$(1)/eco.odb
 fix-$(2): $(BUILD)/$(1)/fix.odb
+clean-$(2): $(BUILD)/$(1)/clean.odb
 final-$(2): $(BUILD)/$(1)/6_final.gds $(BUILD)/$(1)/1_synth.v
 views-$(2): $(BUILD)/$(1)/views/$(1).lef
 endef
@@ -388,9 +404,9 @@ $(BUILD)/$(SLICE)_grt/views/$(SLICE).lef $(foreach corner,SS TT FF,$(BUILD)/$(SL
 	done
 
 views-slice-grt: $(BUILD)/$(SLICE)_grt/views/$(SLICE).lef
-$(eval $(call backend,$(TOP),top,$(TOP_SDC),$(SLICE_FINAL_VIEWS),$(BUILD)/$(SLICE)/views/$(SLICE).lef,$(BUILD)/$(SLICE)/6_final.gds))
+$(eval $(call backend,$(TOP),top,$(TOP_SDC),$(SLICE_TREE_VIEWS),$(BUILD)/$(SLICE)/views/$(SLICE).lef,$(BUILD)/$(SLICE)/6_final.gds,$(SLICE_FINAL_VIEWS)))
 
-.PHONY: views-slice-grt cts-slice grt-slice route-slice eco-slice fix-slice final-slice views-slice cts-top grt-top route-top eco-top fix-top final-top views-top gds views
+.PHONY: views-slice-grt cts-slice grt-slice route-slice eco-slice fix-slice clean-slice final-slice views-slice cts-top grt-top route-top eco-top fix-top clean-top final-top views-top gds views
 gds: final-slice final-top
 views: views-slice views-top
 	$(MAKE) views-manifest

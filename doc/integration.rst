@@ -658,10 +658,11 @@ limits it to one revision.
 
 Two points need care when the files are written or read:
 
-- The top's Liberty embeds the slice's timing from the slice views that the
-  make run points to. By default these are the final slice's views.
-  ``SLICE_VIEWS_FROM=grt`` points the top at the views of the slice's global
-  route, which must not be used for hand-off files.
+- The top's Liberty embeds the slice's timing from the final slice's views,
+  which the top's closure stage and fill also read. The top's clock tree
+  and routes are built on the views of the slice's global route, so that
+  they can run while the slice is routed (``SLICE_VIEWS_FROM=final`` builds
+  them on the final views too).
 - The mode SDCs read the level's common constraints by their repository path
   and use the sign-off command's SDC procedures (``at_mean_arrival``), so
   they are read from the repository root on a machine with that command.

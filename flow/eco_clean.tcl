@@ -1,0 +1,168 @@
+set start [clock seconds]
+source flow/settings_$::env(KIND).tcl
+source flow/settings_backend.tcl
+source flow/libs_backend.tcl
+source flow/stage_report.tcl
+source scripts/eco_m2_pins.tcl
+source scripts/eco_place.tcl
+set out $::env(OUT_DIR)
+set platform $::env(PLATFORM_DIR)
+set_thread_count $::env(THREADS)
+
+read_db $out/fix.odb
+set ::clock_tree_built 1
+source $platform/setRC.tcl
+foreach corner {slow fast} {
+  read_spef -corner $corner $out/fix.spef
+}
+set clock_ports [get_ports -quiet {clk ring_clk}]
+if {[llength $clock_ports]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $clock_ports
+}
+read_sdc $::env(SDC_FILE)
+set block [ord::get_db_block]
+
+# the closure stage's router can stop on a pin without access point and go
+# on in the same session, where the stopped attempt's wires stay in the
+# router's memory and some violations never clear (fix-slice-16, 1,623 left
+# after 60 iterations). In a new session the nets of each violation are
+# routed again from new guides
+set report $out/fix_drc.rpt
+if {![file exists $report]} {
+  error "clean: $report is missing"
+}
+set nets {}
+set handle [open $report]
+while {[gets $handle line] >= 0} {
+  if {![regexp {^\s*srcs:(.*)$} $line -> sources]} {
+    continue
+  }
+  foreach source [regexp -all -inline {\S+} $sources] {
+    if {![regexp {^net:(.+)$} $source -> name]} {
+      continue
+    }
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {\\ {}} $name]]
+    }
+    if {$net eq "NULL"} {
+      error "clean: net $name of $report not found"
+    }
+    if {![$net isSpecial]} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+close $handle
+puts "clean: [dict size $nets] nets in the violations of the closure stage"
+
+set rerouted {}
+set violations 0
+if {[dict size $nets]} {
+  set margin [expr {10 * [$block getDbUnitsPerMicron]}]
+  set boxes {}
+  dict for {name net} $nets {
+    foreach iterm [$net getITerms] {
+      set box [[$iterm getInst] getBBox]
+      lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+        [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+    }
+  }
+  set rerouted [reroute_nets $block $nets $boxes clean]
+  set violations [drt::detailed_route_num_drvs]
+}
+
+write_db $out/clean.odb
+annotate_extracted $out/clean.spef
+
+# the rerouted wires differ, so slew misses get their driver and setup
+# misses the cells of their worst path one flavour faster, which keeps every
+# footprint and wire; registers and the clock tree keep theirs
+proc faster_flavour {master_name} {
+  if {![regexp {^(.*)_(L|R)$} $master_name -> base flavour]} {
+    return ""
+  }
+  set twin [[ord::get_db] findMaster ${base}_[dict get {R L L SL} $flavour]]
+  expr {$twin eq "NULL" ? "" : $twin}
+}
+proc swap_faster {inst} {
+  set master [$inst getMaster]
+  if {[$master isSequential] || [$master isBlock] || [regexp {^(ICG|DLL|DHL|SDF|DFF)} [$master getName]]} {
+    return 0
+  }
+  set twin [faster_flavour [$master getName]]
+  if {$twin eq "" || [$twin getWidth] != [$master getWidth]} {
+    return 0
+  }
+  $inst swapMaster $twin
+  return 1
+}
+
+set slew_swapped 0
+for {set round 0} {$round < 2 && [sta::max_slew_violation_count] > 0} {incr round} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set slew_text [sta::redirect_string_end]
+  set drivers {}
+  foreach line [split $slew_text "\n"] {
+    if {![string match *VIOLATED* $line]} {
+      continue
+    }
+    set pin [get_pins -quiet [lindex $line 0]]
+    if {$pin eq ""} {
+      error "clean: slew report line not read: $line"
+    }
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [$net getSigType] ne "CLOCK"} {
+      dict set drivers [[$driver getInst] getName] [$driver getInst]
+    }
+  }
+  set count 0
+  dict for {name inst} $drivers {
+    set before [[$inst getMaster] getName]
+    if {[swap_faster $inst]} {
+      incr count
+      puts "clean: slew at the loads of $name, $before to [[$inst getMaster] getName]"
+    } else {
+      puts "clean: slew at the loads of $name ($before) left, no faster flavour"
+    }
+  }
+  incr slew_swapped $count
+  if {!$count} {
+    break
+  }
+}
+
+set setup_swapped 0
+set setup_cells {}
+foreach path_end [sta::find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0 -scenes slow] {
+  foreach path_pin [lrange [[$path_end path] pins] 1 end] {
+    set inst [$path_pin instance]
+    if {$inst eq "NULL" || [$path_pin is_top_level_port]} {
+      continue
+    }
+    set db_inst [sta::sta_to_db_inst $inst]
+    if {[$db_inst isBlock] || [regexp {^(SDF|DFF|ICG|DLL|DHL)} [[$db_inst getMaster] getName]]} {
+      break
+    }
+    if {![dict exists $setup_cells [$db_inst getName]]} {
+      dict set setup_cells [$db_inst getName] 1
+      incr setup_swapped [swap_faster $db_inst]
+    }
+  }
+}
+puts "clean: $slew_swapped drivers for slew and $setup_swapped cells on setup misses one flavour faster"
+if {$slew_swapped || $setup_swapped} {
+  write_db $out/clean.odb
+}
+
+write_stage_timing clean
+report_wns -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+write_stage_summary clean $start drc $violations nets_rerouted [dict size $rerouted] \
+  cells_swapped [expr {$slew_swapped + $setup_swapped}] slew_violations [sta::max_slew_violation_count]
+if {$violations > 0} {
+  puts "WARNING: $violations routing violations remain, see $out/clean_drc.rpt"
+}

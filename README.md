@@ -197,9 +197,10 @@ the ECO stage on revision A's final databases), writes the hand-off views
 with their manifest, runs the sign-off command on the four configurations
 and then the project's own checks; it takes hours and runs outside CI. Its
 defaults are the settings of the runs above: the slice takes fill and GDS
-from the closure stage on its routed database, the top's back end reads the
-final slice's views (`SLICE_VIEWS_FROM=grt` gives it those of the slice's
-global route), and the top's global route repairs hold only. Stages follow the
+from the closure stage on its routed database, the top's clock tree and routes
+are built on the views of the slice's global route and its closure stage,
+fill and views read the final slice's views (`SLICE_VIEWS_FROM=final` gives
+every stage the final views), and the top's global route repairs hold only. Stages follow the
 content of their inputs, so a change to a shared flow script runs both
 levels again from the stage that reads it.
 
