@@ -157,12 +157,104 @@ if {$slew_swapped || $setup_swapped} {
   write_db $out/clean.odb
 }
 
+# a slew driver already in the fastest flavour takes the next larger size of
+# its kind and flavour; it is legalised with every other cell locked, and its
+# nets are routed again
+proc larger_size {master} {
+  set pattern {^(.+)x([0-9p]+f?)_(ASAP7_75t_[A-Z]+)$}
+  if {[$master isSequential] || ![regexp $pattern [$master getName] -> base - flavour]} {
+    return ""
+  }
+  set pins [lsort [lmap mterm [$master getMTerms] {$mterm getName}]]
+  set best ""
+  foreach lib [[ord::get_db] getLibs] {
+    foreach other [$lib getMasters] {
+      if {![regexp $pattern [$other getName] -> other_base - other_flavour]
+          || $other_base ne $base || $other_flavour ne $flavour || [$other getWidth] <= [$master getWidth]} {
+        continue
+      }
+      if {[lsort [lmap mterm [$other getMTerms] {$mterm getName}]] ne $pins} {
+        continue
+      }
+      if {$best eq "" || [$other getWidth] < [$best getWidth]} {
+        set best $other
+      }
+    }
+  }
+  return $best
+}
+
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set slew_text [sta::redirect_string_end]
+set sized {}
+foreach line [split $slew_text "\n"] {
+  if {![string match *VIOLATED* $line]} {
+    continue
+  }
+  set pin [get_pins -quiet [lindex $line 0]]
+  if {$pin eq ""} {
+    error "clean: slew report line not read: $line"
+  }
+  set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [$net getSigType] eq "CLOCK" || [dict exists $sized [[$driver getInst] getName]]} {
+    continue
+  }
+  set inst [$driver getInst]
+  set before [[$inst getMaster] getName]
+  set larger [larger_size [$inst getMaster]]
+  if {$larger eq ""} {
+    puts "clean: slew at the loads of [$inst getName] ($before) left, no larger size"
+    continue
+  }
+  $inst swapMaster $larger
+  dict set sized [$inst getName] $inst
+  puts "clean: slew at the loads of [$inst getName], $before to [$larger getName]"
+}
+if {[dict size $sized]} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $sized [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+  set size_nets {}
+  set boxes {}
+  set margin [expr {10 * [$block getDbUnitsPerMicron]}]
+  dict for {name inst} $sized {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set size_nets [$net getName] $net
+      }
+    }
+    set box [$inst getBBox]
+    lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+      [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+  }
+  set size_rerouted [reroute_nets $block $size_nets $boxes clean_size]
+  set violations [drt::detailed_route_num_drvs]
+  dict for {name net} $size_rerouted {
+    dict set rerouted $name $net
+  }
+  write_db $out/clean.odb
+  annotate_extracted $out/clean.spef
+}
+puts "clean: [dict size $sized] slew drivers sized up"
+
 write_stage_timing clean
 report_wns -digits 1
 report_tns -digits 1
 report_worst_slack -min -digits 1
 write_stage_summary clean $start drc $violations nets_rerouted [dict size $rerouted] \
-  cells_swapped [expr {$slew_swapped + $setup_swapped}] slew_violations [sta::max_slew_violation_count]
+  cells_swapped [expr {$slew_swapped + $setup_swapped}] cells_resized [dict size $sized] slew_violations [sta::max_slew_violation_count]
 if {$violations > 0} {
   puts "WARNING: $violations routing violations remain, see $out/clean_drc.rpt"
 }

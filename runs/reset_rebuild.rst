@@ -1,0 +1,179 @@
+===================================================
+Rebuild for the one-edge reset and the SRAM derate
+===================================================
+
+Two faults made revision A's frozen layouts out of date, and both levels were
+built again from their RTL on a new machine, from committed files.
+
+One-edge core reset
+===================
+
+A core reset that one edge of ``clk`` samples low becomes an internal reset
+of one cycle behind the two-flop synchronizer. In the reorder bank the stage
+c registers ``c_own``, ``c_closing`` and ``c_pre_close`` were loaded as their
+stage b value and ``b_valid``, in a block without reset, and stage d used
+them without ``c_valid``. At the single reset edge ``b_valid`` still held the
+part in flight, so these registers loaded its closes while everything around
+them was cleared. In the first cycle after the reset the close FIFO took a
+packet of the abandoned block. Its word read back nonzero, and its credit
+pushed a slot into a free list that the reset had just filled, so the top's
+free count and the slice's pool disagreed and a later block hung. The
+specification RTL had the same code.
+
+The three registers, and ``c_last_token``, which ``close_base`` and
+``head_offset`` add without ``c_valid``, are now reset in both RTLs. Two
+checks were added, and both fail on the RTL before the mend:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Before the mend
+     - After
+   * - Testbench ``short_reset`` (one-edge reset after 38 beats of a BG1
+       block, every word of both halves read, then BG2 Zc 2 E 3200 must
+       complete)
+     - FAIL: slice 1, half 0, column 1, word 0 nonzero; 49 of 200 beats
+       taken, no completion in 9,000 cycles
+     - PASS; top bench 16 of 16 (198 s, 4 jobs)
+   * - ``tests/reset/run_reset.sh`` (random initial state, seed-dependent
+       traffic, one-edge core or ring reset, same traffic after it; every
+       output trace equal to the idle run)
+     - FAIL: 8 of 24 seeds hang (restructured RTL); 3 of 24 seeds fail
+       (specification RTL)
+     - RESET PASS on both RTLs, seeds 0 to 24, core and ring, 7,970 cycles
+       after each reset (reset-check-1 551 s, reset-check-2 422 s)
+
+The reset check runs only the workloads named above after the reset. Qm 1, 3
+and 6, illegal blocks and scan shift after a one-edge reset are not covered,
+and no formal proof was made.
+
+SRAM check derate
+=================
+
+``set_timing_derate -cell_delay`` does not reach timing checks in OpenSTA,
+so the bank inputs had been held to the SRAM view's 50 ps of setup and
+50 + 8 ps of hold. The slice SDC now also sets ``-cell_check`` 1.10 early and
+late on the SRAM. ``scripts/bank_pin_slack.tcl`` reports the check times that
+sign-off's timing engine uses at the 1,056 bank input pins of a slice:
+
+.. code-block:: text
+
+   bank_pin_slack: FF, 1056 SRAM input pins, /tmp/bad/func.sdc
+   bank_pin_slack: hold worst 30.9 ps at u_combine/g_bank[0].u_bank/u_ram/wd_in[4], library hold time 50.0 ps
+   bank_pin_slack: FAIL
+   bank_pin_slack: FF, 1056 SRAM input pins, constraints/rdm_slice_func.sdc
+   bank_pin_slack: hold worst 25.9 ps at u_combine/g_bank[0].u_bank/u_ram/wd_in[4], library hold time 55.0 ps
+   bank_pin_slack: PASS
+
+(route-slice-10; the first run reads the slice SDC from before the change.)
+
+Closure stage and routing violations
+====================================
+
+The closure stage on route-slice-10 (fix-slice-16) added 65 delay cells and
+swapped 615 cells to a faster flavour, and its reroute of 952 nets stopped on
+a pin without access point (``u_combine/u_dec_read/data[133]$_DFF_P_/SE``,
+DRT-1231). The stage's retry made that net anew and routed again in the same
+session, where the stopped attempt's wires stay in the router's memory: the
+count started at the stopped attempt's 1,485 and stayed at 1,623 for 60
+iterations. Destroying every rerouted net's wires before the retry did not
+change the router's start (fix-slice-18, stopped), and adding them to the
+global route again stopped the global router (GRT-0226, fix-slice-17).
+
+A stage of its own, ``flow/eco_clean.tcl``, now reads the closure stage's
+database in a new session and routes again the nets of every violation in
+its report, with the M2 split nets around them. On fix-slice-16's database
+it routed 3,258 nets to no violation (clean-slice-1, 1,454 s). The new wires
+left 10 pins over the slew limit (up to 351.4 ps against 320 ps) and one
+endpoint at -0.4 ps, so the stage then takes slew drivers and the cells of
+setup misses one flavour faster, which keeps every footprint and wire.
+That left three pins at 324.9 ps behind an INVx1 already in the fastest
+flavour (clean-slice-2), and sign-off's own extraction read the same
+(elec-probe-1):
+
+.. code-block:: text
+
+   fail slew/func/SS: 3 pins over; worst u_reorder/_55057_/A 0.3249 ns (at most 0.32)
+
+The stage now gives such a driver the next larger size of its kind,
+legalises it with every other cell locked and routes its nets again
+(clean-slice-3: ``u_reorder/_45349_`` INVx1 to INVx2, 8 nets, no violation,
+no slew pin).
+
+Runs
+====
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage
+     - Threads
+     - Time (s)
+     - Setup (ps)
+     - Hold FF (ps)
+     - Result
+   * - place-slice-12
+     - placement
+     - 8
+     - about 240
+     - -5.0
+     - -
+     - 77,018 cells, 46.5% of the rows
+   * - cts-slice-12
+     - clock tree
+     - 8
+     - 739
+     - 0.0
+     - 7.0
+     - 84,182 cells, 12,508.7 um2
+   * - grt-slice-14
+     - global route
+     - 8
+     - 1,304
+     - 0.0
+     - 8.6
+     - no overflow, 12,574.2 um2
+   * - route-slice-10
+     - detailed route
+     - 10
+     - 2,197
+     - -39.5
+     - -2.4
+     - 0 violations
+   * - fix-slice-16
+     - closure
+     - 10
+     - 2,135
+     - 0.0
+     - 7.7
+     - 65 delay cells, 615 swaps, 952 nets rerouted, 1,623 violations
+   * - clean-slice-1
+     - clean
+     - 8
+     - 1,454
+     - -0.4
+     - 7.7
+     - 3,258 nets rerouted, 0 violations, 10 slew pins
+   * - clean-slice-2
+     - clean
+     - 10
+     - 1,237
+     - 0.0
+     - 7.7
+     - 0 violations, 10 cells swapped, 3 slew pins
+   * - elec-probe-1
+     - sign-off electrical on clean-slice-2
+     - 4
+     - about 480
+     - -
+     - -
+     - FAIL, 3 slew pins at 324.9 ps
+   * - clean-slice-3
+     - clean
+     - 10
+     - 2,061
+     - 0.0
+     - 7.7
+     - 3,259 nets rerouted, 0 violations, 1 driver sized, no slew pin

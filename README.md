@@ -148,9 +148,12 @@ Open, with figures in [signoff/pending](signoff/pending):
 
 The RTL was frozen at commit d1a22e6. From there on an RTL change needs a
 reason from a report, a review or a failing test. The slice's RTL changed
-once since, at c578488, for the setup misses of signoff-slice-2, and the
-restructured RTL gives the specification RTL's port traces on both
-workloads. The top's RTL changed once, at cbe3b57, for the equivalence,
+twice since: at c578488, for the setup misses of signoff-slice-2, and at
+9b28008, where four stage c registers of the reorder bank are reset so that
+a core reset that one clock edge samples low clears the block in flight
+(the same mend in the specification RTL at a5d0f05, runs/reset_rebuild.rst).
+The restructured RTL gives the specification RTL's port traces on both
+workloads in both revisions (ci-trace-1, at f4c235a). The top's RTL changed once, at cbe3b57, for the equivalence,
 RTL and port skew failures of signoff-top-4: the lock-up latches on the 32
 slice chain inputs, which the clock-tree stage used to insert, are kit cells
 behind the wrapper `rdm_lockup` (design review, section Changes after the
