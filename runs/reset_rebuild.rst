@@ -101,6 +101,57 @@ legalises it with every other cell locked and routes its nets again
 (clean-slice-3: ``u_reorder/_45349_`` INVx1 to INVx2, 8 nets, no violation,
 no slew pin).
 
+Slice sign-off
+==============
+
+signoff-slice-13, the whole run on final-slice-11 (commit 8587d52), gives
+SIGNOFF PASS with 28 checks passing:
+
+.. code-block:: text
+
+   figures: bench_gllr_per_s=15.724 synth_cells=71859 cell_area_um2=12495 power_mw=33.979
+            setup_slack_ns=0.004588 hold_slack_ns=0.007733 timed_endpoints=52676
+   SIGNOFF PASS rdm_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+On the same layout the bank inputs read +116.9 ps of setup at SS and
++26.1 ps of hold at FF, with 55.0 ps check times at every corner, and the
+slice's utilization is 52.21% against the 52% target (checks-slice-8). The
+mutant check passes with two survivors that no test kills: 6
+(``rdm_bank_arbiter.sv`` line 70, a ``pending`` compare stuck at 0) and 13
+(``rdm_reorder.sv`` line 307, a bit of ``breaks`` inverted). Neither was
+analysed.
+
+Top
+===
+
+The top was built again from its floorplan (its SDC had changed at
+aa94f32). Its clock tree and routes read the views of grt-slice-14, its
+closure stage those of final-slice-11. The closure stage (fix-top-7) ends at
+-11.7 ps of setup and +3.8 ps of hold in its own view, with no routing
+violation but 15 pins over the slew limit. The clean stage (clean-top-1)
+found no violation to route, swapped 50 cells on the setup misses, then sized
+up ``wire4196`` (BUFx16f to BUFx24) for slew, and the detailed route of its
+two nets stopped with a segmentation fault:
+
+.. code-block:: text
+
+   Error: checkConnectivity break, net dec_req_col[2]
+   Segmentation fault
+
+No final layout of the top exists on the mended RTL, and the top had no
+sign-off run. The cause of the crash was not traced. The last whole run of
+the top, signoff-top-7, was on the layout before the mend and the SDC change.
+
+Revision B
+==========
+
+Revision B's patches apply to the mended RTL, and the trace comparison of
+both revisions passes (ci-trace-1). The slice's ECO on final-slice-11
+(eco-revb-13) placed its 256 cells with none moved and was killed in its
+reroute when the machine ran out of memory beside signoff-slice-13 and
+fix-top-7. It was started again at the end of the session (eco-revb-14).
+Neither revision B level had a sign-off run on the rebuilt layouts.
+
 Runs
 ====
 

@@ -9,7 +9,7 @@ combined. It is built in ASAP7 at 983.04 MHz as one top level (`icefield_rdm`,
 1,431.0 x 238.4 um) with eight hardened slices (`rdm_slice`, 170.0 x 183.3
 um, four 64 x 256 SRAMs each).
 
-<img src="runs/pictures/slice_route_6.png" width="300" alt="routed slice, route-slice-6">
+<img src="runs/pictures/slice_route_10.png" width="300" alt="routed slice, route-slice-10">
 
 Two revisions are delivered. Revision A clips every soft value to -128 to
 127. Revision B, for decoders that store sign-magnitude LLRs, clips to -127
@@ -18,10 +18,14 @@ revision A's routed databases (see the specification's section Revisions
 and the integration notes).
 
 The slice `rdm_slice` is signed off: `signoff` gives SIGNOFF PASS on
-revision A's final layout as rebuilt at ee6b0b4 to d587bc8
-(signoff-slice-12), and so does revision B's slice, patched into that layout
-by the ECO (signoff-revb-slice-5). The top `icefield_rdm` is **not signed off** in either revision, and
-release 1.0 has not been made; the open items are listed below and in
+revision A's final layout, rebuilt from the RTL with the one-edge reset mend
+and with the SRAM's check derate (signoff-slice-13, at 8587d52). Revision B's
+slice has not been patched into that layout yet (eco-revb-13 was killed for
+lack of memory), so it is not signed off on it. The top `icefield_rdm` is
+**not signed off** in either revision: its rebuild reached the closure stage
+(fix-top-7, -11.7 ps in the flow's view) and the clean stage stopped on a
+router crash, so it has no final layout on the mended RTL. Release 1.0 has
+not been made; the open items are listed below and in
 [signoff/pending](signoff/pending).
 Every figure names the run that made it (records in [runs/](runs/runs.rst))
 and the commit whose files the run read.
@@ -39,32 +43,35 @@ closure stage's driver sizing and the top's clock rule at legal widths,
 b5435db the closure stage's delay-cell chains, ad906d0 revision B's fast
 flavour for new cells near a miss, cbe3b57 and b073b67 the top's RTL
 lock-up latches with their clock branches, split lane-tag nets and scan
-port budgets, and ee6b0b4 to d587bc8 the closure stage's drive buffer and
-latch hold room and the slice bench list (the slice's rebuilt signed-off
-layout and the top of route-top-8 and fix-top-4).
+port budgets, ee6b0b4 to d587bc8 the closure stage's drive buffer and
+latch hold room and the slice bench list, and 9b28008 to 8587d52 the reset
+mend, the SRAM check derate, the clean stage and the top's tree on the
+slice's global-route views (the slice of signoff-slice-13 and the top up to
+fix-top-7).
 
 | Target | Specification | Measured | Run | Commit |
 | --- | --- | --- | --- | --- |
 | Sustained throughput | 15.7 G LLR/s (16 LLRs per cycle) | 15.724 G LLR/s, no stall | bench-3, mutants-7-top | d1a22e6, c578488 |
-| Bench runs, both levels | all pass | revision A: top 16 of 16, slice 16 of 16, and top 16 of 16 again on the new slice RTL; revision B on the patched copy: top 16 of 16, slice 15 of 15, and every run fails on revision A's RTL | bench-6, bench-slice-6, mutants-7-top, bench-revb-1, bench-revb-slice-1, bench-revb-on-a-1 | e966fbc, c578488 |
+| Bench runs, both levels | all pass | revision A on the mended RTL: top 16 of 16 and slice 15 of 15 with the one-edge reset test `short_reset` (which fails on the RTL before the mend); before the mend: top 16 of 16, slice 16 of 16, revision B top 16 of 16, slice 15 of 15, and every revision B run fails on revision A's RTL | bench-short-1, bench-slice-8, signoff-slice-13 (bench-6, bench-slice-6, bench-revb-1, bench-revb-slice-1, bench-revb-on-a-1) | f22a243, 8587d52 (e966fbc, c578488) |
 | Decoder read latency | 4 cycles, never stalled | exactly 4 in every run | every bench run | |
 | Coverage, lines / branches | 90% / 90% | top 99.9% / 99.0% | mutants-6 | e966fbc |
 | Mutants, all / control | 26 of 30 / 14 of 20 | top 29 / 18 on the new slice RTL; the survivors 93, 105 and 27 are proved equivalent (105 and 27 under the part rule) | mutants-8-top, proofs-m27-1 | c578488 |
-| Restructured RTL against specification RTL | same port traces every cycle | equal on the sustained and bank-conflict workloads, both revisions | trace-revb, ci | c578488 |
+| Restructured RTL against specification RTL | same port traces every cycle | equal on the sustained and bank-conflict workloads, both revisions, after the reset mend in both RTLs | ci-trace-1 | f4c235a |
+| One-edge core reset | a reset that one edge samples low is a full reset (integration notes, section Resets) | both RTLs pass the reset check from random state (24 seeds, core and ring, 7,970 cycles after each reset); before the mend 8 of 24 seeds hang (restructured) and 3 of 24 fail (specification) | reset-check-1, reset-check-2 | a5d0f05 |
 | Sign-off RTL check, slice | pass | passes on the final netlist of the new synthesis (7 of 7 items) | signoff-slice-4 | 4e726db |
 | `COMBINE_LANES` | 16 to 32 | 32 (review case C4) | | |
-| Cells, slice | about 22,000 (limit 44,000, 1.5 times for synthesis) | 71,859 after synthesis (64,290 buffers and ties aside, size check passes), 85,205 in the final layout | signoff-slice-9, fix-slice-11 | b5435db |
-| Cells, top logic | about 15,000 (limit 30,000) | 44,992 after synthesis with the 32 lock-up latches; 64,910 after global route, 67,266 after the closure stage | place-top-17, grt-top-20, fix-top-6 | b073b67, d571581, ece6f73 |
-| Slice utilization | 52% | 52.51% in the rebuilt final layout (52.47%, 52.71% and 53.11% before) | checks-slice-7 (checks-slice-6, checks-slice-5) | d587bc8 (b5435db, c201878) |
-| Slice routing | no overflow, no violation | no overflow, and no violation after detailed route and after the closure stage's reroute; sign-off's routing and DRC checks pass | grt-slice-13, route-slice-9, fix-slice-15, signoff-slice-12 | d587bc8 |
-| Slice setup and hold, SS and FF | no negative slack | setup +10.0 ps (func SS), hold +6.9 ps (func FF), slew met at every corner; global route 0.0 ps, detailed route -44.3 ps, and the closure stage (798 flavour swaps, one driver sized, one OR4x2 buffered, 25 delay cells) 0.0 ps | signoff-slice-12, grt-slice-13, route-slice-9, fix-slice-15 | d587bc8 |
-| Sign-off, slice | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks passing (slack, electrical, RTL check, equivalence, DRC, LVS, routing, clocks, power 34.155 mW, gatesim, bench, mutants and the die-area goal among them); `runs/signoff.csv` holds its figures. The first run on this layout failed the bench and the five checks that need it, since the slice's bench list lacked the new wrapper | signoff-slice-12 (signoff-slice-11) | d587bc8 (b45344f) |
-| Top clock tree | balanced against the slices' registers; lock-up latches within 5% of the period of the registers' mean (port skew) | tree estimate: port registers within 8.5 ps (SS) and 5.4 ps (FF) of the mean, latches at their fall within -15.7 to +8.2 ps; routed spine 26 to 61 ps faster than estimated (route-top-9); after the closure stage's branch trim the latches stand 7.0, 9.1 and 10.9 ps from the mean at SS, TT and FF | cts-top-15, route-top-9, port-skew-probe-2 | d571581, ece6f73 |
-| Top setup and hold | no negative slack | global route -1.6 ps, hold -4.8 ps at FF; detailed route -101.5 ps (TNS -5.30 ns), hold -15.5 ps at FF; the closure stage (3,213 flavour swaps, 2,356 delay cells, 17 latch-branch buffers) reads -12.4 ps and +5.5 ps in the flow's view, no slew pin | grt-top-20, route-top-9, fix-top-6 | d571581, ece6f73 |
-| Sign-off, top | SIGNOFF PASS | not signed off: **SIGNOFF OPEN**, 28 checks passing (clocks with port skew, electrical, equivalence, RTL check, levels, DRC, LVS, routing, drop, power, bench, gatesim, mutants among them), open on slack alone: setup -12.4 ps at func SS on 11 of 13,927 endpoints (desc_valid into u_desc_queue entries), hold met; the run before the rebuild failed clocks and electrical (signoff-top-5) | signoff-top-7 (signoff-top-5) | ec0a31c (c374bce) |
-| Revision B slice ECO | at most 300 cells added or moved | 256 added, 0 moved, routed with no violation on revision A's rebuilt signed-off layout, two new clip cells in the fast flavour, setup 0.0 ps and hold +6.7 ps in the stage's view (before the rebuild: eco-revb-11, the same counts) | eco-revb-12 (eco-revb-11) | 8e381da (ad906d0) |
-| Sign-off, revision B slice | SIGNOFF PASS | **SIGNOFF PASS** on the rebuilt layout, 29 checks passing (frozen, equivalence against the patched RTL, the ECO goal 256 of 300, setup +9.8 ps, hold +6.8 ps, electrical, DRC, LVS, clocks, power 33.964 mW among them); on the layout before the rebuild it had passed too (signoff-revb-slice-4) | signoff-revb-slice-5 (signoff-revb-slice-4) | 8e381da (ad906d0) |
-| Revision B top ECO | at most 30 cells | 2 added, 1 removed, 0 moved, routed with no violation on revision A's layout of final-top-5, fill check passes; not signed off (the first run routed too but left the removed cell's sites open) | eco-revb-top-3 (eco-revb-top-2) | 7cf722d |
+| Cells, slice | about 22,000 (limit 44,000, 1.5 times for synthesis) | 71,859 after synthesis (size check passes), 84,782 in the final layout | signoff-slice-13, final-slice-11 | 8587d52 |
+| Cells, top logic | about 15,000 (limit 30,000) | 61,174 after placement with the 32 lock-up latches, 64,823 after global route, 67,098 after the closure stage (44,992 after synthesis before the rebuild) | place-top-18, grt-top-21, fix-top-7 (place-top-17) | f4c235a (b073b67) |
+| Slice utilization | 52% | 52.21% in the final layout (52.51% before the rebuild) | checks-slice-8 (checks-slice-7) | 8587d52 (d587bc8) |
+| Slice routing | no overflow, no violation | no overflow; no violation after detailed route and after the clean stage (the closure stage's own reroute left 1,623); sign-off's routing and DRC checks pass | grt-slice-14, route-slice-10, fix-slice-16, clean-slice-3, signoff-slice-13 | 8587d52 |
+| Slice setup and hold, SS and FF | no negative slack | setup +4.6 ps, hold +7.7 ps, slew met at every corner; SRAM inputs setup +116.9 ps (SS) and hold +26.1 ps (FF) against check times of 55.0 ps; global route 0.0 ps, detailed route -39.5 ps, closure stage 0.0 ps | signoff-slice-13, checks-slice-8, grt-slice-14, route-slice-10, fix-slice-16 | 8587d52 |
+| Sign-off, slice | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks passing (slack, electrical, RTL check, equivalence, DRC, LVS, routing, clocks, power 33.979 mW, gatesim, bench, mutants and the die-area goal among them); a run of the electrical check alone on clean-slice-2 had failed on 3 slew pins | signoff-slice-13 (elec-probe-1) | 8587d52 |
+| Top clock tree | balanced against the slices' registers; lock-up latches within 5% of the period of the registers' mean (port skew) | tree estimate on the slice's global-route views: port registers within 10.1 ps (SS) and 6.2 ps (FF) of the mean; after the closure stage's trim on the final views the latches' branches stand within -7.3 to +8.8 ps (SS) in the stage's view; not judged by sign-off on the rebuilt top | cts-top-16, fix-top-7 | f4c235a |
+| Top setup and hold | no negative slack | global route -8.3 ps, hold +0.9 ps at FF; detailed route -110.6 ps (TNS -8.29 ns), hold -6.7 ps; closure stage (3,741 flavour swaps, 2,275 delay cells, 17 latch buffers) -11.7 ps and +3.8 ps in its view, 15 slew pins; the clean stage stopped on a router crash | grt-top-21, route-top-10, fix-top-7, clean-top-1 | f4c235a |
+| Sign-off, top | SIGNOFF PASS | not signed off; no sign-off run on the rebuilt top. Before the rebuild (RTL without the reset mend, SRAM checks without the derate): SIGNOFF OPEN, 28 checks passing, open on slack alone (-12.4 ps) | (signoff-top-7) | (ec0a31c) |
+| Revision B slice ECO | at most 300 cells added or moved | on the rebuilt slice: 256 added, 0 moved, killed in its reroute for lack of memory; before the rebuild 256 added, 0 moved, routed with no violation | eco-revb-13 (eco-revb-12) | 8587d52 (8e381da) |
+| Sign-off, revision B slice | SIGNOFF PASS | no run on the rebuilt layout; before the rebuild SIGNOFF PASS, 29 checks | (signoff-revb-slice-5) | (8e381da) |
+| Revision B top ECO | at most 30 cells | not run on the rebuilt top; before the rebuild 2 added, 1 removed, 0 moved, routed with no violation | (eco-revb-top-3) | (7cf722d) |
 | CI time | 20 min | 1,040 s in a fresh clone with an empty HOME, beside the top's detailed route on 10 threads; 6 passed, 0 failed (978 s at 5814893) | ci-fresh-6, ci-fresh-5 | d571581, 5814893 |
 
 ## Closed and open
@@ -84,13 +91,19 @@ Closed, with the runs that show it:
   reorder bank, synthesis gives 64,290 cells, buffers and ties aside,
   against 66,000, and the size, RTL and equivalence checks pass on the
   final netlist (slice_size.rst, signoff-slice-4).
-- The slice is signed off: SIGNOFF PASS with 28 checks passing, setup
-  +10.0 ps, hold +6.9 ps, no slew pin, power 34.155 mW (signoff-slice-12 on
-  final-slice-10). It is built from committed files by `make`. This
-  machine's rebuild did not repeat the earlier stage figures (cts-slice-11
-  -3.0 ps against -1.1 ps, route-slice-9 -44.3 ps against -57.4 ps; cause
-  not traced), and the closure stage now buffers a slew driver that has no
-  larger size (top_lockup.rst).
+- A core reset that one clock edge samples low is a full reset: the
+  reorder bank's stage c closes, lane ownership and last token are reset in
+  both RTLs, the testbench's `short_reset` and the reset check from random
+  state fail before the mend and pass after it (reset_rebuild.rst,
+  reset-check-1, reset-check-2).
+- The SRAM's 10% derate reaches its setup and hold checks (55 ps, and
+  55 + 8 ps of hold), and the bank inputs meet them with +116.9 ps of setup
+  and +26.1 ps of hold (checks-slice-8).
+- The slice is signed off on the mended RTL: SIGNOFF PASS with 28 checks
+  passing, setup +4.6 ps, hold +7.7 ps, no slew pin, power 33.979 mW
+  (signoff-slice-13 on final-slice-11). It is built from committed files by
+  `make`; the clean stage routes the closure stage's violations again in a
+  session of its own and sizes a slew driver that has no faster flavour.
 - The top's lock-up latches are in the RTL (`rdm_lockup`), the stitcher
   keeps them and the scan check requires one ahead of each slice. The
   clock-tree stage balances them at their opening edge (the fall), the
@@ -104,10 +117,6 @@ Closed, with the runs that show it:
   drivers and the credit registers on the late status clock; the top's
   global route on the final slice views reads -54.3 ps, against -161.3 ps
   before (top_trunk.rst, grt-top-11).
-- Revision B's slice is signed off on revision A's rebuilt layout: the ECO
-  adds 256 cells, moves none, gives the new clip cells near a setup miss
-  the fast flavour, and passes 29 checks with frozen, equivalence and the
-  ECO goal among them (eco-revb-12, signoff-revb-slice-5).
 - Top mutant 101 is killed by 1,024 rejected blocks; CI runs its jobs side
   by side and fails on a failed package install.
 - The top's surviving mutants 93, 105 and 27 are proved equivalent by
@@ -116,26 +125,29 @@ Closed, with the runs that show it:
 
 Open, with figures in [signoff/pending](signoff/pending):
 
-- The top is not signed off. Its port skew miss of signoff-top-5 had
-  three causes (top_port_skew.rst): the latches were balanced at the wrong
-  edge, the routed spine was unevenly coupled, and the routed spine came
-  out faster than its estimate. The rebuilt top (cts-top-15 to final-top-5)
-  fixes the first two in the clock-tree stage and the third by a trim in
-  the closure stage. Its whole run signoff-top-7 gives SIGNOFF OPEN with 28
-  checks passing, clocks and electrical among them, and is open on slack
-  alone (signoff-top-6 had ended without a verdict). Setup misses
-  by 12.4 ps on 11 descriptor-queue entries behind the hold cells of
-  `desc_valid`. The top's func SDC and sign-off configuration now give
-  `scan_in[31:0]` 20% of the period, which makes the next `make` build
-  the top again from its floorplan.
-- The slice's utilization is 52.51% against 52% (checks-slice-7). The
+- The top is not signed off. It was built again from its floorplan on the
+  mended RTL (place-top-18 to fix-top-7). The closure stage reads -11.7 ps
+  of setup, +3.8 ps of hold and 15 slew pins in its own view, and the clean
+  stage after it stopped with a segmentation fault in the detailed route of
+  a sized slew driver's two nets (clean-top-1, net `dec_req_col[2]`), so
+  there is no final top layout and no sign-off run on the mended RTL. The
+  cause of the crash was not traced. The last whole run (signoff-top-7,
+  before the rebuild) was open on slack alone.
+- The slice's utilization is 52.21% against 52% (checks-slice-8). The
   layout keeps about 7,560 buffers of synthesis. Removed ahead of
   placement, placement's repair put 8,493 back (rmbuf-slice-1), so the
   flow was not changed.
-- Revision B: the top's ECO now completes (eco-revb-top-3), but revision
-  B's top has no sign-off run and no views, and `make views` stops in its
-  manifest unless `MANIFEST_REVISIONS=A`.
-- Flat timing (flat-timing-5, on fix-top-6 with fix-slice-15) fails func
+- Revision B is not redone on the rebuilt layouts: the slice's ECO
+  (eco-revb-13) was killed for lack of memory, and the top's ECO, both
+  revision B sign-off runs and the views of revision B were not run. On the
+  layouts before the rebuild the slice's ECO was signed off
+  (signoff-revb-slice-5) and the top's ECO completed (eco-revb-top-3).
+- The slice's mutant check passes with two survivors without a killing
+  test: 6 (`rdm_bank_arbiter.sv` line 70) and 13 (`rdm_reorder.sv` line
+  307) (signoff-slice-13); they were not analysed.
+- Flat timing and the project's other layout checks (`make checks`) have
+  not run on the rebuilt layouts, since the top has no final layout. On the
+  layouts before the rebuild flat timing (flat-timing-5, on fix-top-6 with fix-slice-15) failed func
   slow by 10.9 ps between registers (hold +22.0 ps) and func fast on hold
   by 2.1 ps across the slice boundary; func typical and shift were not run
   on these layouts. The IR sum, the scan flush through all 37 chains and
@@ -199,8 +211,8 @@ outside apt.
 the ECO stage on revision A's final databases), writes the hand-off views
 with their manifest, runs the sign-off command on the four configurations
 and then the project's own checks; it takes hours and runs outside CI. Its
-defaults are the settings of the runs above: the slice takes fill and GDS
-from the closure stage on its routed database, the top's clock tree and routes
+defaults are the settings of the runs above: both levels take fill and GDS
+from the clean stage after the closure stage, the top's clock tree and routes
 are built on the views of the slice's global route and its closure stage,
 fill and views read the final slice's views (`SLICE_VIEWS_FROM=final` gives
 every stage the final views), and the top's global route repairs hold only. Stages follow the
