@@ -138,8 +138,11 @@ two nets stopped with a segmentation fault:
    Error: checkConnectivity break, net dec_req_col[2]
    Segmentation fault
 
-No final layout of the top exists on the mended RTL, and the top had no
-sign-off run. The cause of the crash was not traced. The last whole run of
+The cause of the crash was not traced. The clean stage now keeps the size
+of a driver on a port's net, and clean-top-2 ended at 0.0 ps of setup and
++3.8 ps of hold in its view with no violation, leaving the 15 slew pins at
+``wire4196``'s loads. final-top-6 holds the top's final layout and GDS. No
+whole sign-off run was made on it. The last whole run of
 the top, signoff-top-7, was on the layout before the mend and the SDC change.
 
 Revision B
@@ -149,8 +152,10 @@ Revision B's patches apply to the mended RTL, and the trace comparison of
 both revisions passes (ci-trace-1). The slice's ECO on final-slice-11
 (eco-revb-13) placed its 256 cells with none moved and was killed in its
 reroute when the machine ran out of memory beside signoff-slice-13 and
-fix-top-7. It was started again at the end of the session (eco-revb-14).
-Neither revision B level had a sign-off run on the rebuilt layouts.
+fix-top-7. Run again alone (eco-revb-14), it added 256 cells, moved none,
+routed 1,335 nets with no violation and reads -1.2 ps of setup in its own
+view. Neither revision B level had a sign-off run on the rebuilt layouts,
+and the top's ECO was not run.
 
 Runs
 ====

@@ -20,11 +20,11 @@ and the integration notes).
 The slice `rdm_slice` is signed off: `signoff` gives SIGNOFF PASS on
 revision A's final layout, rebuilt from the RTL with the one-edge reset mend
 and with the SRAM's check derate (signoff-slice-13, at 8587d52). Revision B's
-slice has not been patched into that layout yet (eco-revb-13 was killed for
-lack of memory), so it is not signed off on it. The top `icefield_rdm` is
-**not signed off** in either revision: its rebuild reached the closure stage
-(fix-top-7, -11.7 ps in the flow's view) and the clean stage stopped on a
-router crash, so it has no final layout on the mended RTL. Release 1.0 has
+slice is patched into that layout (eco-revb-14: 256 cells added, none
+moved) but has had no sign-off run on it. The top `icefield_rdm` is
+**not signed off** in either revision: its rebuild reached a final layout
+(final-top-6, 0.0 ps of setup in the flow's view after the clean stage) with
+15 pins over the slew limit, and it had no whole sign-off run. Release 1.0 has
 not been made; the open items are listed below and in
 [signoff/pending](signoff/pending).
 Every figure names the run that made it (records in [runs/](runs/runs.rst))
@@ -67,9 +67,9 @@ fix-top-7).
 | Slice setup and hold, SS and FF | no negative slack | setup +4.6 ps, hold +7.7 ps, slew met at every corner; SRAM inputs setup +116.9 ps (SS) and hold +26.1 ps (FF) against check times of 55.0 ps; global route 0.0 ps, detailed route -39.5 ps, closure stage 0.0 ps | signoff-slice-13, checks-slice-8, grt-slice-14, route-slice-10, fix-slice-16 | 8587d52 |
 | Sign-off, slice | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks passing (slack, electrical, RTL check, equivalence, DRC, LVS, routing, clocks, power 33.979 mW, gatesim, bench, mutants and the die-area goal among them); a run of the electrical check alone on clean-slice-2 had failed on 3 slew pins | signoff-slice-13 (elec-probe-1) | 8587d52 |
 | Top clock tree | balanced against the slices' registers; lock-up latches within 5% of the period of the registers' mean (port skew) | tree estimate on the slice's global-route views: port registers within 10.1 ps (SS) and 6.2 ps (FF) of the mean; after the closure stage's trim on the final views the latches' branches stand within -7.3 to +8.8 ps (SS) in the stage's view; not judged by sign-off on the rebuilt top | cts-top-16, fix-top-7 | f4c235a |
-| Top setup and hold | no negative slack | global route -8.3 ps, hold +0.9 ps at FF; detailed route -110.6 ps (TNS -8.29 ns), hold -6.7 ps; closure stage (3,741 flavour swaps, 2,275 delay cells, 17 latch buffers) -11.7 ps and +3.8 ps in its view, 15 slew pins; the clean stage stopped on a router crash | grt-top-21, route-top-10, fix-top-7, clean-top-1 | f4c235a |
+| Top setup and hold | no negative slack | global route -8.3 ps, hold +0.9 ps at FF; detailed route -110.6 ps (TNS -8.29 ns), hold -6.7 ps; closure stage (3,741 flavour swaps, 2,275 delay cells, 17 latch buffers) -11.7 ps and +3.8 ps in its view, clean stage 0.0 ps after 50 swaps; 15 slew pins left | grt-top-21, route-top-10, fix-top-7, clean-top-2 | f4c235a, 088105e |
 | Sign-off, top | SIGNOFF PASS | not signed off; no sign-off run on the rebuilt top. Before the rebuild (RTL without the reset mend, SRAM checks without the derate): SIGNOFF OPEN, 28 checks passing, open on slack alone (-12.4 ps) | (signoff-top-7) | (ec0a31c) |
-| Revision B slice ECO | at most 300 cells added or moved | on the rebuilt slice: 256 added, 0 moved, killed in its reroute for lack of memory; before the rebuild 256 added, 0 moved, routed with no violation | eco-revb-13 (eco-revb-12) | 8587d52 (8e381da) |
+| Revision B slice ECO | at most 300 cells added or moved | on the rebuilt slice: 256 added, 0 moved, 1,335 nets routed with no violation, fill check passes, setup -1.2 ps in the stage's view (a first run was killed for lack of memory) | eco-revb-14 (eco-revb-13) | 088105e |
 | Sign-off, revision B slice | SIGNOFF PASS | no run on the rebuilt layout; before the rebuild SIGNOFF PASS, 29 checks | (signoff-revb-slice-5) | (8e381da) |
 | Revision B top ECO | at most 30 cells | not run on the rebuilt top; before the rebuild 2 added, 1 removed, 0 moved, routed with no violation | (eco-revb-top-3) | (7cf722d) |
 | CI time | 20 min | 1,040 s in a fresh clone with an empty HOME, beside the top's detailed route on 10 threads; 6 passed, 0 failed (978 s at 5814893) | ci-fresh-6, ci-fresh-5 | d571581, 5814893 |
@@ -126,27 +126,29 @@ Closed, with the runs that show it:
 Open, with figures in [signoff/pending](signoff/pending):
 
 - The top is not signed off. It was built again from its floorplan on the
-  mended RTL (place-top-18 to fix-top-7). The closure stage reads -11.7 ps
-  of setup, +3.8 ps of hold and 15 slew pins in its own view, and the clean
-  stage after it stopped with a segmentation fault in the detailed route of
-  a sized slew driver's two nets (clean-top-1, net `dec_req_col[2]`), so
-  there is no final top layout and no sign-off run on the mended RTL. The
-  cause of the crash was not traced. The last whole run (signoff-top-7,
-  before the rebuild) was open on slack alone.
+  mended RTL (place-top-18 to final-top-6). The closure stage reads
+  -11.7 ps of setup and +3.8 ps of hold, and the clean stage 0.0 ps after
+  50 flavour swaps, both in the flow's own view; 15 pins at the loads of
+  `wire4196` (on the net of port `dec_req_col[2]`) stay over the slew
+  limit, because sizing that driver and routing its nets again crashed the
+  router (clean-top-1, cause not traced). No whole sign-off run was made on
+  the rebuilt top; the last (signoff-top-7, before the rebuild) was open on
+  slack alone.
 - The slice's utilization is 52.21% against 52% (checks-slice-8). The
   layout keeps about 7,560 buffers of synthesis. Removed ahead of
   placement, placement's repair put 8,493 back (rmbuf-slice-1), so the
   flow was not changed.
-- Revision B is not redone on the rebuilt layouts: the slice's ECO
-  (eco-revb-13) was killed for lack of memory, and the top's ECO, both
-  revision B sign-off runs and the views of revision B were not run. On the
+- Revision B is only partly redone on the rebuilt layouts: the slice's
+  ECO completes (eco-revb-14: 256 added, 0 moved, no violation, -1.2 ps in
+  its own view), but the top's ECO, both revision B sign-off runs and the
+  views of revision B were not run. On the
   layouts before the rebuild the slice's ECO was signed off
   (signoff-revb-slice-5) and the top's ECO completed (eco-revb-top-3).
 - The slice's mutant check passes with two survivors without a killing
   test: 6 (`rdm_bank_arbiter.sv` line 70) and 13 (`rdm_reorder.sv` line
   307) (signoff-slice-13); they were not analysed.
 - Flat timing and the project's other layout checks (`make checks`) have
-  not run on the rebuilt layouts, since the top has no final layout. On the
+  not run on the rebuilt layouts. On the
   layouts before the rebuild flat timing (flat-timing-5, on fix-top-6 with fix-slice-15) failed func
   slow by 10.9 ps between registers (hold +22.0 ps) and func fast on hold
   by 2.1 ps across the slice boundary; func typical and shift were not run
