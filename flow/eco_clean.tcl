@@ -203,16 +203,11 @@ foreach line [split $slew_text "\n"] {
   }
   set inst [$driver getInst]
   set before [[$inst getMaster] getName]
-  # a port's net routed again stopped the router (clean-top-1, net
-  # dec_req_col[2], segmentation fault), so a cell on a port's net keeps its size
-  set on_port 0
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getBTerms]]} {
-      set on_port 1
-    }
-  }
-  if {$on_port} {
-    puts "clean: slew at the loads of [$inst getName] ($before) left, on a port's net"
+  # at the top, the reroute after such a sizing stopped the router with a
+  # segmentation fault (clean-top-1, cause not traced), so the top's
+  # drivers keep their size
+  if {$::env(KIND) eq "top"} {
+    puts "clean: slew at the loads of [$inst getName] ($before) left, no sizing at the top"
     continue
   }
   set larger [larger_size [$inst getMaster]]

@@ -138,11 +138,25 @@ two nets stopped with a segmentation fault:
    Error: checkConnectivity break, net dec_req_col[2]
    Segmentation fault
 
-The cause of the crash was not traced. The clean stage now keeps the size
-of a driver on a port's net, and clean-top-2 ended at 0.0 ps of setup and
+The cause of the crash was not traced. clean-top-2 ran with a guard that
+was meant to keep drivers on a port's net at their size; since every cell's
+supply pin is on a port's net, it kept every driver's size. The committed
+stage states that effect plainly (no sizing at the top) and was not run
+again. clean-top-2 ended at 0.0 ps of setup and
 +3.8 ps of hold in its view with no violation, leaving the 15 slew pins at
 ``wire4196``'s loads. final-top-6 holds the top's final layout and GDS. No
-whole sign-off run was made on it. The last whole run of
+whole sign-off run was made on it. A run of sign-off's electrical, slack
+and clocks checks alone (timing-top-1) read:
+
+.. code-block:: text
+
+   func SS setup +9.2 ps, func FF hold +3.8 ps, shift SS setup +704.1 ps
+   fail slew/func/SS: 8 pins over; worst u_lane_tags/u_setup/setup_position[100]$_DFFE_PP_/SE 0.3341 ns (at most 0.32)
+   fail slew/func/FF: 15 pins over; worst ... 0.3534 ns (at most 0.32)
+   fail pending/*: nothing fails under the pending row icefield_rdm:slack: remove the row
+
+so slack is met at sign-off and the row was removed. The slew pins are the
+loads of ``wire4196`` (BUFx16f, 40 loads), which the clean stage left. The last whole run of
 the top, signoff-top-7, was on the layout before the mend and the SDC change.
 
 Revision B
