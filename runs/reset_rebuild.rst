@@ -155,7 +155,8 @@ and clocks checks alone (timing-top-1) read:
    fail slew/func/FF: 15 pins over; worst ... 0.3534 ns (at most 0.32)
    fail pending/*: nothing fails under the pending row icefield_rdm:slack: remove the row
 
-so slack is met at sign-off and the row was removed. The slew pins are the
+so slack is met at sign-off and the row was removed. The clocks check,
+port skew at the lock-up latches among its 16 items, passes. The slew pins are the
 loads of ``wire4196`` (BUFx16f, 40 loads), which the clean stage left. The last whole run of
 the top, signoff-top-7, was on the layout before the mend and the SDC change.
 

@@ -66,7 +66,7 @@ fix-top-7).
 | Slice routing | no overflow, no violation | no overflow; no violation after detailed route and after the clean stage (the closure stage's own reroute left 1,623); sign-off's routing and DRC checks pass | grt-slice-14, route-slice-10, fix-slice-16, clean-slice-3, signoff-slice-13 | 8587d52 |
 | Slice setup and hold, SS and FF | no negative slack | setup +4.6 ps, hold +7.7 ps, slew met at every corner; SRAM inputs setup +116.9 ps (SS) and hold +26.1 ps (FF) against check times of 55.0 ps; global route 0.0 ps, detailed route -39.5 ps, closure stage 0.0 ps | signoff-slice-13, checks-slice-8, grt-slice-14, route-slice-10, fix-slice-16 | 8587d52 |
 | Sign-off, slice | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks passing (slack, electrical, RTL check, equivalence, DRC, LVS, routing, clocks, power 33.979 mW, gatesim, bench, mutants and the die-area goal among them); a run of the electrical check alone on clean-slice-2 had failed on 3 slew pins | signoff-slice-13 (elec-probe-1) | 8587d52 |
-| Top clock tree | balanced against the slices' registers; lock-up latches within 5% of the period of the registers' mean (port skew) | tree estimate on the slice's global-route views: port registers within 10.1 ps (SS) and 6.2 ps (FF) of the mean; after the closure stage's trim on the final views the latches' branches stand within -7.3 to +8.8 ps (SS) in the stage's view; not judged by sign-off on the rebuilt top | cts-top-16, fix-top-7 | f4c235a |
+| Top clock tree | balanced against the slices' registers; lock-up latches within 5% of the period of the registers' mean (port skew) | tree estimate on the slice's global-route views: port registers within 10.1 ps (SS) and 6.2 ps (FF) of the mean; after the closure stage's trim on the final views the latches' branches stand within -7.3 to +8.8 ps (SS) in the stage's view; sign-off's clocks check, port skew among its 16 items, passes on the rebuilt top | cts-top-16, fix-top-7, timing-top-1 | f4c235a, 80649cd |
 | Top setup and hold | no negative slack | global route -8.3 ps, hold +0.9 ps at FF; detailed route -110.6 ps (TNS -8.29 ns), hold -6.7 ps; closure stage (3,741 flavour swaps, 2,275 delay cells, 17 latch buffers) -11.7 ps and +3.8 ps in its view, clean stage 0.0 ps after 50 swaps; sign-off's timing: setup +9.2 ps (func SS), hold +3.8 ps (FF), met everywhere | grt-top-21, route-top-10, fix-top-7, clean-top-2, timing-top-1 | f4c235a, 088105e, 80649cd |
 | Sign-off, top | SIGNOFF PASS | not signed off; no whole sign-off run on the rebuilt top. Its electrical, slack and clocks checks alone: slack met, electrical open on 8 slew pins at SS (15 at FF) behind wire4196. Before the rebuild (RTL without the reset mend, SRAM checks without the derate): SIGNOFF OPEN, 28 checks passing, open on slack alone (-12.4 ps) | timing-top-1 (signoff-top-7) | 80649cd (ec0a31c) |
 | Revision B slice ECO | at most 300 cells added or moved | on the rebuilt slice: 256 added, 0 moved, 1,335 nets routed with no violation, fill check passes, setup -1.2 ps in the stage's view (a first run was killed for lack of memory) | eco-revb-14 (eco-revb-13) | 088105e |
@@ -130,7 +130,8 @@ Open, with figures in [signoff/pending](signoff/pending):
   -11.7 ps of setup and +3.8 ps of hold, and the clean stage 0.0 ps after
   50 flavour swaps, both in the flow's own view. A run of sign-off's
   electrical, slack and clocks checks on it (timing-top-1) meets setup
-  (+9.2 ps at func SS) and hold (+3.8 ps at FF) everywhere, and fails slew
+  (+9.2 ps at func SS) and hold (+3.8 ps at FF) everywhere, passes the
+  clocks check with port skew, and fails slew
   on the scan-enable pins behind `wire4196` (8 pins at SS, 15 at FF, up to
   353.4 ps against 320 ps): sizing that driver and routing its nets again
   crashed the router (clean-top-1, cause not traced), so the clean stage
