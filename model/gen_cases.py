@@ -153,6 +153,10 @@ def smallzc():
     # beats with more than eight openings in one slice
     case.add(BG1, 18, 8, 1, 3464, ncb=1155, new=0, half=1)
     case.add(BG1, 384, 8, 0, 24576, ncb=21537, half=0)
+
+    # A run of slice 0 starts at lane 6 and fills lanes 7 to 11 (k0 = 78, the six positions of
+    # local column 2). Lane 11 must take its head from lane 6 across five continuing lanes.
+    case.add(BG2, 6, 1, 1, 16, half=1)
     return case.blocks
 
 

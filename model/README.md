@@ -37,7 +37,7 @@ History lines are grouped by block and then by slice. For a legal block with new
 | `conflict` | 9 | 2930 | every block into half 0, for decoder reads of the half being combined; a block of new data combined while the decoder alternates between the half's two banks, so that every write waits in the write buffer; a last block whose streams meet in every word, so that four packets for one word follow four for a word in the other bank |
 | `aligned` | 2 | 2304 | Qm 8 with E 24576 and Qm 4 with E 12288, Zc 384 |
 | `qm6` | 16 | 2109 | Qm 6 at several E and rv, k0 inside the filler range; one-beat BG1 blocks at Zc 2 whose slots open at distant lanes and close in one part, and a split first beat that moves a stream from lane 2 of one slice to lane 10 of the next; a last part that closes lanes 13 and 14 of slice 0 ahead of the slot held by stream 5, a block whose first close in slice 0 is lane 3 of its second beat, and a BG2 block at Zc 2 in which lane 10 of slice 4 opens and closes slot 4 in one part |
-| `smallzc` | 8 | 2058 | Zc 2, 3 and 4, E above and at multiples of Ncb - F, beats sent as two parts |
+| `smallzc` | 9 | 2059 | Zc 2, 3 and 4, E above and at multiples of Ncb - F, beats sent as two parts; a one-beat block at Zc 6 whose run in slice 0 opens on lane 6 and fills lanes 7 to 11 |
 | `newdata` | 6 | 1292 | combining and new data into one half, a block that wraps into word 0 of column 2 |
 | `illegal` | 11 | 110 | every kind of rejected descriptor, E = 0, between legal blocks |
 | `rejects` | 8 | 11 | one rejected block of every kind, both halves with and without new data; the bench repeats it without a reset until REJECTS reaches 1,024 |
