@@ -337,7 +337,7 @@ $(foreach mode,func shift,$(foreach corner,SS TT FF,$(BUILD)/$(1)/fix_slack_$(mo
 
 $(BUILD)/$(1)/fix.hash: $(foreach mode,func shift,$(foreach corner,SS TT FF,$(BUILD)/$(1)/fix_slack_$(mode)_$(corner).txt)) FORCE
 	@$(STAMP) $$@ $(BUILD)/$(1)/route.odb $(BUILD)/$(1)/route.spef $$(filter %.txt,$$^) flow/eco_fix.tcl scripts/eco_place.tcl \
-	  scripts/eco_m2_pins.tcl $$(wildcard constraints/$(1)*.sdc) flow/settings_$(2).tcl $(BACKEND_TCL) $(7)
+	  scripts/eco_m2_pins.tcl scripts/extract_apart.tcl scripts/extract_spef.tcl $$(wildcard constraints/$(1)*.sdc) flow/settings_$(2).tcl $(BACKEND_TCL) $(7)
 
 $(BUILD)/$(1)/fix.odb: $(BUILD)/$(1)/fix.hash
 	DESIGN=$(1) KIND=$(2) OUT_DIR=$(BUILD)/$(1) SDC_FILE=$(3) SLICE_DIR=$(BUILD)/$(SLICE) THREADS=$(ROUTE_THREADS) \
@@ -346,7 +346,7 @@ $(BUILD)/$(1)/fix.odb: $(BUILD)/$(1)/fix.hash
 # the closure stage's violations routed again in a session of their own
 $(BUILD)/$(1)/clean.hash: $(BUILD)/$(1)/fix.odb FORCE
 	@$(STAMP) $$@ $(BUILD)/$(1)/fix.odb $(BUILD)/$(1)/fix.spef $(BUILD)/$(1)/fix_drc.rpt flow/eco_clean.tcl scripts/eco_place.tcl \
-	  scripts/eco_m2_pins.tcl $$(wildcard constraints/$(1)*.sdc) flow/settings_$(2).tcl $(BACKEND_TCL) $(7)
+	  scripts/eco_m2_pins.tcl scripts/eco_split.tcl scripts/extract_apart.tcl scripts/extract_spef.tcl $$(wildcard constraints/$(1)*.sdc) flow/settings_$(2).tcl $(BACKEND_TCL) $(7)
 
 $(BUILD)/$(1)/clean.odb: $(BUILD)/$(1)/clean.hash
 	DESIGN=$(1) KIND=$(2) OUT_DIR=$(BUILD)/$(1) SDC_FILE=$(3) SLICE_DIR=$(BUILD)/$(SLICE) THREADS=$(ROUTE_THREADS) \

@@ -5,6 +5,8 @@ source flow/libs_backend.tcl
 source flow/stage_report.tcl
 source scripts/eco_m2_pins.tcl
 source scripts/eco_place.tcl
+source scripts/extract_apart.tcl
+source scripts/eco_split.tcl
 set out $::env(OUT_DIR)
 set platform $::env(PLATFORM_DIR)
 set_thread_count $::env(THREADS)
@@ -73,7 +75,7 @@ if {[dict size $nets]} {
 }
 
 write_db $out/clean.odb
-annotate_extracted $out/clean.spef
+annotate_extracted_apart $out/clean.odb $out/clean.spef
 
 # the rerouted wires differ, so slew misses get their driver and setup
 # misses the cells of their worst path one flavour faster, which keeps every
@@ -157,9 +159,7 @@ if {$slew_swapped || $setup_swapped} {
   write_db $out/clean.odb
 }
 
-# a slew driver already in the fastest flavour takes the next larger size of
-# its kind and flavour; it is legalised with every other cell locked, and its
-# nets are routed again
+# the next larger size of a cell's kind and flavour, with the same pins
 proc larger_size {master} {
   set pattern {^(.+)x([0-9p]+f?)_(ASAP7_75t_[A-Z]+)$}
   if {[$master isSequential] || ![regexp $pattern [$master getName] -> base - flavour]} {
@@ -184,30 +184,70 @@ proc larger_size {master} {
   return $best
 }
 
+# the worst slew at a pin over both corners, in the report's unit
+proc worst_pin_slew {pin} {
+  set worst 0.0
+  foreach corner {slow fast} {
+    sta::redirect_string_begin
+    report_slews -corner $corner $pin
+    set text [sta::redirect_string_end]
+    set values [regexp -all -inline {[0-9]+\.[0-9]+} $text]
+    if {![llength $values]} {
+      error "clean: no slew read at [get_full_name $pin]: $text"
+    }
+    set worst [expr {max($worst, [tcl::mathfunc::max {*}$values])}]
+  }
+  return $worst
+}
+
+# a slew driver already in the fastest flavour takes the next larger size of
+# its kind and flavour where its own output is slow; where its output is
+# sharp and the loads' slew comes from the wire, as at the far end of the
+# top's long scan-enable nets (wire4196, 30 ps at its output and 353 ps at
+# its far loads, clean-top-2), the far half of its loads gets a buffer of its
+# own cell. Changed and new cells are legalised with every other cell
+# locked, and their nets are routed again
 sta::redirect_string_begin
 report_check_types -max_slew -violators
 set slew_text [sta::redirect_string_end]
 set sized {}
+set split {}
+set split_slew_share 0.5
 foreach line [split $slew_text "\n"] {
   if {![string match *VIOLATED* $line]} {
     continue
   }
   set pin [get_pins -quiet [lindex $line 0]]
-  if {$pin eq ""} {
+  set limit [lindex $line 1]
+  if {$pin eq "" || ![string is double -strict $limit]} {
     error "clean: slew report line not read: $line"
   }
   set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
   set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || [$net getSigType] eq "CLOCK" || [dict exists $sized [[$driver getInst] getName]]} {
+  if {$driver eq "NULL" || [$net getSigType] eq "CLOCK" || [dict exists $sized [[$driver getInst] getName]]
+      || [dict exists $split [$net getName]]} {
     continue
   }
   set inst [$driver getInst]
   set before [[$inst getMaster] getName]
-  # at the top, the reroute after such a sizing stopped the router with a
-  # segmentation fault (clean-top-1, cause not traced), so the top's
-  # drivers keep their size
-  if {$::env(KIND) eq "top"} {
-    puts "clean: slew at the loads of [$inst getName] ($before) left, no sizing at the top"
+  if {[regexp {^clean_split_} [$inst getName]]} {
+    continue
+  }
+  set driver_slew [worst_pin_slew [get_pins [$inst getName]/[[$driver getMTerm] getName]]]
+  if {$driver_slew < $split_slew_share * $limit && ![llength [$net getBTerms]]} {
+    set index 0
+    while {[$block findInst clean_split_$index] ne "NULL"} {
+      incr index
+    }
+    set buffer [split_far_loads $block $net clean_split_$index 4]
+    if {$buffer eq ""} {
+      puts "clean: slew at the loads of [$inst getName] ($before) left, too few loads to split"
+      continue
+    }
+    $buffer setPlacementStatus PLACED
+    dict set split [$net getName] $buffer
+    puts [format "clean: slew at the loads of %s (%s, %.1f ps at its output), far loads split to %s" \
+      [$inst getName] $before $driver_slew [$buffer getName]]
     continue
   }
   set larger [larger_size [$inst getMaster]]
@@ -219,10 +259,17 @@ foreach line [split $slew_text "\n"] {
   dict set sized [$inst getName] $inst
   puts "clean: slew at the loads of [$inst getName], $before to [$larger getName]"
 }
-if {[dict size $sized]} {
+set changed $sized
+dict for {name buffer} $split {
+  dict set changed [$buffer getName] $buffer
+}
+if {[dict size $split]} {
+  global_connect
+}
+if {[dict size $changed]} {
   set locked {}
   foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $sized [$inst getName]]} {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed [$inst getName]]} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
@@ -235,7 +282,7 @@ if {[dict size $sized]} {
   set size_nets {}
   set boxes {}
   set margin [expr {10 * [$block getDbUnitsPerMicron]}]
-  dict for {name inst} $sized {
+  dict for {name inst} $changed {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && ![$net isSpecial]} {
@@ -252,8 +299,9 @@ if {[dict size $sized]} {
     dict set rerouted $name $net
   }
   write_db $out/clean.odb
-  annotate_extracted $out/clean.spef
+  annotate_extracted_apart $out/clean.odb $out/clean.spef
 }
+puts "clean: [dict size $split] nets split for slew"
 puts "clean: [dict size $sized] slew drivers sized up"
 
 write_stage_timing clean
@@ -261,7 +309,7 @@ report_wns -digits 1
 report_tns -digits 1
 report_worst_slack -min -digits 1
 write_stage_summary clean $start drc $violations nets_rerouted [dict size $rerouted] \
-  cells_swapped [expr {$slew_swapped + $setup_swapped}] cells_resized [dict size $sized] slew_violations [sta::max_slew_violation_count]
+  cells_swapped [expr {$slew_swapped + $setup_swapped}] cells_resized [dict size $sized] cells_added [dict size $split] slew_violations [sta::max_slew_violation_count]
 if {$violations > 0} {
   puts "WARNING: $violations routing violations remain, see $out/clean_drc.rpt"
 }

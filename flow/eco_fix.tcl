@@ -5,6 +5,7 @@ source flow/libs_backend.tcl
 source flow/stage_report.tcl
 source scripts/eco_m2_pins.tcl
 source scripts/eco_place.tcl
+source scripts/extract_apart.tcl
 source flow/route_detours.tcl
 set out $::env(OUT_DIR)
 set platform $::env(PLATFORM_DIR)
@@ -670,7 +671,7 @@ if {$clock_changed} {
 }
 
 write_db $out/fix.odb
-annotate_extracted $out/fix.spef
+annotate_extracted_apart $out/fix.odb $out/fix.spef
 
 # slew after the reroute: a pin over the limit on the extracted wires gets
 # its driver one flavour faster, which keeps the cell's footprint and every
