@@ -594,3 +594,38 @@ Revision A's bench is unchanged by the patches, and bench-6 above is its run.
 Not run: coverage, mutants and gatesim on revision B. No RTL with a broken
 forwarding path was tried against the clip case, and on revision A's RTL the
 run stops on the newdata case before the clip case starts.
+
+Slice survivors 6 and 13
+========================
+
+signoff-slice-13 left two of its 30 mutants alive. The notes of its mutant
+check name them:
+
+.. code-block:: text
+
+   survivor 6: rtl/rdm_bank_arbiter.sv:70: 'pending == 3'(BUFFER_DEPTH + 1) && buffer_retire && write_direct' stuck at 0
+   survivor 13: rtl/rdm_reorder.sv:307: u_reorder.breaks[9] inverted in '(a_earlier[j] | (LANES'(1) << j)) & breaks'
+
+In the mutated netlist, survivor 13 changes only whether lane 6 is the run
+head of lane 11. Lanes 6, 9 and 11 share a stream only at Qm 1, and no block
+of the cases had a Qm 1 run that opens at lane 6 and goes on to lane 11 in
+one slice. A BG2 block with Zc 6 and Qm 1 at the end of the ``smallzc`` case
+does (k0 is 78, so lanes 6 to 11 are slice 0, local column 2, word 0). With
+the mutation applied by hand to a copy of the RTL the bench fails on that
+word (bench-mut13-1):
+
+.. code-block:: text
+
+   ERROR cycle 2510: slice 0 half 1 column 2 word 0: read ...00e7f6ee07e4, expected ...f7e7f6ee07e4 (first lane 5)
+
+Survivor 6 acts only when four entries are pending, and a read is granted
+only with room, so ``pending`` never exceeds three. The proof m93_pending shows
+that limit with every input free, and the arbiter miter with the mutant is
+proved under it (m6_miter); without the limit the miter fails
+(m6_miter_free). Both verdicts came out as expected in proofs-m6-1. The
+proof rests on m93_pending, which starts from an all-zero state with reset as
+a free input.
+
+Not run: the sign-off mutant check with the new case. Mid-beat Qm 1 runs
+that open at lanes other than 6 are still thinly covered, so a similar
+head-select mutant may survive.

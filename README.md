@@ -47,7 +47,9 @@ port budgets, ee6b0b4 to d587bc8 the closure stage's drive buffer and
 latch hold room and the slice bench list, and 9b28008 to 8587d52 the reset
 mend, the SRAM check derate, the clean stage and the top's tree on the
 slice's global-route views (the slice of signoff-slice-13 and the top up to
-fix-top-7).
+fix-top-7), and 2c92e9c the closure and clean stages' extraction in a
+session of their own and the clean stage's load split (the top from
+fix-top-8).
 
 | Target | Specification | Measured | Run | Commit |
 | --- | --- | --- | --- | --- |
@@ -122,6 +124,20 @@ Closed, with the runs that show it:
 - The top's surviving mutants 93, 105 and 27 are proved equivalent by
   proofs of their modules, 105 and 27 under the top's part rule
   (function_checks.rst, proofs-m27-1).
+- The slice's survivors of signoff-slice-13: 13 (`rdm_reorder.sv` line
+  307, a head select for Qm 1 runs that open mid-beat) is killed by a
+  block added to the `smallzc` case (the bench fails on the mutant and
+  passes on the RTL), and 6 (`rdm_bank_arbiter.sv` line 70, room at four
+  pending entries) is proved equivalent under the pending limit, with the
+  proof failing as it must once the limit is dropped (`tests/proofs/run.sh`,
+  10 of 10 verdicts as expected, proofs-m6-1, bench-mut13-1). The sign-off
+  mutant check has not been run again with the new case.
+- Extraction no longer rewrites a stage's routing: `extract_parasitics`
+  encodes every wire anew and drops the router's patches, and the top's
+  closure stage had written its layout after it, which left 55,813 rule
+  violations in the top's final layout (routing-top-1). The closure and
+  clean stages now extract in a session of their own (top_extraction.rst,
+  drc-probe-1, fix-top-8).
 
 Open, with figures in [signoff/pending](signoff/pending):
 
@@ -148,9 +164,12 @@ Open, with figures in [signoff/pending](signoff/pending):
   views of revision B were not run. On the
   layouts before the rebuild the slice's ECO was signed off
   (signoff-revb-slice-5) and the top's ECO completed (eco-revb-top-3).
-- The slice's mutant check passes with two survivors without a killing
-  test: 6 (`rdm_bank_arbiter.sv` line 70) and 13 (`rdm_reorder.sv` line
-  307) (signoff-slice-13); they were not analysed.
+- `make` at this commit does not rebuild the slice that was signed off.
+  The closure stage writes the same database as before (fix-slice-17), but
+  the clean stage with its extraction in a session of its own wrote a
+  different one (clean-slice-5), so its final layout (final-slice-12) was
+  set aside unsigned and the top was built on final-slice-11, which
+  signoff-slice-13 passed with the files of 8587d52.
 - Flat timing and the project's other layout checks (`make checks`) have
   not run on the rebuilt layouts. On the
   layouts before the rebuild flat timing (flat-timing-5, on fix-top-6 with fix-slice-15) failed func
