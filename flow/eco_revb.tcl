@@ -5,6 +5,7 @@ source flow/libs_backend.tcl
 source flow/stage_report.tcl
 source scripts/eco_m2_pins.tcl
 source scripts/eco_place.tcl
+source scripts/extract_apart.tcl
 set out $::env(OUT_DIR)
 set platform $::env(PLATFORM_DIR)
 set_thread_count $::env(THREADS)
@@ -363,7 +364,46 @@ write_verilog -remove_cells $fill_cells $out/6_final.v
 write_verilog -include_pwr_gnd $out/6_final_pg.v
 write_sdc $out/6_final.sdc
 
-annotate_extracted $out/6_final.spef
+annotate_extracted_apart $out/6_final.odb $out/6_final.spef
+
+# setup misses on the routed patch: the path's cells one flavour faster,
+# which keeps every footprint and wire, so the extraction stands. The
+# slice's patch left one endpoint at -1.2 ps through new cells in R
+# (signoff-revb-slice-6)
+set revb_setup_margin 3.0
+set path_swapped 0
+set seen {}
+foreach path_end [sta::find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+    -slack_max $revb_setup_margin -scenes slow] {
+  foreach path_pin [lrange [[$path_end path] pins] 1 end] {
+    set inst [$path_pin instance]
+    if {$inst eq "NULL" || [$path_pin is_top_level_port]} {
+      continue
+    }
+    set db_inst [sta::sta_to_db_inst $inst]
+    set master [$db_inst getMaster]
+    if {[$master isBlock] || [$master isSequential] || [regexp {^(SDF|DFF|ICG|DLL|DHL)} [$master getName]]
+        || [dict exists $seen [$db_inst getName]]} {
+      continue
+    }
+    dict set seen [$db_inst getName] 1
+    if {![regexp {^(.*)_(L|R)$} [$master getName] -> base flavour]} {
+      continue
+    }
+    set twin [$db findMaster ${base}_[dict get {R L L SL} $flavour]]
+    if {$twin ne "NULL" && [$twin getWidth] == [$master getWidth]} {
+      $db_inst swapMaster $twin
+      incr path_swapped
+    }
+  }
+}
+puts "eco: $path_swapped cells on paths under $revb_setup_margin ps one flavour faster"
+if {$path_swapped} {
+  write_db $out/6_final.odb
+  write_def $out/6_final.def
+  write_verilog -remove_cells $fill_cells $out/6_final.v
+  write_verilog -include_pwr_gnd $out/6_final_pg.v
+}
 write_stage_timing eco
 report_wns -digits 1
 report_tns -digits 1
