@@ -21,10 +21,12 @@ The slice `rdm_slice` is signed off: `signoff` gives SIGNOFF PASS on
 revision A's final layout, rebuilt from the RTL with the one-edge reset mend
 and with the SRAM's check derate (signoff-slice-13, at 8587d52). Revision B's
 slice is patched into that layout (eco-revb-14: 256 cells added, none
-moved) but has had no sign-off run on it. The top `icefield_rdm` is
-**not signed off** in either revision: its rebuild reached a final layout
-(final-top-6), whose setup and hold meet sign-off's timing and whose slew
-misses on 8 pins at SS (timing-top-1), and it had no whole sign-off run. Release 1.0 has
+moved), and its sign-off run fails on one setup endpoint by 1.2 ps
+(signoff-revb-slice-6). The top `icefield_rdm` is **not signed off** in
+either revision: its rebuilt final layout (final-top-7, after the
+extraction fix of 2c92e9c) has no slew pin and 0.0 ps and +3.8 ps in the
+flow's view, and its whole sign-off run (signoff-top-8) had not ended when
+this was written. Release 1.0 has
 not been made; the open items are listed below and in
 [signoff/pending](signoff/pending).
 Every figure names the run that made it (records in [runs/](runs/runs.rst))
@@ -69,10 +71,10 @@ fix-top-8).
 | Slice setup and hold, SS and FF | no negative slack | setup +4.6 ps, hold +7.7 ps, slew met at every corner; SRAM inputs setup +116.9 ps (SS) and hold +26.1 ps (FF) against check times of 55.0 ps; global route 0.0 ps, detailed route -39.5 ps, closure stage 0.0 ps | signoff-slice-13, checks-slice-8, grt-slice-14, route-slice-10, fix-slice-16 | 8587d52 |
 | Sign-off, slice | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks passing (slack, electrical, RTL check, equivalence, DRC, LVS, routing, clocks, power 33.979 mW, gatesim, bench, mutants and the die-area goal among them); a run of the electrical check alone on clean-slice-2 had failed on 3 slew pins | signoff-slice-13 (elec-probe-1) | 8587d52 |
 | Top clock tree | balanced against the slices' registers; lock-up latches within 5% of the period of the registers' mean (port skew) | tree estimate on the slice's global-route views: port registers within 10.1 ps (SS) and 6.2 ps (FF) of the mean; after the closure stage's trim on the final views the latches' branches stand within -7.3 to +8.8 ps (SS) in the stage's view; sign-off's clocks check, port skew among its 16 items, passes on the rebuilt top | cts-top-16, fix-top-7, timing-top-1 | f4c235a, 80649cd |
-| Top setup and hold | no negative slack | global route -8.3 ps, hold +0.9 ps at FF; detailed route -110.6 ps (TNS -8.29 ns), hold -6.7 ps; closure stage (3,741 flavour swaps, 2,275 delay cells, 17 latch buffers) -11.7 ps and +3.8 ps in its view, clean stage 0.0 ps after 50 swaps; sign-off's timing: setup +9.2 ps (func SS), hold +3.8 ps (FF), met everywhere | grt-top-21, route-top-10, fix-top-7, clean-top-2, timing-top-1 | f4c235a, 088105e, 80649cd |
-| Sign-off, top | SIGNOFF PASS | not signed off; no whole sign-off run on the rebuilt top. Its electrical, slack and clocks checks alone: slack met, electrical open on 8 slew pins at SS (15 at FF) behind wire4196. Before the rebuild (RTL without the reset mend, SRAM checks without the derate): SIGNOFF OPEN, 28 checks passing, open on slack alone (-12.4 ps) | timing-top-1 (signoff-top-7) | 80649cd (ec0a31c) |
+| Top setup and hold | no negative slack | global route -8.3 ps, hold +0.9 ps at FF; detailed route -110.6 ps (TNS -8.29 ns), hold -6.7 ps; closure stage (3,741 flavour swaps, 2,275 delay cells, 17 latch buffers) -11.7 ps and +3.8 ps in its view, clean stage 0.0 ps after 50 swaps and one load split, no slew pin; sign-off's timing on the earlier final-top-6: setup +9.2 ps (func SS), hold +3.8 ps (FF) | grt-top-21, route-top-10, fix-top-8, clean-top-4, timing-top-1 | f4c235a, 2c92e9c, 80649cd |
+| Sign-off, top | SIGNOFF PASS | not signed off. final-top-6 failed sign-off's routing check with 55,813 rule violations, the wiring having been re-encoded by extraction (routing-top-1); the run on final-top-7 (signoff-top-8) had not ended when this was written. Before the rebuild (RTL without the reset mend, SRAM checks without the derate): SIGNOFF OPEN, 28 checks passing, open on slack alone (-12.4 ps) | routing-top-1, signoff-top-8 (signoff-top-7) | 0519248 (ec0a31c) |
 | Revision B slice ECO | at most 300 cells added or moved | on the rebuilt slice: 256 added, 0 moved, 1,335 nets routed with no violation, fill check passes, setup -1.2 ps in the stage's view (a first run was killed for lack of memory) | eco-revb-14 (eco-revb-13) | 088105e |
-| Sign-off, revision B slice | SIGNOFF PASS | no run on the rebuilt layout; before the rebuild SIGNOFF PASS, 29 checks | (signoff-revb-slice-5) | (8e381da) |
+| Sign-off, revision B slice | SIGNOFF PASS | on eco-revb-14: slack fails on one endpoint at func SS by 1.2 ps (`u_combine/add_follows` to `write_result_west[168]`, through new cells in R); bench, frozen, equivalence, DRC, LVS, power and the rest that had ended pass; before the rebuild SIGNOFF PASS, 29 checks | signoff-revb-slice-6 (signoff-revb-slice-5) | 0519248 (8e381da) |
 | Revision B top ECO | at most 30 cells | not run on the rebuilt top; before the rebuild 2 added, 1 removed, 0 moved, routed with no violation | (eco-revb-top-3) | (7cf722d) |
 | CI time | 20 min | 1,040 s in a fresh clone with an empty HOME, beside the top's detailed route on 10 threads; 6 passed, 0 failed (978 s at 5814893) | ci-fresh-6, ci-fresh-5 | d571581, 5814893 |
 
@@ -142,26 +144,25 @@ Closed, with the runs that show it:
 Open, with figures in [signoff/pending](signoff/pending):
 
 - The top is not signed off. It was built again from its floorplan on the
-  mended RTL (place-top-18 to final-top-6). The closure stage reads
-  -11.7 ps of setup and +3.8 ps of hold, and the clean stage 0.0 ps after
-  50 flavour swaps, both in the flow's own view. A run of sign-off's
-  electrical, slack and clocks checks on it (timing-top-1) meets setup
-  (+9.2 ps at func SS) and hold (+3.8 ps at FF) everywhere, passes the
-  clocks check with port skew, and fails slew
-  on the scan-enable pins behind `wire4196` (8 pins at SS, 15 at FF, up to
-  353.4 ps against 320 ps): sizing that driver and routing its nets again
-  crashed the router (clean-top-1, cause not traced), so the clean stage
-  sizes no driver at the top. No whole sign-off run was made on the rebuilt
-  top; the last (signoff-top-7, before the rebuild) was open on slack
-  alone.
+  mended RTL (place-top-18 to final-top-7). final-top-6 held the closure
+  stage's wiring as re-encoded by extraction and failed sign-off's routing
+  check (routing-top-1); the same wiring had crashed the router in the
+  clean stage (clean-top-1). With extraction in a session of its own the
+  closure stage gives the same figures (fix-top-8, -11.7 ps and +3.8 ps in
+  its view), and the clean stage splits the far loads of `wire4196` and
+  ends with no slew pin, 0.0 ps and +3.8 ps (clean-top-4). The whole
+  sign-off run on final-top-7 (signoff-top-8) had not ended when this was
+  written.
 - The slice's utilization is 52.21% against 52% (checks-slice-8). The
   layout keeps about 7,560 buffers of synthesis. Removed ahead of
   placement, placement's repair put 8,493 back (rmbuf-slice-1), so the
   flow was not changed.
 - Revision B is only partly redone on the rebuilt layouts: the slice's
   ECO completes (eco-revb-14: 256 added, 0 moved, no violation, -1.2 ps in
-  its own view), but the top's ECO, both revision B sign-off runs and the
-  views of revision B were not run. On the
+  its own view) and its sign-off run fails on that endpoint
+  (signoff-revb-slice-6). The ECO now swaps the cells of paths within 3 ps
+  of a miss one flavour faster after routing (d3e565d), which has not run
+  yet. The top's ECO and its sign-off run were not run. On the
   layouts before the rebuild the slice's ECO was signed off
   (signoff-revb-slice-5) and the top's ECO completed (eco-revb-top-3).
 - `make` at this commit does not rebuild the slice that was signed off.
