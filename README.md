@@ -74,7 +74,7 @@ fix-top-8).
 | Top setup and hold | no negative slack | global route -8.3 ps, hold +0.9 ps at FF; detailed route -110.6 ps (TNS -8.29 ns), hold -6.7 ps; closure stage (3,741 flavour swaps, 2,275 delay cells, 17 latch buffers) -11.7 ps and +3.8 ps in its view, clean stage 0.0 ps after 50 swaps and one load split, no slew pin; sign-off's timing on the earlier final-top-6: setup +9.2 ps (func SS), hold +3.8 ps (FF) | grt-top-21, route-top-10, fix-top-8, clean-top-4, timing-top-1 | f4c235a, 2c92e9c, 80649cd |
 | Sign-off, top | SIGNOFF PASS | not signed off. final-top-6 failed sign-off's routing check with 55,813 rule violations, the wiring having been re-encoded by extraction (routing-top-1); the run on final-top-7 (signoff-top-8) had not ended when this was written. Before the rebuild (RTL without the reset mend, SRAM checks without the derate): SIGNOFF OPEN, 28 checks passing, open on slack alone (-12.4 ps) | routing-top-1, signoff-top-8 (signoff-top-7) | 0519248 (ec0a31c) |
 | Revision B slice ECO | at most 300 cells added or moved | on the rebuilt slice: 256 added, 0 moved, 1,335 nets routed with no violation, fill check passes, setup -1.2 ps in the stage's view (a first run was killed for lack of memory) | eco-revb-14 (eco-revb-13) | 088105e |
-| Sign-off, revision B slice | SIGNOFF PASS | on eco-revb-14: slack fails on one endpoint at func SS by 1.2 ps (`u_combine/add_follows` to `write_result_west[168]`, through new cells in R); bench, frozen, equivalence, DRC, LVS, power and the rest that had ended pass; before the rebuild SIGNOFF PASS, 29 checks | signoff-revb-slice-6 (signoff-revb-slice-5) | 0519248 (8e381da) |
+| Sign-off, revision B slice | SIGNOFF PASS | on eco-revb-14: slack fails on one endpoint at func SS by 1.2 ps (`u_combine/add_follows` to `write_result_west[168]`, through new cells in R); the other 28 checks pass, routing, DRC, LVS, frozen and power (33.795 mW) among them; before the rebuild SIGNOFF PASS, 29 checks | signoff-revb-slice-6 (signoff-revb-slice-5) | 0519248 (8e381da) |
 | Revision B top ECO | at most 30 cells | not run on the rebuilt top; before the rebuild 2 added, 1 removed, 0 moved, routed with no violation | (eco-revb-top-3) | (7cf722d) |
 | CI time | 20 min | 1,040 s in a fresh clone with an empty HOME, beside the top's detailed route on 10 threads; 6 passed, 0 failed (978 s at 5814893) | ci-fresh-6, ci-fresh-5 | d571581, 5814893 |
 
