@@ -366,8 +366,8 @@ write_sdc $out/6_final.sdc
 
 annotate_extracted_apart $out/6_final.odb $out/6_final.spef
 
-# setup misses on the routed patch: the path's cells one flavour faster,
-# which keeps every footprint and wire, so the extraction stands. The
+# setup misses on the routed patch: the path's data cells one flavour
+# faster, which keeps every footprint and wire, so the extraction stands. The
 # slice's patch left one endpoint at -1.2 ps through new cells in R
 # (signoff-revb-slice-6)
 set revb_setup_margin 3.0
@@ -387,13 +387,20 @@ foreach path_end [sta::find_timing_paths -path_delay max -group_path_count 1000 
       continue
     }
     dict set seen [$db_inst getName] 1
-    if {![regexp {^(.*)_(L|R)$} [$master getName] -> base flavour]} {
+    set clock_cell 0
+    foreach iterm [$db_inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+        set clock_cell 1
+      }
+    }
+    if {$clock_cell || ![regexp {^(.*)_(L|R)$} [$master getName] -> base flavour]} {
       continue
     }
     set twin [$db findMaster ${base}_[dict get {R L L SL} $flavour]]
     if {$twin ne "NULL" && [$twin getWidth] == [$master getWidth]} {
       $db_inst swapMaster $twin
       incr path_swapped
+      puts "eco: [$db_inst getName] to [$twin getName] on a path at [format %.1f [expr {[$path_end slack] * 1e12}]] ps"
     }
   }
 }
