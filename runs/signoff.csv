@@ -1,18 +1,18 @@
 name,figure,value
 icefield_rdm,bench_gllr_per_s,15.724
-icefield_rdm,cell_area_um2,8136.98
+icefield_rdm,cell_area_um2,8122.98
 icefield_rdm,core_area_um2,340006
 icefield_rdm,die_area_um2,341165
 icefield_rdm,excepted_endpoints,284
 icefield_rdm,exceptions,10
-icefield_rdm,hold_slack_ns,0.001441
+icefield_rdm,hold_slack_ns,0.003766
 icefield_rdm,max_delays_ns,11.0173
 icefield_rdm,period_ns,1.01725
-icefield_rdm,power_mw,293.618
-icefield_rdm,setup_slack_ns,-0.012372
+icefield_rdm,power_mw,292.406
+icefield_rdm,setup_slack_ns,0.009228
 icefield_rdm,synth_cells,44992
 icefield_rdm,timed_endpoints,32052
-icefield_rdm,wire_length_um,1.13446e+06
+icefield_rdm,wire_length_um,1.13348e+06
 rdm_slice,bench_gllr_per_s,15.724
 rdm_slice,cell_area_um2,12495.2
 rdm_slice,core_area_um2,30981
@@ -27,16 +27,16 @@ rdm_slice,synth_cells,71859
 rdm_slice,timed_endpoints,52676
 rdm_slice,wire_length_um,952941
 rdm_slice_revb,bench_gllr_per_s,15.724
-rdm_slice_revb,cell_area_um2,12591.8
+rdm_slice_revb,cell_area_um2,12520.4
 rdm_slice_revb,core_area_um2,30981
 rdm_slice_revb,die_area_um2,31164.6
 rdm_slice_revb,eco_cells_touched,256
 rdm_slice_revb,excepted_endpoints,0
 rdm_slice_revb,exceptions,2
-rdm_slice_revb,hold_slack_ns,0.006839
+rdm_slice_revb,hold_slack_ns,0.007787
 rdm_slice_revb,period_ns,1.01725
-rdm_slice_revb,power_mw,33.964
-rdm_slice_revb,setup_slack_ns,0.009799
+rdm_slice_revb,power_mw,33.7951
+rdm_slice_revb,setup_slack_ns,-0.001224
 rdm_slice_revb,synth_cells,72211
 rdm_slice_revb,timed_endpoints,52676
-rdm_slice_revb,wire_length_um,968309
+rdm_slice_revb,wire_length_um,954426

@@ -22,11 +22,11 @@ revision A's final layout, rebuilt from the RTL with the one-edge reset mend
 and with the SRAM's check derate (signoff-slice-13, at 8587d52). Revision B's
 slice is patched into that layout (eco-revb-14: 256 cells added, none
 moved), and its sign-off run fails on one setup endpoint by 1.2 ps
-(signoff-revb-slice-6). The top `icefield_rdm` is **not signed off** in
-either revision: its rebuilt final layout (final-top-7, after the
-extraction fix of 2c92e9c) has no slew pin and 0.0 ps and +3.8 ps in the
-flow's view, and its whole sign-off run (signoff-top-8) had not ended when
-this was written. Release 1.0 has
+(signoff-revb-slice-6). The top `icefield_rdm` is signed off in revision
+A: `signoff` gives SIGNOFF PASS on its rebuilt final layout (final-top-7,
+after the extraction fix of 2c92e9c), with 29 checks passing, setup
++9.2 ps, hold +3.8 ps and 292.4 mW (signoff-top-8, at 7cc1baa). Revision
+B's top ECO has not run on it. Release 1.0 has
 not been made; the open items are listed below and in
 [signoff/pending](signoff/pending).
 Every figure names the run that made it (records in [runs/](runs/runs.rst))
@@ -72,7 +72,7 @@ fix-top-8).
 | Sign-off, slice | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks passing (slack, electrical, RTL check, equivalence, DRC, LVS, routing, clocks, power 33.979 mW, gatesim, bench, mutants and the die-area goal among them); a run of the electrical check alone on clean-slice-2 had failed on 3 slew pins | signoff-slice-13 (elec-probe-1) | 8587d52 |
 | Top clock tree | balanced against the slices' registers; lock-up latches within 5% of the period of the registers' mean (port skew) | tree estimate on the slice's global-route views: port registers within 10.1 ps (SS) and 6.2 ps (FF) of the mean; after the closure stage's trim on the final views the latches' branches stand within -7.3 to +8.8 ps (SS) in the stage's view; sign-off's clocks check, port skew among its 16 items, passes on the rebuilt top | cts-top-16, fix-top-7, timing-top-1 | f4c235a, 80649cd |
 | Top setup and hold | no negative slack | global route -8.3 ps, hold +0.9 ps at FF; detailed route -110.6 ps (TNS -8.29 ns), hold -6.7 ps; closure stage (3,741 flavour swaps, 2,275 delay cells, 17 latch buffers) -11.7 ps and +3.8 ps in its view, clean stage 0.0 ps after 50 swaps and one load split, no slew pin; sign-off's timing on the earlier final-top-6: setup +9.2 ps (func SS), hold +3.8 ps (FF) | grt-top-21, route-top-10, fix-top-8, clean-top-4, timing-top-1 | f4c235a, 2c92e9c, 80649cd |
-| Sign-off, top | SIGNOFF PASS | not signed off. final-top-6 failed sign-off's routing check with 55,813 rule violations, the wiring having been re-encoded by extraction (routing-top-1); the run on final-top-7 (signoff-top-8) had not ended when this was written. Before the rebuild (RTL without the reset mend, SRAM checks without the derate): SIGNOFF OPEN, 28 checks passing, open on slack alone (-12.4 ps) | routing-top-1, signoff-top-8 (signoff-top-7) | 0519248 (ec0a31c) |
+| Sign-off, top | SIGNOFF PASS | **SIGNOFF PASS** on final-top-7, 29 checks passing (slack, electrical, clocks with port skew, routing, DRC, LVS, equivalence, RTL check, IR, power 292.4 mW, bench, mutants and levels among them), setup +9.2 ps, hold +3.8 ps; final-top-6 had failed the routing check with 55,813 rule violations, its wiring re-encoded by extraction | signoff-top-8 (routing-top-1) | 7cc1baa (0519248) |
 | Revision B slice ECO | at most 300 cells added or moved | on the rebuilt slice: 256 added, 0 moved, 1,335 nets routed with no violation, fill check passes, setup -1.2 ps in the stage's view (a first run was killed for lack of memory) | eco-revb-14 (eco-revb-13) | 088105e |
 | Sign-off, revision B slice | SIGNOFF PASS | on eco-revb-14: slack fails on one endpoint at func SS by 1.2 ps (`u_combine/add_follows` to `write_result_west[168]`, through new cells in R); the other 28 checks pass, routing, DRC, LVS, frozen and power (33.795 mW) among them; before the rebuild SIGNOFF PASS, 29 checks | signoff-revb-slice-6 (signoff-revb-slice-5) | 0519248 (8e381da) |
 | Revision B top ECO | at most 30 cells | not run on the rebuilt top; before the rebuild 2 added, 1 removed, 0 moved, routed with no violation | (eco-revb-top-3) | (7cf722d) |
@@ -134,6 +134,12 @@ Closed, with the runs that show it:
   proof failing as it must once the limit is dropped (`tests/proofs/run.sh`,
   10 of 10 verdicts as expected, proofs-m6-1, bench-mut13-1). The sign-off
   mutant check has not been run again with the new case.
+- The top is signed off on the mended RTL: SIGNOFF PASS with 29 checks
+  passing, setup +9.2 ps, hold +3.8 ps, no slew pin, power 292.4 mW
+  (signoff-top-8 on final-top-7). It was built again from its floorplan
+  (place-top-18 to final-top-7); the clean stage splits the far loads of
+  `wire4196`, whose slew came from the wire (clean-top-4). Its margins are
+  thin: +3.8 ps of hold at FF and +9.2 ps of setup at func SS.
 - Extraction no longer rewrites a stage's routing: `extract_parasitics`
   encodes every wire anew and drops the router's patches, and the top's
   closure stage had written its layout after it, which left 55,813 rule
@@ -143,16 +149,6 @@ Closed, with the runs that show it:
 
 Open, with figures in [signoff/pending](signoff/pending):
 
-- The top is not signed off. It was built again from its floorplan on the
-  mended RTL (place-top-18 to final-top-7). final-top-6 held the closure
-  stage's wiring as re-encoded by extraction and failed sign-off's routing
-  check (routing-top-1); the same wiring had crashed the router in the
-  clean stage (clean-top-1). With extraction in a session of its own the
-  closure stage gives the same figures (fix-top-8, -11.7 ps and +3.8 ps in
-  its view), and the clean stage splits the far loads of `wire4196` and
-  ends with no slew pin, 0.0 ps and +3.8 ps (clean-top-4). The whole
-  sign-off run on final-top-7 (signoff-top-8) had not ended when this was
-  written.
 - The slice's utilization is 52.21% against 52% (checks-slice-8). The
   layout keeps about 7,560 buffers of synthesis. Removed ahead of
   placement, placement's repair put 8,493 back (rmbuf-slice-1), so the
