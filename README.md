@@ -25,7 +25,7 @@ moved), and its sign-off run fails on one setup endpoint by 1.2 ps
 (signoff-revb-slice-6). The top `icefield_rdm` is signed off in revision
 A: `signoff` gives SIGNOFF PASS on its rebuilt final layout (final-top-7,
 after the extraction fix of 2c92e9c), with 29 checks passing, setup
-+9.2 ps, hold +3.8 ps and 292.4 mW (signoff-top-8, at 7cc1baa). Revision
++9.2 ps, hold +3.8 ps and 292.4 mW (signoff-top-8, at 0519248). Revision
 B's top ECO has not run on it. Release 1.0 has
 not been made; the open items are listed below and in
 [signoff/pending](signoff/pending).
@@ -72,7 +72,7 @@ fix-top-8).
 | Sign-off, slice | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks passing (slack, electrical, RTL check, equivalence, DRC, LVS, routing, clocks, power 33.979 mW, gatesim, bench, mutants and the die-area goal among them); a run of the electrical check alone on clean-slice-2 had failed on 3 slew pins | signoff-slice-13 (elec-probe-1) | 8587d52 |
 | Top clock tree | balanced against the slices' registers; lock-up latches within 5% of the period of the registers' mean (port skew) | tree estimate on the slice's global-route views: port registers within 10.1 ps (SS) and 6.2 ps (FF) of the mean; after the closure stage's trim on the final views the latches' branches stand within -7.3 to +8.8 ps (SS) in the stage's view; sign-off's clocks check, port skew among its 16 items, passes on the rebuilt top | cts-top-16, fix-top-7, timing-top-1 | f4c235a, 80649cd |
 | Top setup and hold | no negative slack | global route -8.3 ps, hold +0.9 ps at FF; detailed route -110.6 ps (TNS -8.29 ns), hold -6.7 ps; closure stage (3,741 flavour swaps, 2,275 delay cells, 17 latch buffers) -11.7 ps and +3.8 ps in its view, clean stage 0.0 ps after 50 swaps and one load split, no slew pin; sign-off's timing on the earlier final-top-6: setup +9.2 ps (func SS), hold +3.8 ps (FF) | grt-top-21, route-top-10, fix-top-8, clean-top-4, timing-top-1 | f4c235a, 2c92e9c, 80649cd |
-| Sign-off, top | SIGNOFF PASS | **SIGNOFF PASS** on final-top-7, 29 checks passing (slack, electrical, clocks with port skew, routing, DRC, LVS, equivalence, RTL check, IR, power 292.4 mW, bench, mutants and levels among them), setup +9.2 ps, hold +3.8 ps; final-top-6 had failed the routing check with 55,813 rule violations, its wiring re-encoded by extraction | signoff-top-8 (routing-top-1) | 7cc1baa (0519248) |
+| Sign-off, top | SIGNOFF PASS | **SIGNOFF PASS** on final-top-7, 29 checks passing (slack, electrical, clocks with port skew, routing, DRC, LVS, equivalence, RTL check, IR, power 292.4 mW, bench, mutants and levels among them), setup +9.2 ps, hold +3.8 ps; final-top-6 had failed the routing check with 55,813 rule violations, its wiring re-encoded by extraction | signoff-top-8 (routing-top-1) | 0519248 |
 | Revision B slice ECO | at most 300 cells added or moved | on the rebuilt slice: 256 added, 0 moved, 1,335 nets routed with no violation, fill check passes, setup -1.2 ps in the stage's view (a first run was killed for lack of memory) | eco-revb-14 (eco-revb-13) | 088105e |
 | Sign-off, revision B slice | SIGNOFF PASS | on eco-revb-14: slack fails on one endpoint at func SS by 1.2 ps (`u_combine/add_follows` to `write_result_west[168]`, through new cells in R); the other 28 checks pass, routing, DRC, LVS, frozen and power (33.795 mW) among them; before the rebuild SIGNOFF PASS, 29 checks | signoff-revb-slice-6 (signoff-revb-slice-5) | 0519248 (8e381da) |
 | Revision B top ECO | at most 30 cells | not run on the rebuilt top; before the rebuild 2 added, 1 removed, 0 moved, routed with no violation | (eco-revb-top-3) | (7cf722d) |
