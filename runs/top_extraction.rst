@@ -72,3 +72,19 @@ same driver sized) wrote a database that differs from clean-slice-3's, so the
 slice kept final-slice-11, which sign-off passed (signoff-slice-13, files of
 8587d52). ``make`` at this commit builds the slice's clean stage anew, and that
 layout (final-slice-12) has had no sign-off run.
+
+Revision B slice
+================
+
+Revision B's patch of final-slice-11 (eco-revb-14) passed 28 sign-off checks
+and failed slack on one endpoint at func SS by 1.2 ps, a path from
+``u_combine/add_follows`` through the patch's new cells, left in R, to
+``write_result_west[168]`` (signoff-revb-slice-6). The ECO now extracts in a
+session of its own and then swaps the data cells of every path within 3 ps
+of a miss one flavour faster, which keeps footprints and wires.
+
+Its first run with the swap (eco-revb-15) read -7.7 ps on a reorder path
+whose launch and capture clocks stood 100 ps apart. The loop had no guard
+against cells that drive a clock net and logged no names, so the cause is
+not confirmed. With the guard, eco-revb-16 swapped 14 data cells and ended
+at 0.0 ps and +7.8 ps in its view.
