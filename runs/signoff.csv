@@ -14,18 +14,18 @@ icefield_rdm,synth_cells,44992
 icefield_rdm,timed_endpoints,32052
 icefield_rdm,wire_length_um,1.13348e+06
 rdm_slice,bench_gllr_per_s,15.724
-rdm_slice,cell_area_um2,12495.2
+rdm_slice,cell_area_um2,12496.1
 rdm_slice,core_area_um2,30981
 rdm_slice,die_area_um2,31164.6
 rdm_slice,excepted_endpoints,0
 rdm_slice,exceptions,2
-rdm_slice,hold_slack_ns,0.007733
+rdm_slice,hold_slack_ns,0.007847
 rdm_slice,period_ns,1.01725
-rdm_slice,power_mw,33.9794
-rdm_slice,setup_slack_ns,0.004588
+rdm_slice,power_mw,33.9843
+rdm_slice,setup_slack_ns,0.009372
 rdm_slice,synth_cells,71859
 rdm_slice,timed_endpoints,52676
-rdm_slice,wire_length_um,952941
+rdm_slice,wire_length_um,952374
 rdm_slice_revb,bench_gllr_per_s,15.724
 rdm_slice_revb,cell_area_um2,12520.4
 rdm_slice_revb,core_area_um2,30981
