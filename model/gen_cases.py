@@ -170,6 +170,10 @@ def newdata():
     # wraps into word 0 of column 2, then new data into the same half
     case.add(BG2, 64, 1, 0, 3200 + 32, half=1)
     case.add(BG1, 16, 2, 1, 640, half=1)
+
+    # every LLR -32 and four passes over Ncb, so every position sums to exactly -128 on the
+    # last pass, in every lane of every slice (revision B clips that sum to -127)
+    case.add(BG2, 64, 2, 0, 4 * full_ncb(BG2, 64), half=0, levels=[-32])
     return case.blocks
 
 

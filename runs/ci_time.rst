@@ -216,3 +216,8 @@ Run ``ci-fresh-5``: the same on 5814893, which changed records only.
 Run ``ci-fresh-6``: ``.ci/run`` in a fresh clone of d571581 with an empty
 HOME, beside the top's detailed route on 10 threads. ``ci: 6 passed, 0
 failed`` in 1,040 s (17 min 20 s).
+
+Run ``ci-fresh-7``: ``.ci/run`` in a fresh clone of e99128d with an empty
+HOME on a new machine, beside the first stages of ``make gds`` (synthesis to
+the slice's clock tree on 7 threads each). ``ci: 6 passed, 0 failed`` in
+1,092 s (18 min 12 s).

@@ -27,16 +27,16 @@ rdm_slice,synth_cells,71859
 rdm_slice,timed_endpoints,52676
 rdm_slice,wire_length_um,952374
 rdm_slice_revb,bench_gllr_per_s,15.724
-rdm_slice_revb,cell_area_um2,12520.4
+rdm_slice_revb,cell_area_um2,12521.3
 rdm_slice_revb,core_area_um2,30981
 rdm_slice_revb,die_area_um2,31164.6
 rdm_slice_revb,eco_cells_touched,256
 rdm_slice_revb,excepted_endpoints,0
 rdm_slice_revb,exceptions,2
-rdm_slice_revb,hold_slack_ns,0.007787
+rdm_slice_revb,hold_slack_ns,0.007941
 rdm_slice_revb,period_ns,1.01725
-rdm_slice_revb,power_mw,33.7951
-rdm_slice_revb,setup_slack_ns,-0.001224
+rdm_slice_revb,power_mw,33.8009
+rdm_slice_revb,setup_slack_ns,0.006364
 rdm_slice_revb,synth_cells,72211
 rdm_slice_revb,timed_endpoints,52676
-rdm_slice_revb,wire_length_um,954426
+rdm_slice_revb,wire_length_um,953893
