@@ -626,6 +626,37 @@ proved under it (m6_miter); without the limit the miter fails
 proof rests on m93_pending, which starts from an all-zero state with reset as
 a free input.
 
-Not run: the sign-off mutant check with the new case. Mid-beat Qm 1 runs
-that open at lanes other than 6 are still thinly covered, so a similar
-head-select mutant may survive.
+The sign-off mutant check of the slice with the new case caught 29 of 30
+mutants, survivor 6 alone left (signoff-slice-14, and the slice's mutant
+check of ci-fresh-7). Mid-beat Qm 1 runs that open at lanes other than 6 are
+still thinly covered, so a similar head-select mutant may survive.
+
+Revision B slice survivors
+==========================
+
+Run ``signoff-revb-slice-7`` (sign-off of revision B's slice, files of
+e99128d) caught 28 of 30 mutants. Survivor 7 is revision A's survivor 6 in
+the arbiter, above. Survivor 5 is revision B's own clip:
+
+.. code-block:: text
+
+   survivor 5: revb/rtl/rdm_lane_add.sv:23: bit 0 of a constant inverted in 'sum == {2'b11, {(SOFT_WIDTH - 1){1'b0}}}', in u_combine.g_lane[13].u_lane_add.most_negative_sum
+
+With the mutant, a lane sum of exactly -128 is written as -128 and not
+clipped to -127, and a sum of -127 is counted as clipped. No case made a
+sum of exactly -128 in lane 13. The ``newdata`` case now ends with a block
+of LLRs of -32 whose E is four times Ncb (BG2, Zc 64, Qm 2, no filler), so
+every position sums to -32, -64, -96 and then exactly -128, in every lane
+of every slice. On the RTL the bench passes with it in both revisions
+(bench-newdata-1: revision B slice 15 of 15, revision A top 16 of 16). With
+the mutation applied by hand to a copy of revision B's ``rdm_lane_add.sv``,
+in all 32 lanes where the sign-off check had mutated lane 13 alone, the
+bench's ``newdata,clip`` run fails with 24 errors (bench-mut5-1):
+
+.. code-block:: text
+
+   ERROR cycle 2272: slice 2 half 0 column 0 word 0: read 8080808080808080808080808080808080808080808080808080808080808080, expected 8181818181818181818181818181818181818181818181818181818181818181 (first lane 0)
+   BENCH FAIL: 24 errors
+
+Every lane of the word reads -128, lane 13 among them. Not run: the sign-off
+mutant check of revision B's slice with the new case.

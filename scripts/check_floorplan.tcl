@@ -106,8 +106,9 @@ proc routing_setting {limit} {
   }
 }
 
-# scan loads of a net, looking through buffers and inverters: SI pins of
-# flops, scan inputs of hardened blocks and the chain's own scan_out port
+# scan loads of a net, looking through buffers, inverters and lock-up
+# latches: SI pins of flops, scan inputs of hardened blocks and the chain's
+# own scan_out port
 proc scan_loads {net end} {
   set found {}
   set queue [list [list $net 0]]
@@ -131,6 +132,13 @@ proc scan_loads {net end} {
         lappend found [list flop [[$inst findITerm QN] getNet] [expr {$inverted + 1}] {}]
       } elseif {[[$inst getMaster] isBlock] && [regexp {^scan_in\[(\d+)\]$} $pin -> bit]} {
         lappend found [list block [[$inst findITerm "scan_out\[$bit\]"] getNet] $inverted [$inst getName]]
+      } elseif {[string match DLL* $master] && $pin eq "D"} {
+        # the top's lock-up latch ahead of each slice chain passes the bit on uninverted
+        set output [[$inst findITerm Q] getNet]
+        if {$output ne "NULL" && [$output getName] ni $seen} {
+          lappend seen [$output getName]
+          lappend queue [list $output $inverted]
+        }
       } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master] && $pin eq "A"} {
         set output [[$inst findITerm Y] getNet]
         if {$output ne "NULL" && [$output getName] ni $seen} {

@@ -9,7 +9,7 @@ combined. It is built in ASAP7 at 983.04 MHz as one top level (`icefield_rdm`,
 1,431.0 x 238.4 um) with eight hardened slices (`rdm_slice`, 170.0 x 183.3
 um, four 64 x 256 SRAMs each).
 
-<img src="runs/pictures/slice_route_10.png" width="300" alt="routed slice, route-slice-10">
+<img src="runs/pictures/slice_route_11.png" width="300" alt="routed slice, route-slice-11"> <img src="runs/pictures/top_route_11.png" width="600" alt="routed top, route-top-11">
 
 Two revisions are delivered. Revision A clips every soft value to -128 to
 127. Revision B, for decoders that store sign-magnitude LLRs, clips to -127
@@ -17,18 +17,15 @@ to 127 and reads 1 in the ring's REVISION field; it is a functional ECO on
 revision A's routed databases (see the specification's section Revisions
 and the integration notes).
 
-The slice `rdm_slice` is signed off: `signoff` gives SIGNOFF PASS on
-revision A's final layout, rebuilt from the RTL with the one-edge reset mend
-and with the SRAM's check derate (signoff-slice-13, at 8587d52). Revision B's
-slice is patched into that layout (eco-revb-14: 256 cells added, none
-moved), and its sign-off run fails on one setup endpoint by 1.2 ps
-(signoff-revb-slice-6). The top `icefield_rdm` is signed off in revision
-A: `signoff` gives SIGNOFF PASS on its rebuilt final layout (final-top-7,
-after the extraction fix of 2c92e9c), with 29 checks passing, setup
-+9.2 ps, hold +3.8 ps and 292.4 mW (signoff-top-8, at 0519248). Revision
-B's top ECO has not run on it. Release 1.0 has
-not been made; the open items are listed below and in
-[signoff/pending](signoff/pending).
+The slice `rdm_slice` is signed off in both revisions. Every layout was
+built again from committed files on a new machine (`make gds` at e99128d,
+runs/machine_rebuild.rst). `signoff` gives SIGNOFF PASS on revision A's
+final slice layout, with 28 checks passing, setup +9.4 ps, hold +7.8 ps and
+33.984 mW (signoff-slice-14, files of e99128d), and on revision B's slice,
+patched into that layout by the ECO stage (eco-revb-17: 256 cells added,
+none moved), with 29 checks passing (signoff-revb-slice-7, files of
+e99128d). The top `icefield_rdm` was built again to its final layout (final-top-8); its sign-off run (signoff-top-9) had not ended at this commit. Revision B's top ECO completed on it (eco-revb-top-4: 2 cells added, 1 removed, none moved), and its sign-off run has not been made. Release 1.0 has not been made; the open items are
+listed below and in [signoff/pending](signoff/pending).
 Every figure names the run that made it (records in [runs/](runs/runs.rst))
 and the commit whose files the run read.
 
@@ -56,27 +53,27 @@ fix-top-8).
 | Target | Specification | Measured | Run | Commit |
 | --- | --- | --- | --- | --- |
 | Sustained throughput | 15.7 G LLR/s (16 LLRs per cycle) | 15.724 G LLR/s, no stall | bench-3, mutants-7-top | d1a22e6, c578488 |
-| Bench runs, both levels | all pass | revision A on the mended RTL: top 16 of 16 and slice 15 of 15 with the one-edge reset test `short_reset` (which fails on the RTL before the mend); before the mend: top 16 of 16, slice 16 of 16, revision B top 16 of 16, slice 15 of 15, and every revision B run fails on revision A's RTL | bench-short-1, bench-slice-8, signoff-slice-13 (bench-6, bench-slice-6, bench-revb-1, bench-revb-slice-1, bench-revb-on-a-1) | f22a243, 8587d52 (e966fbc, c578488) |
+| Bench runs, both levels | all pass | on the layouts of this machine: revision A slice 15 of 15, revision B slice 15 of 15, both with the one-edge reset test `short_reset` (which fails on the RTL before the mend); with the block of -128 sums added to `newdata`: revision B slice 15 of 15, revision A top 16 of 16; before: revision B top 16 of 16, and every revision B run fails on revision A's RTL | signoff-slice-14, signoff-revb-slice-7, bench-newdata-1 (bench-short-1, bench-revb-1, bench-revb-on-a-1) | e99128d, 95ef31f (f22a243, e966fbc, c578488) |
 | Decoder read latency | 4 cycles, never stalled | exactly 4 in every run | every bench run | |
 | Coverage, lines / branches | 90% / 90% | top 99.9% / 99.0% | mutants-6 | e966fbc |
-| Mutants, all / control | 26 of 30 / 14 of 20 | top 29 / 18 on the new slice RTL; the survivors 93, 105 and 27 are proved equivalent (105 and 27 under the part rule) | mutants-8-top, proofs-m27-1 | c578488 |
-| Restructured RTL against specification RTL | same port traces every cycle | equal on the sustained and bank-conflict workloads, both revisions, after the reset mend in both RTLs | ci-trace-1 | f4c235a |
-| One-edge core reset | a reset that one edge samples low is a full reset (integration notes, section Resets) | both RTLs pass the reset check from random state (24 seeds, core and ring, 7,970 cycles after each reset); before the mend 8 of 24 seeds hang (restructured) and 3 of 24 fail (specification) | reset-check-1, reset-check-2 | a5d0f05 |
-| Sign-off RTL check, slice | pass | passes on the final netlist of the new synthesis (7 of 7 items) | signoff-slice-4 | 4e726db |
+| Mutants, all / control | 26 of 30 / 14 of 20 | slice 29 of 30 / 20 of 20, survivor 6 proved equivalent under the pending limit; revision B slice 28 of 30, survivor 7 (the same) and survivor 5 (the -128 clip), which the new `newdata` block kills on the bench; top 29 / 18 with survivors 93, 105 and 27 proved equivalent (105 and 27 under the part rule) | signoff-slice-14, signoff-revb-slice-7, bench-mut5-1, proofs-m6-1, mutants-8-top, proofs-m27-1 | e99128d, 95ef31f, c578488 |
+| Restructured RTL against specification RTL | same port traces every cycle | equal on the sustained and bank-conflict workloads, both revisions, and the slice's final gate netlist against the specification RTL (scan outputs aside) | ci-trace-2, trace-netlist-2 | e99128d |
+| One-edge core reset | a reset that one edge samples low is a full reset (integration notes, section Resets) | both RTLs pass the reset check from random state (25 seeds, core and ring, 8,050 cycles after each reset); before the mend 8 of 24 seeds hang (restructured) and 3 of 24 fail (specification) | reset-check-3 (reset-check-1, reset-check-2) | e99128d (a5d0f05) |
+| Sign-off RTL check, slice | pass | passes on the final netlist (7 of 7 items) | signoff-slice-14 | e99128d |
 | `COMBINE_LANES` | 16 to 32 | 32 (review case C4) | | |
-| Cells, slice | about 22,000 (limit 44,000, 1.5 times for synthesis) | 71,859 after synthesis (size check passes), 84,782 in the final layout | signoff-slice-13, final-slice-11 | 8587d52 |
-| Cells, top logic | about 15,000 (limit 30,000) | 61,174 after placement with the 32 lock-up latches, 64,823 after global route, 67,098 after the closure stage (44,992 after synthesis before the rebuild) | place-top-18, grt-top-21, fix-top-7 (place-top-17) | f4c235a (b073b67) |
-| Slice utilization | 52% | 52.21% in the final layout (52.51% before the rebuild) | checks-slice-8 (checks-slice-7) | 8587d52 (d587bc8) |
-| Slice routing | no overflow, no violation | no overflow; no violation after detailed route and after the clean stage (the closure stage's own reroute left 1,623); sign-off's routing and DRC checks pass | grt-slice-14, route-slice-10, fix-slice-16, clean-slice-3, signoff-slice-13 | 8587d52 |
-| Slice setup and hold, SS and FF | no negative slack | setup +4.6 ps, hold +7.7 ps, slew met at every corner; SRAM inputs setup +116.9 ps (SS) and hold +26.1 ps (FF) against check times of 55.0 ps; global route 0.0 ps, detailed route -39.5 ps, closure stage 0.0 ps | signoff-slice-13, checks-slice-8, grt-slice-14, route-slice-10, fix-slice-16 | 8587d52 |
-| Sign-off, slice | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks passing (slack, electrical, RTL check, equivalence, DRC, LVS, routing, clocks, power 33.979 mW, gatesim, bench, mutants and the die-area goal among them); a run of the electrical check alone on clean-slice-2 had failed on 3 slew pins | signoff-slice-13 (elec-probe-1) | 8587d52 |
-| Top clock tree | balanced against the slices' registers; lock-up latches within 5% of the period of the registers' mean (port skew) | tree estimate on the slice's global-route views: port registers within 10.1 ps (SS) and 6.2 ps (FF) of the mean; after the closure stage's trim on the final views the latches' branches stand within -7.3 to +8.8 ps (SS) in the stage's view; sign-off's clocks check, port skew among its 16 items, passes on the rebuilt top | cts-top-16, fix-top-7, timing-top-1 | f4c235a, 80649cd |
-| Top setup and hold | no negative slack | global route -8.3 ps, hold +0.9 ps at FF; detailed route -110.6 ps (TNS -8.29 ns), hold -6.7 ps; closure stage (3,741 flavour swaps, 2,275 delay cells, 17 latch buffers) -11.7 ps and +3.8 ps in its view, clean stage 0.0 ps after 50 swaps and one load split, no slew pin; sign-off's timing on the earlier final-top-6: setup +9.2 ps (func SS), hold +3.8 ps (FF) | grt-top-21, route-top-10, fix-top-8, clean-top-4, timing-top-1 | f4c235a, 2c92e9c, 80649cd |
-| Sign-off, top | SIGNOFF PASS | **SIGNOFF PASS** on final-top-7, 29 checks passing (slack, electrical, clocks with port skew, routing, DRC, LVS, equivalence, RTL check, IR, power 292.4 mW, bench, mutants and levels among them), setup +9.2 ps, hold +3.8 ps; final-top-6 had failed the routing check with 55,813 rule violations, its wiring re-encoded by extraction | signoff-top-8 (routing-top-1) | 0519248 |
-| Revision B slice ECO | at most 300 cells added or moved | on the rebuilt slice: 256 added, 0 moved, 1,335 nets routed with no violation, fill check passes, setup -1.2 ps in the stage's view (a first run was killed for lack of memory) | eco-revb-14 (eco-revb-13) | 088105e |
-| Sign-off, revision B slice | SIGNOFF PASS | on eco-revb-14: slack fails on one endpoint at func SS by 1.2 ps (`u_combine/add_follows` to `write_result_west[168]`, through new cells in R); the other 28 checks pass, routing, DRC, LVS, frozen and power (33.795 mW) among them; before the rebuild SIGNOFF PASS, 29 checks | signoff-revb-slice-6 (signoff-revb-slice-5) | 0519248 (8e381da) |
-| Revision B top ECO | at most 30 cells | not run on the rebuilt top; before the rebuild 2 added, 1 removed, 0 moved, routed with no violation | (eco-revb-top-3) | (7cf722d) |
-| CI time | 20 min | 1,040 s in a fresh clone with an empty HOME, beside the top's detailed route on 10 threads; 6 passed, 0 failed (978 s at 5814893) | ci-fresh-6, ci-fresh-5 | d571581, 5814893 |
+| Cells, slice | about 22,000 (limit 44,000, 1.5 times for synthesis) | 71,859 after synthesis (size check passes), 84,796 in the final layout | signoff-slice-14, final-slice-13 | e99128d |
+| Cells, top logic | about 15,000 (limit 30,000) | 61,174 after placement with the 32 lock-up latches, 64,823 after global route, 67,103 after the closure stage | place-top-19, grt-top-22, fix-top-10 | e99128d |
+| Slice utilization | 52% | 52.21% in the final layout | checks-slice-9 | e99128d |
+| Slice routing | no overflow, no violation | no overflow; no violation after detailed route, after the closure stage's own reroute and after the clean stage; sign-off's routing and DRC checks pass | grt-slice-15, route-slice-11, fix-slice-19, clean-slice-6, signoff-slice-14 | e99128d |
+| Slice setup and hold, SS and FF | no negative slack | setup +9.4 ps, hold +7.8 ps, slew met at every corner; SRAM inputs setup +115.3 ps (SS) and hold +26.0 ps (FF) against check times of 55.0 ps; global route 0.0 ps, detailed route -35.9 ps, closure stage 0.0 ps | signoff-slice-14, checks-slice-9, grt-slice-15, route-slice-11, fix-slice-19 | e99128d |
+| Sign-off, slice | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks passing (slack, electrical, RTL check, equivalence, DRC, LVS, routing, clocks with port skew 35.9 ps, IR 0.29%, power 33.984 mW, gatesim, bench, mutants and the die-area goal among them) | signoff-slice-14 | e99128d |
+| Top clock tree | balanced against the slices' registers; lock-up latches within 5% of the period of the registers' mean (port skew) | tree estimate on the slice's global-route views: port registers within 10.1 ps (SS) and 6.2 ps (FF) of the mean; after the closure stage's trim on the final views the latches' branches stand within -7.1 to +9.1 ps (SS) in the stage's view; sign-off's clocks check on final-top-8: the run had not ended at this commit | cts-top-17, fix-top-10, signoff-top-9 | e99128d, 95ef31f |
+| Top setup and hold | no negative slack | global route -8.3 ps, hold +0.9 ps at FF; detailed route -110.6 ps (TNS -8.29 ns), hold -6.7 ps; closure stage (3,708 flavour swaps, 2,280 delay cells, 17 latch buffers) -11.7 ps and +2.5 ps in its view, clean stage 0.0 ps after 50 swaps and one load split, no slew pin; sign-off: the run had not ended at this commit | grt-top-22, route-top-11, fix-top-10, clean-top-5, signoff-top-9 | e99128d, 95ef31f |
+| Sign-off, top | SIGNOFF PASS | on final-top-8: the run had not ended at this commit; on the earlier machine SIGNOFF PASS on final-top-7 with 29 checks, setup +9.2 ps, hold +3.8 ps (signoff-top-8, files of 0519248) | signoff-top-9 | 95ef31f |
+| Revision B slice ECO | at most 300 cells added or moved | 256 added, 0 moved, 14 data cells on paths within 3 ps one flavour faster after routing, no violation, fill check passes, 0.0 ps in the stage's view | eco-revb-17 | e99128d |
+| Sign-off, revision B slice | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks passing (frozen, goals with 256 cells, slack +6.4 ps, hold +7.9 ps, electrical, clocks, equivalence, RTL check, DRC, LVS, routing, power 33.801 mW among them) | signoff-revb-slice-7 | e99128d |
+| Revision B top ECO | at most 30 cells | on final-top-8 with revision B's slice views: 2 added, 1 removed, 0 moved, 21 nets routed with no violation, fill check passes, 0.0 ps in the stage's view | eco-revb-top-4 | 95ef31f |
+| CI time | 20 min | 1,092 s in a fresh clone with an empty HOME on a new machine, beside the first stages of `make gds`; 6 passed, 0 failed | ci-fresh-7 | e99128d |
 
 ## Closed and open
 
@@ -99,15 +96,24 @@ Closed, with the runs that show it:
   reorder bank's stage c closes, lane ownership and last token are reset in
   both RTLs, the testbench's `short_reset` and the reset check from random
   state fail before the mend and pass after it (reset_rebuild.rst,
-  reset-check-1, reset-check-2).
+  reset-check-1, reset-check-2; again on this machine, reset-check-3).
 - The SRAM's 10% derate reaches its setup and hold checks (55 ps, and
-  55 + 8 ps of hold), and the bank inputs meet them with +116.9 ps of setup
-  and +26.1 ps of hold (checks-slice-8).
+  55 + 8 ps of hold), and the bank inputs meet them with +115.3 ps of setup
+  and +26.0 ps of hold (checks-slice-9).
+- Every layout is built from committed files: after the earlier build was
+  lost with its machine, `make gds` at e99128d built both levels again on a
+  new machine (machine_rebuild.rst). With the thread count pinned, the
+  slice repeats its earlier figures up to global route and the top up to
+  detailed route; the slice's detailed route at 7 threads differs from the
+  earlier one at 10, and its closure stage then routed to no violation.
 - The slice is signed off on the mended RTL: SIGNOFF PASS with 28 checks
-  passing, setup +4.6 ps, hold +7.7 ps, no slew pin, power 33.979 mW
-  (signoff-slice-13 on final-slice-11). It is built from committed files by
-  `make`; the clean stage routes the closure stage's violations again in a
-  session of its own and sizes a slew driver that has no faster flavour.
+  passing, setup +9.4 ps, hold +7.8 ps, no slew pin, power 33.984 mW
+  (signoff-slice-14 on final-slice-13, files of e99128d).
+- Revision B's slice is signed off: the ECO on final-slice-13 adds 256
+  cells, moves none and swaps 14 data cells on paths within 3 ps one
+  flavour faster after routing (eco-revb-17); SIGNOFF PASS with 29 checks
+  passing, setup +6.4 ps, hold +7.9 ps, power 33.801 mW
+  (signoff-revb-slice-7, files of e99128d).
 - The top's lock-up latches are in the RTL (`rdm_lockup`), the stitcher
   keeps them and the scan check requires one ahead of each slice. The
   clock-tree stage balances them at their opening edge (the fall), the
@@ -133,13 +139,19 @@ Closed, with the runs that show it:
   pending entries) is proved equivalent under the pending limit, with the
   proof failing as it must once the limit is dropped (`tests/proofs/run.sh`,
   10 of 10 verdicts as expected, proofs-m6-1, bench-mut13-1). The sign-off
-  mutant check has not been run again with the new case.
-- The top is signed off on the mended RTL: SIGNOFF PASS with 29 checks
-  passing, setup +9.2 ps, hold +3.8 ps, no slew pin, power 292.4 mW
-  (signoff-top-8 on final-top-7). It was built again from its floorplan
-  (place-top-18 to final-top-7); the clean stage splits the far loads of
-  `wire4196`, whose slew came from the wire (clean-top-4). Its margins are
-  thin: +3.8 ps of hold at FF and +9.2 ps of setup at func SS.
+  mutant check with the new case leaves survivor 6 alone (signoff-slice-14).
+- Revision B's slice survivor 5 (the clip of a sum of exactly -128) is
+  killed by a block of -128 sums added to the `newdata` case: the bench
+  fails on the mutant and passes on the RTL of both revisions
+  (bench-mut5-1, bench-newdata-1, function_checks.rst). Its survivor 7 is
+  revision A's survivor 6.
+- The top was signed off on the mended RTL on the earlier machine:
+  SIGNOFF PASS with 29 checks passing, setup +9.2 ps, hold +3.8 ps
+  (signoff-top-8 on final-top-7, files of 0519248). On this machine it was
+  built again (place-top-19 to final-top-8): the closure stage leaves
+  -11.7 ps and +2.5 ps of hold in its view, and the clean stage ends at
+  0.0 ps with no slew pin after splitting the far loads of `wire4196`
+  (clean-top-5). Its sign-off run (signoff-top-9) had not ended at this commit.
 - Extraction no longer rewrites a stage's routing: `extract_parasitics`
   encodes every wire anew and drops the router's patches, and the top's
   closure stage had written its layout after it, which left 55,813 rule
@@ -149,24 +161,13 @@ Closed, with the runs that show it:
 
 Open, with figures in [signoff/pending](signoff/pending):
 
-- The slice's utilization is 52.21% against 52% (checks-slice-8). The
+- The slice's utilization is 52.21% against 52% (checks-slice-9). The
   layout keeps about 7,560 buffers of synthesis. Removed ahead of
   placement, placement's repair put 8,493 back (rmbuf-slice-1), so the
   flow was not changed.
-- Revision B is only partly redone on the rebuilt layouts: the slice's
-  ECO completes (eco-revb-14: 256 added, 0 moved, no violation, -1.2 ps in
-  its own view) and its sign-off run fails on that endpoint
-  (signoff-revb-slice-6). The ECO now swaps the cells of paths within 3 ps
-  of a miss one flavour faster after routing (d3e565d), which has not run
-  yet. The top's ECO and its sign-off run were not run. On the
-  layouts before the rebuild the slice's ECO was signed off
-  (signoff-revb-slice-5) and the top's ECO completed (eco-revb-top-3).
-- `make` at this commit does not rebuild the slice that was signed off.
-  The closure stage writes the same database as before (fix-slice-17), but
-  the clean stage with its extraction in a session of its own wrote a
-  different one (clean-slice-5), so its final layout (final-slice-12) was
-  set aside unsigned and the top was built on final-slice-11, which
-  signoff-slice-13 passed with the files of 8587d52.
+- Revision B's top: the ECO completes on final-top-8 with revision B's
+  slice views (eco-revb-top-4: 2 added, 1 removed, 0 moved, no violation,
+  fill check passes); its sign-off run has not been made.
 - Flat timing and the project's other layout checks (`make checks`) have
   not run on the rebuilt layouts. On the
   layouts before the rebuild flat timing (flat-timing-5, on fix-top-6 with fix-slice-15) failed func
@@ -177,6 +178,8 @@ Open, with figures in [signoff/pending](signoff/pending):
 - The composed scan port budgets of slice and top (design review L1 and
   L3) are not derived again.
 - The top bench takes about 49 to 63 s against the 40 s guidance.
+- The sign-off mutant check of revision B's slice has not run with the new
+  `newdata` block.
 
 ## RTL freeze
 
@@ -187,7 +190,7 @@ twice since: at c578488, for the setup misses of signoff-slice-2, and at
 a core reset that one clock edge samples low clears the block in flight
 (the same mend in the specification RTL at a5d0f05, runs/reset_rebuild.rst).
 The restructured RTL gives the specification RTL's port traces on both
-workloads in both revisions (ci-trace-1, at f4c235a). The top's RTL changed once, at cbe3b57, for the equivalence,
+workloads in both revisions (ci-trace-2, at e99128d). The top's RTL changed once, at cbe3b57, for the equivalence,
 RTL and port skew failures of signoff-top-4: the lock-up latches on the 32
 slice chain inputs, which the clock-tree stage used to insert, are kit cells
 behind the wrapper `rdm_lockup` (design review, section Changes after the
