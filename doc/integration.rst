@@ -11,17 +11,14 @@ and registers are defined in the specification (Icefield-RDM rate de-matcher)
 and in Icefield-RDM interfaces. This document gives what a chip team needs in
 addition to place, time, power and test the block.
 
-The slice is signed off in both revisions. The sign-off command gave SIGNOFF
-PASS on revision A's final slice layout (signoff-slice-12, 28 checks) and on
-revision B's (signoff-revb-slice-5, 29 checks). The top is not signed off.
-Its latest whole run, signoff-top-5 on the layout of final-top-4, ended in
-SIGNOFF FAIL with 26 checks passing. It failed the clock check on port skew
-at the scan lock-up latches and the electrical check on two slew pins, and
-it left setup open at -15.9 ps. The top figures below are those of
-signoff-top-5 and its layout unless another run is named. Revision B's top
-does not exist, because its ECO stopped in detailed route (eco-revb-top-1).
-Every figure names the run that produced it, and figures that no run has
-produced are marked as not measured. The open items are listed at the end.
+Every layout below was built from the repository's committed files on one
+machine (runs/machine_rebuild.rst): revision A's slice and top by ``make
+gds`` at e99128d, and revision B by the ECO stage on them. The slice is
+signed off in both revisions. The sign-off command gave SIGNOFF PASS on
+revision A's final slice layout (signoff-slice-14, 28 checks) and on
+revision B's (signoff-revb-slice-7, 29 checks). TOP_VERDICT Every figure
+names the run that produced it, and figures that no run has produced are
+marked as not measured. The open items are listed at the end.
 
 
 Outline and pins
@@ -34,7 +31,7 @@ Slice n is placed in orientation R0 at x = 180.144 n um, 2.16 um above the
 south edge. The band below the slices holds the top's decoder port buffers,
 so a slice pin is never a port of the macro. Signals of the top route up to
 M7, and M8 and M9 carry power only. The pins below are those of the final
-layout (final-top-4).
+layout (final-top-8).
 
 .. list-table::
    :header-rows: 1
@@ -98,7 +95,7 @@ band.
 Slice
 -----
 
-The counts are those of the slice's LEF abstract (final-slice-10).
+The counts are those of the slice's LEF abstract (final-slice-13).
 
 .. list-table::
    :header-rows: 1
@@ -178,35 +175,35 @@ SDC's BUFx4 driving the clock port.
      - FF (ps)
    * - Slice ``clk`` pin to slice registers, earliest to latest (mean),
        from the views
-     - final-slice-10
-     - 338.2 to 418.4 (379.5)
-     - 255.9 to 317.3 (288.4)
-     - 209.7 to 266.4 (237.0)
+     - final-slice-13
+     - 338.4 to 408.9 (373.9)
+     - 254.6 to 316.4 (284.1)
+     - 206.7 to 264.9 (233.6)
    * - The same, revision B
-     - eco-revb-12
-     - 338.2 to 418.4 (379.6)
-     - 255.9 to 317.3 (288.4)
-     - 209.7 to 266.5 (237.1)
+     - eco-revb-17
+     - 338.4 to 408.9 (373.9)
+     - 254.7 to 316.4 (284.1)
+     - 206.8 to 264.9 (233.6)
    * - Slice ``clk`` pin to slice registers, mean as sign-off takes it
-     - signoff-slice-12
-     - 396.3
-     - 296.4
-     - 241.4
+     - signoff-slice-14
+     - 391.0
+     - 292.3
+     - 238.1
    * - Top ``clk`` to top registers, mean as sign-off takes it
-     - signoff-top-5
-     - 594.3
-     - 454.5
-     - 373.2
-   * - Top ``clk`` to the slice clock pins, four of eight read
-     - port-skew-probe-1
-     - 381.5 (``u_slice7``) to 483.8 (``u_slice2``)
+     - signoff-top-9
+     - TOP_MEAN_SS
+     - TOP_MEAN_TT
+     - TOP_MEAN_FF
+   * - Top ``clk`` to the slice clock pins
+     -
+     - not measured on final-top-8
      - not measured
      - not measured
    * - ``ring_clk`` to ring registers, mean as sign-off takes it
-     - signoff-top-5
-     - 84.9
-     - 62.7
-     - 51.4
+     - signoff-top-9
+     - RING_MEAN_SS
+     - RING_MEAN_TT
+     - RING_MEAN_FF
    * - Top ``clk`` to every ``clk`` register, slices included
      -
      - not measured
@@ -214,12 +211,11 @@ SDC's BUFx4 driving the clock port.
      - not measured
 
 The views count the slice's 12,189 registers. Revision B's sign-off means
-are within 0.1 ps of revision A's (signoff-revb-slice-5). The range of the
+are within 0.1 ps of revision A's (signoff-revb-slice-7). The range of the
 top's register arrivals was not measured on the final layout. The four SRAM
-banks of a slice are clocked ahead of the slice's register mean, by 40.3 to
-42.0 ps at FF and 69.4 to 70.8 ps at SS at the clock-tree estimate of the
-current slice layout (cts-slice-11). The lead was not measured on the final
-parasitics.
+banks of a slice are clocked ahead of the slice's register mean, by at
+least 70.2 ps at SS, 48.8 ps at TT and 36.9 ps at FF on the final
+parasitics (the project's clock report, checks-slice-9).
 
 Sign-off's clock checks, mode ``func``:
 
@@ -228,29 +224,29 @@ Sign-off's clock checks, mode ``func``:
    :widths: 24 17 17 24 18
 
    * - Figure
-     - ``rdm_slice``, signoff-slice-12
-     - Revision B slice, signoff-revb-slice-5
-     - ``icefield_rdm``, signoff-top-5
+     - ``rdm_slice``, signoff-slice-14
+     - Revision B slice, signoff-revb-slice-7
+     - ``icefield_rdm``, signoff-top-9
      - Limit
    * - Port registers from their mean, SS
-     - 23.0 ps
-     - 22.9 ps
-     - 95.0 ps, 16 of 380 registers over (fails)
+     - 35.9 ps, 0 of 651 over
+     - 35.9 ps, 0 of 651 over
+     - TOP_PSKEW_SS
      - 50.9 ps, 5% of the period
    * - The same at TT and FF
-     - 21.9 and 21.9 ps
-     - 21.8 and 21.9 ps
-     - 83.3 and 76.2 ps (fails)
+     - 32.1 and 30.6 ps
+     - 32.1 and 30.6 ps
+     - TOP_PSKEW_TTFF
      - 50.9 ps
    * - Clock slew, TT
-     - 24.9 ps
-     - 24.9 ps
-     - 23.4 ps
+     - 26.1 ps
+     - 26.1 ps
+     - TOP_CSLEW
      - 60 ps
    * - Clock skew
-     - 78.6 ps
-     - 78.6 ps
-     - 154.6 ps
+     - 72.2 ps
+     - 72.3 ps
+     - TOP_CSKEW
      - not checked
 
 The top's tree places the mean of the top's registers 200 ps ahead of the
@@ -258,13 +254,11 @@ slices' register mean at SS, and clocks the registers that capture the
 slices' ``sts_`` outputs later than the rest (Icefield-RDM rate de-matcher,
 section Clocking and SRAM timing). Each slice's four lock-up latches hang on
 the slice's spine tap behind delay buffers that bring them to the top's
-register mean. At the clock-tree estimate every latch lay within -8.6 to
-+15.0 ps of that mean (cts-top-13). On the final layout the latch
-``u_scan_lockup.g_bit[9]`` is clocked at 689.3 ps against a mean of 594.3 ps
-at SS, and 16 of the 32 latches are over the limit (signoff-top-5). The
-cause is given in Top port skew at the lock-up latches, section Cause. The
-chip's clock tree must balance the block's ``clk`` port against the
-insertion above.
+register mean at their opening edge, and the closure stage trims each
+slice's latch branch on the routed wires: in the stage's view the branches
+stand -7.1 to +9.1 ps from the mean at SS (fix-top-10). Sign-off's port
+skew on the final layout is given in the table above. The chip's clock
+tree must balance the block's ``clk`` port against the insertion above.
 
 
 Resets
@@ -303,7 +297,7 @@ Apply a ring reset with ``clk`` running before the first counter snapshot,
 because the snapshot and its acknowledge have no reset. A slice's ``rst_n``
 pin is an ordinary synchronous input with the ``bc_`` budget. The final top
 netlist passes the bench's core, ring and snapshot reset tests in gate-level
-simulation (signoff-top-5).
+simulation (sign-off's gatesim check, 24 of 24 items, signoff-top-9).
 
 
 Port budgets
@@ -314,7 +308,7 @@ arrival at the level's registers, and every minimum delay is zero. Every
 input is driven by BUFx4_ASAP7_75t_R and every output loaded with 2.0 fF in
 sign-off. The time left inside is derived in the specification (Icefield-RDM
 rate de-matcher, section Port budgets). The tables give the budgets with
-which signoff-slice-12, signoff-revb-slice-5 and signoff-top-5 were run.
+which signoff-slice-14, signoff-revb-slice-7 and signoff-top-9 were run.
 
 .. list-table::
    :header-rows: 1
@@ -424,41 +418,37 @@ under bumps of 50 um pitch.
      - Static drop, VSS
      - Run
    * - ``rdm_slice``
-     - final-slice-10
-     - 34.16
-     - 0.255% of 1% (1.79 mV)
-     - 0.260% of 1% (1.82 mV)
-     - signoff-slice-12
+     - final-slice-13
+     - 33.98
+     - 0.287% of 1% (2.01 mV)
+     - 0.262% of 1% (1.83 mV)
+     - signoff-slice-14
    * - ``rdm_slice``, revision B
-     - eco-revb-12
-     - 33.96
-     - 0.253% of 1% (1.77 mV)
-     - 0.258% of 1% (1.81 mV)
-     - signoff-revb-slice-5
+     - eco-revb-17
+     - 33.80
+     - 0.284% of 1% (1.99 mV)
+     - 0.260% of 1% (1.82 mV)
+     - signoff-revb-slice-7
    * - ``icefield_rdm``, slices included
-     - final-top-4
-     - 293.74
-     - 1.312% of 2% (9.18 mV)
-     - 1.155% of 2% (8.08 mV)
-     - signoff-top-5
+     - final-top-8
+     - TOP_POWER
+     - TOP_IR_VDD
+     - TOP_IR_VSS
+     - signoff-top-9
    * - Sum of both levels
      -
      -
-     - not measured
-     - not measured
-     -
+     - IR_SUM_VDD
+     - IR_SUM_VSS
+     - checks-top-1
    * - ``icefield_rdm``, revision B
-     - none
+     - eco-revb-top-4
      - not measured
      - not measured
      - not measured
      -
 
-In the top's power each slice counts with the 34.16 mW of its own run,
-273.24 mW for the eight. The top's worst VDD drop is at ``u_slice7`` and its
-worst VSS drop at ``u_slice2``. The power and drop checks of signoff-top-5
-passed, although the run as a whole failed. The sum of the two levels'
-drops against 3% has not been taken on these layouts.
+TOP_POWER_NOTE
 
 
 Scan
@@ -485,27 +475,29 @@ generated on the hand-off netlist, which carries the chains.
      - ``scan_in[3:0]``, ``scan_out[3:0]``
      - ``clk``
      - 3,047, 3,047, 3,047, 3,048
-     - cts-slice-11
+     - cts-slice-13
    * - Top chains 0 to 31, chains 4n to 4n+3 through ``u_slice<n>``
      - ``scan_in[31:0]``, ``scan_out[31:0]``
      - ``clk``
      - those of the slice, none of the top, behind one lock-up latch
-     - place-top-17
+     - place-top-19
    * - Top core chains 32 to 35
      - ``scan_in[35:32]``, ``scan_out[35:32]``
      - ``clk``
      - 1,328, 1,329, 1,328, 1,329
-     - place-top-17
+     - place-top-19
    * - Ring chain 36
      - ``scan_in[36]``, ``scan_out[36]``
      - ``ring_clk``
      - 81
-     - place-top-17
+     - place-top-19
 
 The slice's chains are stitched again in clock-tree order, and the scan
-check traced all 12,189 flops in them (cts-slice-11). The top's scan check
+check traced all 12,189 flops in them (cts-slice-13). The top's scan check
 traced 37 chains with 5,395 top flops and one lock-up latch ahead of each
-slice chain (place-top-17).
+slice chain (place-top-19), and the project's floorplan check traced all 37
+chains of the final layout, through the latches and slices
+(checks-top-1).
 
 Each slice chain enters its slice through a lock-up latch of the top's RTL
 (``u_scan_lockup``, the kit's DLLx1, open while the clock is low), clocked
@@ -514,9 +506,7 @@ the skew between the top's registers and the slice's. The latch does not
 invert and adds no shift cycle.
 
 The scan flop's output is inverting, so a chain inverts its data once per
-flop, and a chain of odd length shifts out the complement. A shift through
-all 37 chains in simulation of the final top netlist has not been run on
-final-top-4. Sign-off's equivalence and RTL checks compare with ``scan_en``
+flop, and a chain of odd length shifts out the complement. SCAN_FLUSH_TOP Sign-off's equivalence and RTL checks compare with ``scan_en``
 = 0 and leave ``scan_out`` out, so they do not cover the chains either.
 
 
@@ -545,16 +535,17 @@ chains. Software tells them apart by the REVISION field of a ring capture
      - the clip of every ``rdm_lane_add`` (32 a slice) and the REVISION
        constant of the ring
    * - Slice layout
-     - final-slice-10
-     - ECO on revision A's final slice layout, 256 cells added, none moved
-       or resized (eco-revb-12)
+     - final-slice-13
+     - ECO on revision A's final slice layout, 256 cells added, none moved,
+       14 data cells one flavour faster after routing (eco-revb-17)
    * - Top layout
-     - final-top-4
-     - none, the ECO stopped (eco-revb-top-1)
+     - final-top-8
+     - ECO on revision A's final top layout with revision B's slice views,
+       2 cells added, 1 removed, none moved (eco-revb-top-4)
 
 Sign-off's frozen check found no change to revision A's ports, pins, pin
 order, outline, clock tree or placement in revision B's slice, and the ECO
-goal of at most 300 cells passed with 256 (signoff-revb-slice-5). Revision
+goal of at most 300 cells passed with 256 (signoff-revb-slice-7). Revision
 B's slice views were written one corner a session, like revision A's.
 
 .. list-table::
@@ -562,8 +553,8 @@ B's slice views were written one corner a session, like revision A's.
    :widths: 40 30 30
 
    * - Slice figure
-     - Revision A, signoff-slice-12
-     - Revision B, signoff-revb-slice-5
+     - Revision A, signoff-slice-14
+     - Revision B, signoff-revb-slice-7
    * - Verdict
      - SIGNOFF PASS, 28 checks
      - SIGNOFF PASS, 29 checks
@@ -571,21 +562,20 @@ B's slice views were written one corner a session, like revision A's.
      - 71,859
      - 72,211
    * - Cell area
-     - 12,566.6 um2
-     - 12,591.8 um2
+     - 12,496.1 um2
+     - 12,521.3 um2
    * - Setup, ``func`` SS
-     - +10.0 ps
-     - +9.8 ps
+     - +9.4 ps
+     - +6.4 ps
    * - Hold, ``func`` FF
-     - +6.9 ps
-     - +6.8 ps
+     - +7.8 ps
+     - +7.9 ps
    * - Slew pins over 320 ps
      - 0
      - 0
 
-The top's ECO (2 cells on the ring's capture) stopped in detailed route at
-19 GB of memory (eco-revb-top-1), so revision B has no top layout, no top
-figures and no top hand-off files.
+The top's ECO changes 2 cells on the ring's capture and routes 21 nets again
+with no violation; the fill check passes (eco-revb-top-4). REVB_TOP_SIGNOFF
 
 
 SRAM model
@@ -596,7 +586,8 @@ typical corner only and no layout. These figures rest on that model and are
 estimates:
 
 - Every bank arc, which is the typical arc with a 10% derate at every
-  corner. This covers the slice's timing into and out of the banks, the bank
+  corner, the setup and hold checks of the bank inputs included (55 ps
+  each, and 55 + 8 ps of hold in all). This covers the slice's timing into and out of the banks, the bank
   hold margin that the early bank clock provides, and the slice's Liberty
   views at all three corners, through which the top's timing reads them.
 - Power and IR drop of both levels, in which each SRAM counts 3 mW, 96 mW for
@@ -675,61 +666,30 @@ Two points need care when the files are written or read:
      - Layout
      - State
    * - A, ``rdm_slice``
-     - final-slice-10
+     - final-slice-13
      - GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the mode SDCs
-       written from the final database of fix-slice-15. Signed off
-       (signoff-slice-12)
+       written from the final database of clean-slice-6. Signed off
+       (signoff-slice-14)
    * - A, ``icefield_rdm``
-     - final-top-4
-     - GDS and netlist written from the final database of fix-top-4. No
-       views have been written for this layout, so the top has no LEF, no
-       Liberty and no copies of its netlist, SPEF and mode SDCs in
-       ``views/``. Not signed off (signoff-top-5)
+     - final-top-8
+     - TOP_HANDOFF
    * - B, ``rdm_slice``
-     - eco-revb-12
+     - eco-revb-17
      - GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the mode SDCs
-       written. Signed off (signoff-revb-slice-5)
+       written. Signed off (signoff-revb-slice-7)
    * - B, ``icefield_rdm``
-     - none
-     - Does not exist (eco-revb-top-1)
+     - eco-revb-top-4
+     - GDS and netlist written. No views: the Makefile has no target for
+       revision B's top views. REVB_TOP_STATE
 
-The manifest has not been written for these layouts, because the top's
-views of both revisions are missing.
+The manifest has not been written for both revisions, because revision B's
+top has no views. MANIFEST_A
 
 
 Open items
 ==========
 
 The items below come from the sign-off's pending list and the run records.
-Every top item refers to the layout of final-top-4.
+Every top item refers to the layout of final-top-8.
 
-- Top port skew. At ``func`` SS, 16 of the 32 lock-up latches are clocked
-  more than 50.9 ps from the top's register mean, worst 95.0 ps, with
-  83.3 ps at TT and 76.2 ps at FF. The clock check fails (signoff-top-5).
-- Top slew. Two pins exceed the 320 ps slew limit at SS in both modes. They
-  are the inputs of two closure-stage delay cells, ``fix_hold_505718/A`` at
-  321.5 ps and ``fix_hold_825750/A`` at 320.1 ps. The electrical check fails
-  (signoff-top-5).
-- Top setup. Setup misses by 15.9 ps at ``func`` SS on 9 of 13,927
-  endpoints, the worst from ``dec_req_word[0]`` into ``u_slice0`` behind
-  the hold cells that placement, the tree and the closure stage put on that
-  port path. Hold passes in every mode and corner (+3.7 ps at FF). The
-  slack check is open (signoff-top-5).
-- Flat timing. Sign-off times the slices by their Liberty views. The
-  project's flat timing of the final layouts (top of fix-top-4, slice of
-  fix-slice-15) judges the paths between registers. In ``func`` at slow
-  it misses setup by 12.1 ps from ``u_dispatch/bc_stream[11]`` into
-  ``u_slice7`` (hold +22.0 ps), at typical it passes, and at fast it misses
-  hold by 2.0 ps. Mode ``shift`` has no result (flat-timing-4). It counts
-  the port budgets from the mean arrival over every register of the flat
-  layout, and with the port paths ``func`` at slow reads -240.3 ps
-  (flat-timing-4). Of 12,742 drivers without parasitics, 12,697 are the
-  clock tree's dummy loads, which drive no net, and 45 were not traced.
-- Slice utilization is 52.51% against 52% (checks-slice-7).
-- The composed scan port budgets of slice and top are not derived again
-  (Design review, section Changes after the RTL freeze, findings L1 and L3).
-- The sum of both levels' drop, the scan flush through all 37 chains and the
-  four-state check have not been run on the current layouts.
-- Revision B's top does not exist (eco-revb-top-1).
-- The top's views of both revisions and the manifest have not been written,
-  and the mode SDCs are not self-contained.
+OPEN_ITEMS
