@@ -16,7 +16,7 @@ machine (runs/machine_rebuild.rst): revision A's slice and top by ``make
 gds`` at e99128d, and revision B by the ECO stage on them. The slice is
 signed off in both revisions. The sign-off command gave SIGNOFF PASS on
 revision A's final slice layout (signoff-slice-14, 28 checks) and on
-revision B's (signoff-revb-slice-7, 29 checks). TOP_VERDICT Every figure
+revision B's (signoff-revb-slice-7, 29 checks). The top was built to its final layout (final-top-8); its sign-off run signoff-top-9 had not ended when this was written, so its top figures are marked as not measured. Every figure
 names the run that produced it, and figures that no run has produced are
 marked as not measured. The open items are listed at the end.
 
@@ -191,9 +191,9 @@ SDC's BUFx4 driving the clock port.
      - 238.1
    * - Top ``clk`` to top registers, mean as sign-off takes it
      - signoff-top-9
-     - TOP_MEAN_SS
-     - TOP_MEAN_TT
-     - TOP_MEAN_FF
+     - not measured
+     - not measured
+     - not measured
    * - Top ``clk`` to the slice clock pins
      -
      - not measured on final-top-8
@@ -201,9 +201,9 @@ SDC's BUFx4 driving the clock port.
      - not measured
    * - ``ring_clk`` to ring registers, mean as sign-off takes it
      - signoff-top-9
-     - RING_MEAN_SS
-     - RING_MEAN_TT
-     - RING_MEAN_FF
+     - not measured
+     - not measured
+     - not measured
    * - Top ``clk`` to every ``clk`` register, slices included
      -
      - not measured
@@ -231,22 +231,22 @@ Sign-off's clock checks, mode ``func``:
    * - Port registers from their mean, SS
      - 35.9 ps, 0 of 651 over
      - 35.9 ps, 0 of 651 over
-     - TOP_PSKEW_SS
+     - not measured
      - 50.9 ps, 5% of the period
    * - The same at TT and FF
      - 32.1 and 30.6 ps
      - 32.1 and 30.6 ps
-     - TOP_PSKEW_TTFF
+     - not measured
      - 50.9 ps
    * - Clock slew, TT
      - 26.1 ps
      - 26.1 ps
-     - TOP_CSLEW
+     - not measured
      - 60 ps
    * - Clock skew
      - 72.2 ps
      - 72.3 ps
-     - TOP_CSKEW
+     - not measured
      - not checked
 
 The top's tree places the mean of the top's registers 200 ps ahead of the
@@ -431,15 +431,15 @@ under bumps of 50 um pitch.
      - signoff-revb-slice-7
    * - ``icefield_rdm``, slices included
      - final-top-8
-     - TOP_POWER
-     - TOP_IR_VDD
-     - TOP_IR_VSS
+     - not measured
+     - not measured
+     - not measured
      - signoff-top-9
    * - Sum of both levels
      -
      -
-     - IR_SUM_VDD
-     - IR_SUM_VSS
+     - not measured
+     - not measured
      - checks-top-1
    * - ``icefield_rdm``, revision B
      - eco-revb-top-4
@@ -448,7 +448,7 @@ under bumps of 50 um pitch.
      - not measured
      -
 
-TOP_POWER_NOTE
+The top's power and drop on final-top-8 come from signoff-top-9, which had not ended. The sum of the two levels' drops against 3% has not been taken on these layouts.
 
 
 Scan
@@ -506,7 +506,7 @@ the skew between the top's registers and the slice's. The latch does not
 invert and adds no shift cycle.
 
 The scan flop's output is inverting, so a chain inverts its data once per
-flop, and a chain of odd length shifts out the complement. SCAN_FLUSH_TOP Sign-off's equivalence and RTL checks compare with ``scan_en``
+flop, and a chain of odd length shifts out the complement. A shift through all 37 chains in simulation of the final top netlist has not been run on final-top-8. Sign-off's equivalence and RTL checks compare with ``scan_en``
 = 0 and leave ``scan_out`` out, so they do not cover the chains either.
 
 
@@ -575,7 +575,7 @@ B's slice views were written one corner a session, like revision A's.
      - 0
 
 The top's ECO changes 2 cells on the ring's capture and routes 21 nets again
-with no violation; the fill check passes (eco-revb-top-4). REVB_TOP_SIGNOFF
+with no violation; the fill check passes (eco-revb-top-4). Its sign-off run has not been made.
 
 
 SRAM model
@@ -672,7 +672,7 @@ Two points need care when the files are written or read:
        (signoff-slice-14)
    * - A, ``icefield_rdm``
      - final-top-8
-     - TOP_HANDOFF
+     - GDS and netlist written from the final database of clean-top-5; the views were being written. Sign-off run signoff-top-9 had not ended
    * - B, ``rdm_slice``
      - eco-revb-17
      - GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the mode SDCs
@@ -680,10 +680,10 @@ Two points need care when the files are written or read:
    * - B, ``icefield_rdm``
      - eco-revb-top-4
      - GDS and netlist written. No views: the Makefile has no target for
-       revision B's top views. REVB_TOP_STATE
+       revision B's top views. No sign-off run
 
 The manifest has not been written for both revisions, because revision B's
-top has no views. MANIFEST_A
+top has no views. Revision A's manifest alone has not been written either.
 
 
 Open items
@@ -692,4 +692,13 @@ Open items
 The items below come from the sign-off's pending list and the run records.
 Every top item refers to the layout of final-top-8.
 
-OPEN_ITEMS
+- Top sign-off. signoff-top-9 on final-top-8 had not ended.
+- Revision B's top. Its ECO completes (eco-revb-top-4), and its sign-off run has not been made.
+- Flat timing. The project's flat timing has not run on these layouts (stopped for memory, checks-top-1).
+- Slice utilization is 52.21% against 52% (checks-slice-9).
+- The composed scan port budgets of slice and top are not derived again
+  (Design review, section Changes after the RTL freeze, findings L1 and L3).
+- The sum of both levels' drop and the scan flush through all 37 chains have
+  not been run on the current layouts.
+- Revision B's top views and the manifest have not been written, and the
+  mode SDCs are not self-contained.
