@@ -14,7 +14,8 @@ gds = "build/revb/icefield_rdm/6_final.gds"
 [frozen]
 start = "$start"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-reason = "revision B changes the slices' lane adders and the ring's revision field; nothing of revision A moves"
+except = ["u_ring._760_"]
+reason = "revision B changes the slices' lane adders and the ring's revision field; nothing of revision A moves, and the ring cell u_ring._760_ that drove the REVISION capture is replaced by the two cells of revision B's field (the ECO's edit list)"
 
 [[goal]]
 figure = "eco_cells_touched"
