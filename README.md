@@ -24,7 +24,7 @@ final slice layout, with 28 checks passing, setup +9.4 ps, hold +7.8 ps and
 33.984 mW (signoff-slice-14, files of e99128d), and on revision B's slice,
 patched into that layout by the ECO stage (eco-revb-17: 256 cells added,
 none moved), with 29 checks passing (signoff-revb-slice-7, files of
-e99128d). The top `icefield_rdm` was built again to its final layout (final-top-8); its sign-off run (signoff-top-9) had not ended at this commit. Revision B's top ECO completed on it (eco-revb-top-4: 2 cells added, 1 removed, none moved), and its sign-off run has not been made. Release 1.0 has not been made; the open items are
+e99128d). The top `icefield_rdm` was built again to its final layout (final-top-8); its whole sign-off run (signoff-top-9) passed 24 checks, slack, electrical, clocks and LVS among them, and was then killed by the kernel for lack of memory with DRC, routing, IR, levels and goals unfinished, so the top is not signed off on this machine. Revision B's top ECO completed on it (eco-revb-top-4: 2 cells added, 1 removed, none moved), and its sign-off run has not been made. Release 1.0 has not been made; the open items are
 listed below and in [signoff/pending](signoff/pending).
 Every figure names the run that made it (records in [runs/](runs/runs.rst))
 and the commit whose files the run read.
@@ -67,9 +67,9 @@ fix-top-8).
 | Slice routing | no overflow, no violation | no overflow; no violation after detailed route, after the closure stage's own reroute and after the clean stage; sign-off's routing and DRC checks pass | grt-slice-15, route-slice-11, fix-slice-19, clean-slice-6, signoff-slice-14 | e99128d |
 | Slice setup and hold, SS and FF | no negative slack | setup +9.4 ps, hold +7.8 ps, slew met at every corner; SRAM inputs setup +115.3 ps (SS) and hold +26.0 ps (FF) against check times of 55.0 ps; global route 0.0 ps, detailed route -35.9 ps, closure stage 0.0 ps | signoff-slice-14, checks-slice-9, grt-slice-15, route-slice-11, fix-slice-19 | e99128d |
 | Sign-off, slice | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks passing (slack, electrical, RTL check, equivalence, DRC, LVS, routing, clocks with port skew 35.9 ps, IR 0.29%, power 33.984 mW, gatesim, bench, mutants and the die-area goal among them) | signoff-slice-14 | e99128d |
-| Top clock tree | balanced against the slices' registers; lock-up latches within 5% of the period of the registers' mean (port skew) | tree estimate on the slice's global-route views: port registers within 10.1 ps (SS) and 6.2 ps (FF) of the mean; after the closure stage's trim on the final views the latches' branches stand within -7.1 to +9.1 ps (SS) in the stage's view; sign-off's clocks check on final-top-8: the run had not ended at this commit | cts-top-17, fix-top-10, signoff-top-9 | e99128d, 95ef31f |
-| Top setup and hold | no negative slack | global route -8.3 ps, hold +0.9 ps at FF; detailed route -110.6 ps (TNS -8.29 ns), hold -6.7 ps; closure stage (3,708 flavour swaps, 2,280 delay cells, 17 latch buffers) -11.7 ps and +2.5 ps in its view, clean stage 0.0 ps after 50 swaps and one load split, no slew pin; sign-off: the run had not ended at this commit | grt-top-22, route-top-11, fix-top-10, clean-top-5, signoff-top-9 | e99128d, 95ef31f |
-| Sign-off, top | SIGNOFF PASS | on final-top-8: the run had not ended at this commit; on the earlier machine SIGNOFF PASS on final-top-7 with 29 checks, setup +9.2 ps, hold +3.8 ps (signoff-top-8, files of 0519248) | signoff-top-9 | 95ef31f |
+| Top clock tree | balanced against the slices' registers; lock-up latches within 5% of the period of the registers' mean (port skew) | tree estimate on the slice's global-route views: port registers within 10.1 ps (SS) and 6.2 ps (FF) of the mean; after the closure stage's trim on the final views the latches' branches stand within -7.1 to +9.1 ps (SS) in the stage's view; sign-off's clocks check passes on final-top-8, port skew among its 16 items (signoff-top-9, which did not end) | cts-top-17, fix-top-10, signoff-top-9 | e99128d, 95ef31f |
+| Top setup and hold | no negative slack | global route -8.3 ps, hold +0.9 ps at FF; detailed route -110.6 ps (TNS -8.29 ns), hold -6.7 ps; closure stage (3,708 flavour swaps, 2,280 delay cells, 17 latch buffers) -11.7 ps and +2.5 ps in its view, clean stage 0.0 ps after 50 swaps and one load split, no slew pin; sign-off's slack check passes: setup +8.8 ps (func SS), hold +2.5 ps (func FF) in its reports (signoff-top-9, which did not end) | grt-top-22, route-top-11, fix-top-10, clean-top-5, signoff-top-9 | e99128d, 95ef31f |
+| Sign-off, top | SIGNOFF PASS | on final-top-8 not reached: signoff-top-9 passed 24 checks (slack, electrical, clocks, LVS, equivalence, RTL check, power, bench, mutants among them) before the kernel killed it for lack of memory, with DRC, routing, IR, levels and goals unfinished; on the earlier machine SIGNOFF PASS on final-top-7 with 29 checks, setup +9.2 ps, hold +3.8 ps (signoff-top-8, files of 0519248) | signoff-top-9 | 95ef31f |
 | Revision B slice ECO | at most 300 cells added or moved | 256 added, 0 moved, 14 data cells on paths within 3 ps one flavour faster after routing, no violation, fill check passes, 0.0 ps in the stage's view | eco-revb-17 | e99128d |
 | Sign-off, revision B slice | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks passing (frozen, goals with 256 cells, slack +6.4 ps, hold +7.9 ps, electrical, clocks, equivalence, RTL check, DRC, LVS, routing, power 33.801 mW among them) | signoff-revb-slice-7 | e99128d |
 | Revision B top ECO | at most 30 cells | on final-top-8 with revision B's slice views: 2 added, 1 removed, 0 moved, 21 nets routed with no violation, fill check passes, 0.0 ps in the stage's view | eco-revb-top-4 | 95ef31f |
@@ -151,7 +151,7 @@ Closed, with the runs that show it:
   built again (place-top-19 to final-top-8): the closure stage leaves
   -11.7 ps and +2.5 ps of hold in its view, and the clean stage ends at
   0.0 ps with no slew pin after splitting the far loads of `wire4196`
-  (clean-top-5). Its sign-off run (signoff-top-9) had not ended at this commit.
+  (clean-top-5). Its whole sign-off run (signoff-top-9) passed 24 checks, with setup +8.8 ps and hold +2.5 ps, before the kernel killed it for lack of memory; DRC, routing, IR, levels and goals did not run to the end, and final-top-8 has no SIGNOFF verdict.
 - Extraction no longer rewrites a stage's routing: `extract_parasitics`
   encodes every wire anew and drops the router's patches, and the top's
   closure stage had written its layout after it, which left 55,813 rule
@@ -165,6 +165,9 @@ Open, with figures in [signoff/pending](signoff/pending):
   layout keeps about 7,560 buffers of synthesis. Removed ahead of
   placement, placement's repair put 8,493 back (rmbuf-slice-1), so the
   flow was not changed.
+- The top on this machine has no sign-off verdict: signoff-top-9 on
+  final-top-8 passed 24 checks and was killed for lack of memory before
+  DRC, routing, IR, levels and goals ended (a run beside it had started).
 - Revision B's top: the ECO completes on final-top-8 with revision B's
   slice views (eco-revb-top-4: 2 added, 1 removed, 0 moved, no violation,
   fill check passes); its sign-off run has not been made.
