@@ -16,7 +16,7 @@ machine (runs/machine_rebuild.rst): revision A's slice and top by ``make
 gds`` at e99128d, and revision B by the ECO stage on them. The slice is
 signed off in both revisions. The sign-off command gave SIGNOFF PASS on
 revision A's final slice layout (signoff-slice-14, 28 checks) and on
-revision B's (signoff-revb-slice-7, 29 checks). The top was built to its final layout (final-top-8); its sign-off run signoff-top-9 had not ended when this was written, so its top figures are marked as not measured. Every figure
+revision B's (signoff-revb-slice-7, 29 checks). The top was built to its final layout (final-top-8). Its whole sign-off run (signoff-top-9) passed 24 checks, slack, electrical, clocks with port skew, LVS and equivalence among them, and was killed by the kernel for lack of memory before DRC, routing, IR, levels and goals ended, so the top has no verdict on this layout and the run wrote no report; its top figures below are marked as not measured unless a report of that run gives them. Every figure
 names the run that produced it, and figures that no run has produced are
 marked as not measured. The open items are listed at the end.
 
@@ -231,12 +231,12 @@ Sign-off's clock checks, mode ``func``:
    * - Port registers from their mean, SS
      - 35.9 ps, 0 of 651 over
      - 35.9 ps, 0 of 651 over
-     - not measured
+     - within the limit (the clocks check passed, 16 of 16 items, signoff-top-9); figure not reported
      - 50.9 ps, 5% of the period
    * - The same at TT and FF
      - 32.1 and 30.6 ps
      - 32.1 and 30.6 ps
-     - not measured
+     - within the limit; not reported
      - 50.9 ps
    * - Clock slew, TT
      - 26.1 ps
@@ -448,7 +448,7 @@ under bumps of 50 um pitch.
      - not measured
      -
 
-The top's power and drop on final-top-8 come from signoff-top-9, which had not ended. The sum of the two levels' drops against 3% has not been taken on these layouts.
+The top's power and drop on final-top-8 were not reported: signoff-top-9 ended before its report. The sum of the two levels' drops against 3% has not been taken on these layouts.
 
 
 Scan
@@ -575,7 +575,7 @@ B's slice views were written one corner a session, like revision A's.
      - 0
 
 The top's ECO changes 2 cells on the ring's capture and routes 21 nets again
-with no violation; the fill check passes (eco-revb-top-4). Its sign-off run has not been made.
+with no violation; the fill check passes (eco-revb-top-4). Its sign-off run (signoff-revb-top-2) had not ended when this was written.
 
 
 SRAM model
@@ -672,7 +672,7 @@ Two points need care when the files are written or read:
        (signoff-slice-14)
    * - A, ``icefield_rdm``
      - final-top-8
-     - GDS and netlist written from the final database of clean-top-5; the views were being written. Sign-off run signoff-top-9 had not ended
+     - GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the mode SDCs written from the final database of clean-top-5. No sign-off verdict (signoff-top-9 ended before it)
    * - B, ``rdm_slice``
      - eco-revb-17
      - GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the mode SDCs
@@ -680,10 +680,10 @@ Two points need care when the files are written or read:
    * - B, ``icefield_rdm``
      - eco-revb-top-4
      - GDS and netlist written. No views: the Makefile has no target for
-       revision B's top views. No sign-off run
+       revision B's top views. Sign-off run signoff-revb-top-2 had not ended
 
 The manifest has not been written for both revisions, because revision B's
-top has no views. Revision A's manifest alone has not been written either.
+top has no views. Revision A's manifest lists its 18 files (``make views-manifest MANIFEST_REVISIONS=A``).
 
 
 Open items
@@ -692,13 +692,19 @@ Open items
 The items below come from the sign-off's pending list and the run records.
 Every top item refers to the layout of final-top-8.
 
-- Top sign-off. signoff-top-9 on final-top-8 had not ended.
-- Revision B's top. Its ECO completes (eco-revb-top-4), and its sign-off run has not been made.
-- Flat timing. The project's flat timing has not run on these layouts (stopped for memory, checks-top-1).
+- Top sign-off. signoff-top-9 on final-top-8 passed 24 checks and was killed
+  for lack of memory before DRC, routing, IR, levels and goals ended. On the
+  earlier machine's layout final-top-7 the top had SIGNOFF PASS
+  (signoff-top-8).
+- Revision B's top. Its ECO completes (eco-revb-top-4); its sign-off run had not ended when this was written.
+- Flat timing. The project's flat timing has not run on these layouts: it
+  was stopped for memory beside signoff-top-9 (checks-top-1). On earlier
+  layouts (flat-timing-5) ``func`` at slow failed by 10.9 ps between
+  registers and ``func`` at fast on hold by 2.1 ps.
 - Slice utilization is 52.21% against 52% (checks-slice-9).
 - The composed scan port budgets of slice and top are not derived again
   (Design review, section Changes after the RTL freeze, findings L1 and L3).
 - The sum of both levels' drop and the scan flush through all 37 chains have
   not been run on the current layouts.
-- Revision B's top views and the manifest have not been written, and the
-  mode SDCs are not self-contained.
+- Revision B's top views and the two-revision manifest have not been
+  written, and the mode SDCs are not self-contained.
