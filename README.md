@@ -24,10 +24,18 @@ final slice layout, with 28 checks passing, setup +9.4 ps, hold +7.8 ps and
 33.984 mW (signoff-slice-14, files of e99128d), and on revision B's slice,
 patched into that layout by the ECO stage (eco-revb-17: 256 cells added,
 none moved), with 29 checks passing (signoff-revb-slice-7, files of
-e99128d). The top `icefield_rdm` was built again to its final layout (final-top-8); its whole sign-off run (signoff-top-9) passed 24 checks, slack, electrical, clocks and LVS among them, and was then killed by the kernel for lack of memory with DRC, routing, IR, levels and goals unfinished, so the top is not signed off on this machine. Revision B's top ECO completed on it (eco-revb-top-4: 2 cells added, 1 removed, none moved), and its sign-off run has not been made. Release 1.0 has not been made; the open items are
-listed below and in [signoff/pending](signoff/pending).
-Every figure names the run that made it (records in [runs/](runs/runs.rst))
-and the commit whose files the run read.
+e99128d). The top `icefield_rdm` was built again to its final layout
+(final-top-8). Its whole sign-off run (signoff-top-9, files of 95ef31f)
+passed 24 checks, slack, electrical, clocks and LVS among them, and was then
+killed by the kernel for lack of memory with DRC, routing, IR, levels and
+goals unfinished, so revision A's top has no verdict on this machine (on the
+earlier machine's layout it had SIGNOFF PASS, signoff-top-8). Revision B's
+top ECO completed on it (eco-revb-top-4: 2 cells added, 1 removed, none
+moved); its whole sign-off run (signoff-revb-top-2, files of a6ff8d2) had
+not ended at this commit. Release 1.0 has not been made; the open items are
+listed below and in [signoff/pending](signoff/pending). Every figure names
+the run that made it (records in [runs/](runs/runs.rst)) and the commit
+whose files the run read.
 
 ## Targets and results
 
@@ -73,6 +81,7 @@ fix-top-8).
 | Revision B slice ECO | at most 300 cells added or moved | 256 added, 0 moved, 14 data cells on paths within 3 ps one flavour faster after routing, no violation, fill check passes, 0.0 ps in the stage's view | eco-revb-17 | e99128d |
 | Sign-off, revision B slice | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks passing (frozen, goals with 256 cells, slack +6.4 ps, hold +7.9 ps, electrical, clocks, equivalence, RTL check, DRC, LVS, routing, power 33.801 mW among them) | signoff-revb-slice-7 | e99128d |
 | Revision B top ECO | at most 30 cells | on final-top-8 with revision B's slice views: 2 added, 1 removed, 0 moved, 21 nets routed with no violation, fill check passes, 0.0 ps in the stage's view | eco-revb-top-4 | 95ef31f |
+| Sign-off, revision B top | SIGNOFF PASS | the run had not ended at this commit; a first run failed the frozen check on the ring cell that the ECO replaces, now listed under its except | signoff-revb-top-2 (signoff-revb-top-1) | a6ff8d2 |
 | CI time | 20 min | 1,092 s in a fresh clone with an empty HOME on a new machine, beside the first stages of `make gds`; 6 passed, 0 failed | ci-fresh-7 | e99128d |
 
 ## Closed and open
@@ -170,7 +179,8 @@ Open, with figures in [signoff/pending](signoff/pending):
   DRC, routing, IR, levels and goals ended (a run beside it had started).
 - Revision B's top: the ECO completes on final-top-8 with revision B's
   slice views (eco-revb-top-4: 2 added, 1 removed, 0 moved, no violation,
-  fill check passes); its sign-off run has not been made.
+  fill check passes); its sign-off run (signoff-revb-top-2) had not
+  ended at this commit.
 - Flat timing and the project's other layout checks (`make checks`) have
   not run on the rebuilt layouts. On the
   layouts before the rebuild flat timing (flat-timing-5, on fix-top-6 with fix-slice-15) failed func
