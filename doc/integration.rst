@@ -506,7 +506,7 @@ the skew between the top's registers and the slice's. The latch does not
 invert and adds no shift cycle.
 
 The scan flop's output is inverting, so a chain inverts its data once per
-flop, and a chain of odd length shifts out the complement. A shift through all 37 chains in simulation of the final top netlist has not been run on final-top-8. Sign-off's equivalence and RTL checks compare with ``scan_en``
+flop, and a chain of odd length shifts out the complement. A pattern shifts through all 37 chains in simulation of the final top netlist, each slice chain through its lock-up latch and slice (scan-flush-top-1). Sign-off's equivalence and RTL checks compare with ``scan_en``
 = 0 and leave ``scan_out`` out, so they do not cover the chains either.
 
 
@@ -704,7 +704,6 @@ Every top item refers to the layout of final-top-8.
 - Slice utilization is 52.21% against 52% (checks-slice-9).
 - The composed scan port budgets of slice and top are not derived again
   (Design review, section Changes after the RTL freeze, findings L1 and L3).
-- The sum of both levels' drop and the scan flush through all 37 chains have
-  not been run on the current layouts.
+- The sum of both levels' drop has not been taken on the current layouts.
 - Revision B's top views and the two-revision manifest have not been
   written, and the mode SDCs are not self-contained.
