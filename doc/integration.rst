@@ -698,7 +698,8 @@ Every top item refers to the layout of final-top-8.
   (signoff-top-8).
 - Revision B's top. Its ECO completes (eco-revb-top-4); its sign-off run had not ended when this was written.
 - Flat timing. The project's flat timing has not run on these layouts: it
-  was stopped for memory beside signoff-top-9 (checks-top-1). On earlier
+  was stopped for memory beside signoff-top-9 (checks-top-1) and beside
+  signoff-revb-top-2 (flat-timing-6). On earlier
   layouts (flat-timing-5) ``func`` at slow failed by 10.9 ps between
   registers and ``func`` at fast on hold by 2.1 ps.
 - Slice utilization is 52.21% against 52% (checks-slice-9).

@@ -182,15 +182,16 @@ Open, with figures in [signoff/pending](signoff/pending):
   fill check passes); its sign-off run (signoff-revb-top-2) had not
   ended at this commit.
 - Flat timing has not run on the rebuilt layouts: it was stopped for memory
-  beside signoff-top-9 (checks-top-1). On the layouts before the rebuild
-  (flat-timing-5, on fix-top-6 with fix-slice-15) it failed func slow by
-  10.9 ps between registers (hold +22.0 ps) and func fast on hold by 2.1 ps
-  across the slice boundary; func typical and shift were not run. The IR sum
-  of both levels has not run on the rebuilt layouts. The other lines of
-  `make checks` ran level by level: on the slice all pass but utilization
-  (checks-slice-9, trace-netlist-2); on the top the floorplan check (after
-  its latch rule, 600a807), SLVT share, hold buffers and clock report pass
-  (checks-top-1), the scan flush passes through all 37 chains of final-top-8
+  beside signoff-top-9 (checks-top-1) and again beside signoff-revb-top-2
+  (flat-timing-6). On the layouts before the rebuild (flat-timing-5, on
+  fix-top-6 with fix-slice-15) it failed func slow by 10.9 ps between
+  registers (hold +22.0 ps) and func fast on hold by 2.1 ps across the slice
+  boundary; func typical and shift were not run. The IR sum of both levels
+  has not run on the rebuilt layouts. The other lines of `make checks` ran
+  level by level: on the slice all pass but utilization (checks-slice-9,
+  trace-netlist-2); on the top the floorplan check (after its latch rule,
+  600a807), SLVT share, hold buffers and clock report pass (checks-top-1),
+  the scan flush passes through all 37 chains of final-top-8
   (scan-flush-top-1), and the reset checks and the four-state check pass
   (reset-check-3, xcheck-2).
 - The composed scan port budgets of slice and top (design review L1 and
