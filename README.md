@@ -81,7 +81,7 @@ fix-top-8).
 | Revision B slice ECO | at most 300 cells added or moved | 256 added, 0 moved, 14 data cells on paths within 3 ps one flavour faster after routing, no violation, fill check passes, 0.0 ps in the stage's view | eco-revb-17 | e99128d |
 | Sign-off, revision B slice | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks passing (frozen, goals with 256 cells, slack +6.4 ps, hold +7.9 ps, electrical, clocks, equivalence, RTL check, DRC, LVS, routing, power 33.801 mW among them) | signoff-revb-slice-7 | e99128d |
 | Revision B top ECO | at most 30 cells | on final-top-8 with revision B's slice views: 2 added, 1 removed, 0 moved, 21 nets routed with no violation, fill check passes, 0.0 ps in the stage's view | eco-revb-top-4 | 95ef31f |
-| Sign-off, revision B top | SIGNOFF PASS | the run had not ended at this commit; a first run failed the frozen check on the ring cell that the ECO replaces, now listed under its except | signoff-revb-top-2 (signoff-revb-top-1) | a6ff8d2 |
+| Sign-off, revision B top | SIGNOFF PASS | every check that ended passed (slack, electrical, clocks, frozen, LVS, routing, IR among them), with DRC, levels and goals still running at this commit, so no verdict; a first run failed the frozen check on the ring cell that the ECO replaces, now listed under its except | signoff-revb-top-2 (signoff-revb-top-1) | a6ff8d2 |
 | CI time | 20 min | 1,092 s in a fresh clone with an empty HOME on a new machine, beside the first stages of `make gds`; 6 passed, 0 failed | ci-fresh-7 | e99128d |
 
 ## Closed and open
