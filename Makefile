@@ -408,11 +408,10 @@ $(eval $(call backend,$(TOP),top,$(TOP_SDC),$(SLICE_TREE_VIEWS),$(BUILD)/$(SLICE
 
 .PHONY: views-slice-grt cts-slice grt-slice route-slice eco-slice fix-slice clean-slice final-slice views-slice cts-top grt-top route-top eco-top fix-top clean-top final-top views-top gds views
 gds: final-slice final-top
-views: views-slice views-top
+views: views-slice views-top views-revb-slice views-revb-top
 	$(MAKE) views-manifest
 
-# hand-off files with size and sha256; fails on a missing one, so until
-# revision B has views, make views fails here unless MANIFEST_REVISIONS=A
+# hand-off files of both revisions with size and sha256; fails on a missing one
 MANIFEST_REVISIONS ?= A B
 .PHONY: views-manifest
 views-manifest:
@@ -524,3 +523,24 @@ views-revb-slice: $(REVB_SLICE_VIEWS)
 eco-revb-slice: views-revb-slice
 
 $(eval $(call revb_level,$(TOP),top,$(TOP_SDC),$(SLICE),$(REVB_SLICE_VIEWS),$(REVB)/$(SLICE)/views/$(SLICE).lef,$(REVB)/$(SLICE)/6_final.gds))
+
+# revision B's top views, one session a corner, as revision A's views-top but
+# on revision B's final database and slice views
+REVB_TOP_VIEWS := $(REVB)/$(TOP)/views/$(TOP).lef $(foreach corner,SS TT FF,$(REVB)/$(TOP)/views/$(TOP)_$(corner).lib) \
+  $(foreach mode,func shift,$(REVB)/$(TOP)/views/$(TOP)_$(mode).sdc)
+
+$(REVB)/$(TOP)/views.hash: $(REVB)/$(TOP)/6_final.odb FORCE
+	@$(STAMP) $@ $(REVB)/$(TOP)/6_final.odb $(REVB)/$(TOP)/6_final.spef $(TOP_SDC) $(wildcard constraints/$(TOP)*.sdc) \
+	  $(REVB_SLICE_VIEWS) flow/views.tcl flow/settings_top.tcl
+
+$(REVB_TOP_VIEWS) &: $(REVB)/$(TOP)/views.hash | $(SLOW_LIBS) $(FAST_LIBS) $(TYPICAL_LIBS)
+	@mkdir -p $(@D)
+	for corner in SS TT FF; do \
+	  DESIGN=$(TOP) KIND=top OUT_DIR=$(REVB)/$(TOP) SDC_FILE=$(TOP_SDC) SLICE_DIR=$(REVB)/$(SLICE) CORNER=$$corner \
+	    $(OPENROAD_RUN) -log $(REVB)/$(TOP)/views_$$corner.log flow/views.tcl || exit 1; \
+	done
+	cp $(REVB)/$(TOP)/6_final.v $(REVB)/$(TOP)/6_final.spef constraints/$(TOP)_func.sdc constraints/$(TOP)_shift.sdc $(@D)/
+
+.PHONY: views-revb-top views-revb
+views-revb-top: $(REVB_TOP_VIEWS)
+views-revb: views-revb-slice views-revb-top
