@@ -1,18 +1,18 @@
 name,figure,value
 icefield_rdm,bench_gllr_per_s,15.724
-icefield_rdm,cell_area_um2,8122.98
+icefield_rdm,cell_area_um2,8123.31
 icefield_rdm,core_area_um2,340006
 icefield_rdm,die_area_um2,341165
 icefield_rdm,excepted_endpoints,284
 icefield_rdm,exceptions,10
-icefield_rdm,hold_slack_ns,0.003766
+icefield_rdm,hold_slack_ns,0.002462
 icefield_rdm,max_delays_ns,11.0173
 icefield_rdm,period_ns,1.01725
-icefield_rdm,power_mw,292.406
-icefield_rdm,setup_slack_ns,0.009228
+icefield_rdm,power_mw,292.442
+icefield_rdm,setup_slack_ns,0.008825
 icefield_rdm,synth_cells,44992
 icefield_rdm,timed_endpoints,32052
-icefield_rdm,wire_length_um,1.13348e+06
+icefield_rdm,wire_length_um,1.13357e+06
 rdm_slice,bench_gllr_per_s,15.724
 rdm_slice,cell_area_um2,12496.1
 rdm_slice,core_area_um2,30981

@@ -24,15 +24,14 @@ final slice layout, with 28 checks passing, setup +9.4 ps, hold +7.8 ps and
 33.984 mW (signoff-slice-14, files of e99128d), and on revision B's slice,
 patched into that layout by the ECO stage (eco-revb-17: 256 cells added,
 none moved), with 29 checks passing (signoff-revb-slice-7, files of
-e99128d). The top `icefield_rdm` was built again to its final layout
-(final-top-8). Its whole sign-off run (signoff-top-9, files of 95ef31f)
-passed 24 checks, slack, electrical, clocks and LVS among them, and was then
-killed by the kernel for lack of memory with DRC, routing, IR, levels and
-goals unfinished, so revision A's top has no verdict on this machine (on the
-earlier machine's layout it had SIGNOFF PASS, signoff-top-8). Revision B's
-top ECO completed on it (eco-revb-top-4: 2 cells added, 1 removed, none
-moved); its whole sign-off run (signoff-revb-top-2, files of a6ff8d2) had
-not ended at this commit. Release 1.0 has not been made; the open items are
+e99128d; again with the files of 099db83, signoff-revb-slice-8, whose
+mutant check leaves only the proved survivor 7). The top `icefield_rdm` was
+built again to its final layout (final-top-8) and is signed off: SIGNOFF
+PASS with 29 checks passing, setup +8.8 ps, hold +2.5 ps, port skew
+24.7 ps, 292.44 mW (signoff-top-10, files of b37ce42). Revision B's top ECO
+completed on it (eco-revb-top-4: 2 cells added, 1 removed, none moved) and
+its views are written (views-revb-top-1); its whole sign-off run
+(signoff-revb-top-3, files of 099db83) had not ended at this commit. Release 1.0 has not been made; the open items are
 listed below and in [signoff/pending](signoff/pending). Every figure names
 the run that made it (records in [runs/](runs/runs.rst)) and the commit
 whose files the run read.
@@ -64,7 +63,7 @@ fix-top-8).
 | Bench runs, both levels | all pass | on the layouts of this machine: revision A slice 15 of 15, revision B slice 15 of 15, both with the one-edge reset test `short_reset` (which fails on the RTL before the mend); with the block of -128 sums added to `newdata`: revision B slice 15 of 15, revision A top 16 of 16; before: revision B top 16 of 16, and every revision B run fails on revision A's RTL | signoff-slice-14, signoff-revb-slice-7, bench-newdata-1 (bench-short-1, bench-revb-1, bench-revb-on-a-1) | e99128d, 95ef31f (f22a243, e966fbc, c578488) |
 | Decoder read latency | 4 cycles, never stalled | exactly 4 in every run | every bench run | |
 | Coverage, lines / branches | 90% / 90% | top 99.9% / 99.0% | mutants-6 | e966fbc |
-| Mutants, all / control | 26 of 30 / 14 of 20 | slice 29 of 30 / 20 of 20, survivor 6 proved equivalent under the pending limit; revision B slice 28 of 30, survivor 7 (the same) and survivor 5 (the -128 clip), which the new `newdata` block kills on the bench; top 29 / 18 with survivors 93, 105 and 27 proved equivalent (105 and 27 under the part rule) | signoff-slice-14, signoff-revb-slice-7, bench-mut5-1, proofs-m6-1, mutants-8-top, proofs-m27-1 | e99128d, 95ef31f, c578488 |
+| Mutants, all / control | 26 of 30 / 14 of 20 | slice 29 of 30 / 20 of 20, survivor 6 proved equivalent under the pending limit; revision B slice 29 of 30 / 20 of 20 with the `newdata` block of -128 sums, survivor 7 (the same as 6; before that block survivor 5, the -128 clip, survived too); top 29 of 30 / 18 of 20 with survivors 27, 93 and 105, proved equivalent (105 and 27 under the part rule) | signoff-slice-14, signoff-revb-slice-8 (signoff-revb-slice-7), bench-mut5-1, proofs-m6-1, signoff-top-10, proofs-m27-1 | e99128d, 099db83, b37ce42, c578488 |
 | Restructured RTL against specification RTL | same port traces every cycle | equal on the sustained and bank-conflict workloads, both revisions, and the slice's final gate netlist against the specification RTL (scan outputs aside) | ci-trace-2, trace-netlist-2 | e99128d |
 | One-edge core reset | a reset that one edge samples low is a full reset (integration notes, section Resets) | both RTLs pass the reset check from random state (25 seeds, core and ring, 8,050 cycles after each reset); before the mend 8 of 24 seeds hang (restructured) and 3 of 24 fail (specification) | reset-check-3 (reset-check-1, reset-check-2) | e99128d (a5d0f05) |
 | Sign-off RTL check, slice | pass | passes on the final netlist (7 of 7 items) | signoff-slice-14 | e99128d |
@@ -75,11 +74,11 @@ fix-top-8).
 | Slice routing | no overflow, no violation | no overflow; no violation after detailed route, after the closure stage's own reroute and after the clean stage; sign-off's routing and DRC checks pass | grt-slice-15, route-slice-11, fix-slice-19, clean-slice-6, signoff-slice-14 | e99128d |
 | Slice setup and hold, SS and FF | no negative slack | setup +9.4 ps, hold +7.8 ps, slew met at every corner; SRAM inputs setup +115.3 ps (SS) and hold +26.0 ps (FF) against check times of 55.0 ps; global route 0.0 ps, detailed route -35.9 ps, closure stage 0.0 ps | signoff-slice-14, checks-slice-9, grt-slice-15, route-slice-11, fix-slice-19 | e99128d |
 | Sign-off, slice | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks passing (slack, electrical, RTL check, equivalence, DRC, LVS, routing, clocks with port skew 35.9 ps, IR 0.29%, power 33.984 mW, gatesim, bench, mutants and the die-area goal among them) | signoff-slice-14 | e99128d |
-| Top clock tree | balanced against the slices' registers; lock-up latches within 5% of the period of the registers' mean (port skew) | tree estimate on the slice's global-route views: port registers within 10.1 ps (SS) and 6.2 ps (FF) of the mean; after the closure stage's trim on the final views the latches' branches stand within -7.1 to +9.1 ps (SS) in the stage's view; sign-off's clocks check passes on final-top-8, port skew among its 16 items (signoff-top-9, which did not end) | cts-top-17, fix-top-10, signoff-top-9 | e99128d, 95ef31f |
-| Top setup and hold | no negative slack | global route -8.3 ps, hold +0.9 ps at FF; detailed route -110.6 ps (TNS -8.29 ns), hold -6.7 ps; closure stage (3,708 flavour swaps, 2,280 delay cells, 17 latch buffers) -11.7 ps and +2.5 ps in its view, clean stage 0.0 ps after 50 swaps and one load split, no slew pin; sign-off's slack check passes: setup +8.8 ps (func SS), hold +2.5 ps (func FF) in its reports (signoff-top-9, which did not end) | grt-top-22, route-top-11, fix-top-10, clean-top-5, signoff-top-9 | e99128d, 95ef31f |
-| Sign-off, top | SIGNOFF PASS | on final-top-8 not reached: signoff-top-9 passed 24 checks (slack, electrical, clocks, LVS, equivalence, RTL check, power, bench, mutants among them) before the kernel killed it for lack of memory, with DRC, routing, IR, levels and goals unfinished; on the earlier machine SIGNOFF PASS on final-top-7 with 29 checks, setup +9.2 ps, hold +3.8 ps (signoff-top-8, files of 0519248) | signoff-top-9 | 95ef31f |
+| Top clock tree | balanced against the slices' registers; lock-up latches within 5% of the period of the registers' mean (port skew) | tree estimate on the slice's global-route views: port registers within 10.1 ps (SS) and 6.2 ps (FF) of the mean; after the closure stage's trim on the final views the latches' branches stand within -7.1 to +9.1 ps (SS) in the stage's view; sign-off's clocks check passes, 16 of 16 items: port skew 24.7 ps (SS), 20.5 ps (TT), 18.4 ps (FF) against 50.9 ps, 0 of 380 port registers over, clock slew 21.1 ps at TT | cts-top-17, fix-top-10, signoff-top-10 | e99128d, b37ce42 |
+| Top setup and hold | no negative slack | global route -8.3 ps, hold +0.9 ps at FF; detailed route -110.6 ps (TNS -8.29 ns), hold -6.7 ps; closure stage (3,708 flavour swaps, 2,280 delay cells, 17 latch buffers) -11.7 ps and +2.5 ps in its view, clean stage 0.0 ps after 50 swaps and one load split, no slew pin; sign-off's slack check passes, 30 of 30 items: setup +8.8 ps (func SS), hold +2.5 ps (func FF) | grt-top-22, route-top-11, fix-top-10, clean-top-5, signoff-top-10 | e99128d, b37ce42 |
+| Sign-off, top | SIGNOFF PASS | **SIGNOFF PASS** on final-top-8, 29 checks passing (slack, electrical, clocks, DRC, LVS, routing, equivalence, RTL check, bench, gatesim, mutants with survivors 27, 93 and 105, power 292.44 mW, IR 1.306% of 2%, levels and goals among them); a first run (signoff-top-9) was killed for lack of memory after 24 checks | signoff-top-10 | b37ce42 |
 | Revision B slice ECO | at most 300 cells added or moved | 256 added, 0 moved, 14 data cells on paths within 3 ps one flavour faster after routing, no violation, fill check passes, 0.0 ps in the stage's view | eco-revb-17 | e99128d |
-| Sign-off, revision B slice | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks passing (frozen, goals with 256 cells, slack +6.4 ps, hold +7.9 ps, electrical, clocks, equivalence, RTL check, DRC, LVS, routing, power 33.801 mW among them) | signoff-revb-slice-7 | e99128d |
+| Sign-off, revision B slice | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks passing (frozen, goals with 256 cells, slack +6.4 ps, hold +7.9 ps, electrical, clocks, equivalence, RTL check, DRC, LVS, routing, power 33.801 mW among them); again with the `newdata` block of -128 sums, mutants 29 of 30 with survivor 7 alone | signoff-revb-slice-7, signoff-revb-slice-8 | e99128d, 099db83 |
 | Revision B top ECO | at most 30 cells | on final-top-8 with revision B's slice views: 2 added, 1 removed, 0 moved, 21 nets routed with no violation, fill check passes, 0.0 ps in the stage's view | eco-revb-top-4 | 95ef31f |
 | Sign-off, revision B top | SIGNOFF PASS | every check that ended passed (slack, electrical, clocks, frozen, LVS, routing, IR among them), with DRC, levels and goals still running at this commit, so no verdict; a first run failed the frozen check on the ring cell that the ECO replaces, now listed under its except | signoff-revb-top-2 (signoff-revb-top-1) | a6ff8d2 |
 | CI time | 20 min | 1,092 s in a fresh clone with an empty HOME on a new machine, beside the first stages of `make gds`; 6 passed, 0 failed | ci-fresh-7 | e99128d |
@@ -152,15 +151,20 @@ Closed, with the runs that show it:
 - Revision B's slice survivor 5 (the clip of a sum of exactly -128) is
   killed by a block of -128 sums added to the `newdata` case: the bench
   fails on the mutant and passes on the RTL of both revisions
-  (bench-mut5-1, bench-newdata-1, function_checks.rst). Its survivor 7 is
-  revision A's survivor 6.
-- The top was signed off on the mended RTL on the earlier machine:
-  SIGNOFF PASS with 29 checks passing, setup +9.2 ps, hold +3.8 ps
-  (signoff-top-8 on final-top-7, files of 0519248). On this machine it was
-  built again (place-top-19 to final-top-8): the closure stage leaves
-  -11.7 ps and +2.5 ps of hold in its view, and the clean stage ends at
-  0.0 ps with no slew pin after splitting the far loads of `wire4196`
-  (clean-top-5). Its whole sign-off run (signoff-top-9) passed 24 checks, with setup +8.8 ps and hold +2.5 ps, before the kernel killed it for lack of memory; DRC, routing, IR, levels and goals did not run to the end, and final-top-8 has no SIGNOFF verdict.
+  (bench-mut5-1, bench-newdata-1, function_checks.rst), and the sign-off
+  mutant check with it leaves survivor 7 alone, which is revision A's
+  survivor 6 (signoff-revb-slice-8).
+- The top is signed off on the mended RTL. On this machine it was built
+  again (place-top-19 to final-top-8): the closure stage leaves -11.7 ps
+  and +2.5 ps of hold in its view, and the clean stage ends at 0.0 ps with
+  no slew pin after splitting the far loads of `wire4196` (clean-top-5).
+  SIGNOFF PASS with 29 checks passing, setup +8.8 ps, hold +2.5 ps, port
+  skew 24.7 ps, 292.44 mW, drop 1.306% of 2% (signoff-top-10, files of
+  b37ce42), run alone after a first run beside another top sign-off was
+  killed for lack of memory (signoff-top-9). The sum of both levels' drop
+  is 1.592% of 3% (ir-sum-a-1).
+- Revision B's top views are written (`make views-revb-top`,
+  views-revb-top-1), and the manifest of both revisions lists its 36 files.
 - Extraction no longer rewrites a stage's routing: `extract_parasitics`
   encodes every wire anew and drops the router's patches, and the top's
   closure stage had written its layout after it, which left 55,813 rule
@@ -174,20 +178,19 @@ Open, with figures in [signoff/pending](signoff/pending):
   layout keeps about 7,560 buffers of synthesis. Removed ahead of
   placement, placement's repair put 8,493 back (rmbuf-slice-1), so the
   flow was not changed.
-- The top on this machine has no sign-off verdict: signoff-top-9 on
-  final-top-8 passed 24 checks and was killed for lack of memory before
-  DRC, routing, IR, levels and goals ended (a run beside it had started).
 - Revision B's top: the ECO completes on final-top-8 with revision B's
   slice views (eco-revb-top-4: 2 added, 1 removed, 0 moved, no violation,
-  fill check passes); its sign-off run (signoff-revb-top-2) had not
-  ended at this commit.
+  fill check passes); its sign-off run (signoff-revb-top-3) had not
+  ended at this commit. An earlier run (signoff-revb-top-2) passed every
+  check that ended and stopped with the session before DRC, levels and
+  goals.
 - Flat timing has not run on the rebuilt layouts: it was stopped for memory
   beside signoff-top-9 (checks-top-1) and again beside signoff-revb-top-2
   (flat-timing-6). On the layouts before the rebuild (flat-timing-5, on
   fix-top-6 with fix-slice-15) it failed func slow by 10.9 ps between
   registers (hold +22.0 ps) and func fast on hold by 2.1 ps across the slice
   boundary; func typical and shift were not run. The IR sum of both levels
-  has not run on the rebuilt layouts. The other lines of `make checks` ran
+  passes for both revisions (ir-sum-a-1, ir-sum-revb-1). The other lines of `make checks` ran
   level by level: on the slice all pass but utilization (checks-slice-9,
   trace-netlist-2); on the top the floorplan check (after its latch rule,
   600a807), SLVT share, hold buffers and clock report pass (checks-top-1),
@@ -197,8 +200,6 @@ Open, with figures in [signoff/pending](signoff/pending):
 - The composed scan port budgets of slice and top (design review L1 and
   L3) are not derived again.
 - The top bench takes about 49 to 63 s against the 40 s guidance.
-- The sign-off mutant check of revision B's slice has not run with the new
-  `newdata` block.
 
 ## RTL freeze
 
