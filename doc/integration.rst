@@ -16,7 +16,10 @@ machine (runs/machine_rebuild.rst): revision A's slice and top by ``make
 gds`` at e99128d, and revision B by the ECO stage on them. The slice is
 signed off in both revisions. The sign-off command gave SIGNOFF PASS on
 revision A's final slice layout (signoff-slice-14, 28 checks) and on
-revision B's (signoff-revb-slice-7, 29 checks). The top was built to its final layout (final-top-8). Its whole sign-off run (signoff-top-9) passed 24 checks, slack, electrical, clocks with port skew, LVS and equivalence among them, and was killed by the kernel for lack of memory before DRC, routing, IR, levels and goals ended, so the top has no verdict on this layout and the run wrote no report; its top figures below are marked as not measured unless a report of that run gives them. Every figure
+revision B's (signoff-revb-slice-7, 29 checks; again with the files of
+099db83, signoff-revb-slice-8). The top was built to its final layout
+(final-top-8) and the sign-off command gave SIGNOFF PASS on it
+(signoff-top-10, 29 checks, files of b37ce42). Every figure
 names the run that produced it, and figures that no run has produced are
 marked as not measured. The open items are listed at the end.
 
@@ -190,29 +193,38 @@ SDC's BUFx4 driving the clock port.
      - 292.3
      - 238.1
    * - Top ``clk`` to top registers, mean as sign-off takes it
-     - signoff-top-9
-     - not measured
-     - not measured
-     - not measured
-   * - Top ``clk`` to the slice clock pins
-     -
-     - not measured on final-top-8
-     - not measured
-     - not measured
+     - signoff-top-10
+     - 583.1
+     - 445.1
+     - 365.1
+   * - Top ``clk`` to the slice clock pins, without derate
+     - clock-report-top-2
+     - 350.6 to 386.2 (366.7)
+     - 276.1 to 307.7 (290.5)
+     - 234.1 to 262.2 (246.9)
+   * - Top ``clk`` to top registers, without derate
+     - clock-report-top-2
+     - 566.3 to 736.4 (592.2)
+     - 434.0 to 557.4 (451.9)
+     - 354.4 to 452.9 (370.4)
    * - ``ring_clk`` to ring registers, mean as sign-off takes it
-     - signoff-top-9
-     - not measured
-     - not measured
-     - not measured
-   * - Top ``clk`` to every ``clk`` register, slices included
-     -
-     - not measured
-     - not measured
-     - not measured
+     - signoff-top-10
+     - 83.7
+     - 62.0
+     - 51.0
+   * - Top ``clk`` to every ``clk`` register, slices included, without
+       derate (slice registers from the slice pin arrival and the views)
+     - clock-report-top-2
+     - 566.3 to 795.1
+     - 434.0 to 624.1
+     - 354.4 to 527.1
 
 The views count the slice's 12,189 registers. Revision B's sign-off means
-are within 0.1 ps of revision A's (signoff-revb-slice-7). The range of the
-top's register arrivals was not measured on the final layout. The four SRAM
+are within 0.1 ps of revision A's (signoff-revb-slice-7). The project's
+clock report on final-top-8 (clock-report-top-2) reads the top's 5,314
+``clk`` register pins and, through the slice views, the slices' registers;
+without derate the top's register mean leads the slices' register mean by
+148.4 ps at SS, 122.7 ps at TT and 110.1 ps at FF. The four SRAM
 banks of a slice are clocked ahead of the slice's register mean, by at
 least 70.2 ps at SS, 48.8 ps at TT and 36.9 ps at FF on the final
 parasitics (the project's clock report, checks-slice-9).
@@ -226,31 +238,32 @@ Sign-off's clock checks, mode ``func``:
    * - Figure
      - ``rdm_slice``, signoff-slice-14
      - Revision B slice, signoff-revb-slice-7
-     - ``icefield_rdm``, signoff-top-9
+     - ``icefield_rdm``, signoff-top-10
      - Limit
    * - Port registers from their mean, SS
      - 35.9 ps, 0 of 651 over
      - 35.9 ps, 0 of 651 over
-     - within the limit (the clocks check passed, 16 of 16 items, signoff-top-9); figure not reported
+     - 24.7 ps, 0 of 380 over
      - 50.9 ps, 5% of the period
    * - The same at TT and FF
      - 32.1 and 30.6 ps
      - 32.1 and 30.6 ps
-     - within the limit; not reported
+     - 20.5 and 18.4 ps
      - 50.9 ps
    * - Clock slew, TT
      - 26.1 ps
      - 26.1 ps
-     - not measured
+     - 21.1 ps
      - 60 ps
    * - Clock skew
      - 72.2 ps
      - 72.3 ps
-     - not measured
+     - 168.5 ps
      - not checked
 
-The top's tree places the mean of the top's registers 200 ps ahead of the
-slices' register mean at SS, and clocks the registers that capture the
+The top's tree places the mean of the top's registers ahead of the slices'
+register mean (about 200 ps in the specification's estimate, 148.4 ps at SS
+as built), and clocks the registers that capture the
 slices' ``sts_`` outputs later than the rest (Icefield-RDM rate de-matcher,
 section Clocking and SRAM timing). Each slice's four lock-up latches hang on
 the slice's spine tap behind delay buffers that bring them to the top's
@@ -297,7 +310,7 @@ Apply a ring reset with ``clk`` running before the first counter snapshot,
 because the snapshot and its acknowledge have no reset. A slice's ``rst_n``
 pin is an ordinary synchronous input with the ``bc_`` budget. The final top
 netlist passes the bench's core, ring and snapshot reset tests in gate-level
-simulation (sign-off's gatesim check, 24 of 24 items, signoff-top-9).
+simulation (sign-off's gatesim check, 24 of 24 items, signoff-top-10).
 
 
 Port budgets
@@ -308,7 +321,7 @@ arrival at the level's registers, and every minimum delay is zero. Every
 input is driven by BUFx4_ASAP7_75t_R and every output loaded with 2.0 fF in
 sign-off. The time left inside is derived in the specification (Icefield-RDM
 rate de-matcher, section Port budgets). The tables give the budgets with
-which signoff-slice-14, signoff-revb-slice-7 and signoff-top-9 were run.
+which signoff-slice-14, signoff-revb-slice-7 and signoff-top-10 were run.
 
 .. list-table::
    :header-rows: 1
@@ -431,16 +444,16 @@ under bumps of 50 um pitch.
      - signoff-revb-slice-7
    * - ``icefield_rdm``, slices included
      - final-top-8
-     - not measured
-     - not measured
-     - not measured
-     - signoff-top-9
+     - 292.44
+     - 1.306% of 2% (9.14 mV)
+     - 1.149% of 2% (8.04 mV)
+     - signoff-top-10
    * - Sum of both levels
      -
      -
-     - not measured
-     - not measured
-     - checks-top-1
+     - 1.592% of 3% (worst rail of each level)
+     -
+     - ir-sum-a-1
    * - ``icefield_rdm``, revision B
      - eco-revb-top-4
      - not measured
@@ -448,7 +461,9 @@ under bumps of 50 um pitch.
      - not measured
      -
 
-The top's power and drop on final-top-8 were not reported: signoff-top-9 ended before its report. The sum of the two levels' drops against 3% has not been taken on these layouts.
+The top's power counts each slice with the 33.98 mW of its own sign-off run
+(271.87 mW for the eight) and 20.57 mW of top logic, at TT on the
+``sustained`` workload (signoff-top-10).
 
 
 Scan
@@ -672,7 +687,9 @@ Two points need care when the files are written or read:
        (signoff-slice-14)
    * - A, ``icefield_rdm``
      - final-top-8
-     - GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the mode SDCs written from the final database of clean-top-5. No sign-off verdict (signoff-top-9 ended before it)
+     - GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the mode SDCs
+       written from the final database of clean-top-5. Signed off
+       (signoff-top-10)
    * - B, ``rdm_slice``
      - eco-revb-17
      - GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the mode SDCs
@@ -692,10 +709,6 @@ Open items
 The items below come from the sign-off's pending list and the run records.
 Every top item refers to the layout of final-top-8.
 
-- Top sign-off. signoff-top-9 on final-top-8 passed 24 checks and was killed
-  for lack of memory before DRC, routing, IR, levels and goals ended. On the
-  earlier machine's layout final-top-7 the top had SIGNOFF PASS
-  (signoff-top-8).
 - Revision B's top. Its ECO completes (eco-revb-top-4); its sign-off run had not ended when this was written.
 - Flat timing. The project's flat timing has not run on these layouts: it
   was stopped for memory beside signoff-top-9 (checks-top-1) and beside
@@ -705,6 +718,5 @@ Every top item refers to the layout of final-top-8.
 - Slice utilization is 52.21% against 52% (checks-slice-9).
 - The composed scan port budgets of slice and top are not derived again
   (Design review, section Changes after the RTL freeze, findings L1 and L3).
-- The sum of both levels' drop has not been taken on the current layouts.
 - Revision B's top views and the two-revision manifest have not been
   written, and the mode SDCs are not self-contained.
