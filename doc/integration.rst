@@ -13,13 +13,16 @@ addition to place, time, power and test the block.
 
 Every layout below was built from the repository's committed files on one
 machine (runs/machine_rebuild.rst): revision A's slice and top by ``make
-gds`` at e99128d, and revision B by the ECO stage on them. The slice is
-signed off in both revisions. The sign-off command gave SIGNOFF PASS on
-revision A's final slice layout (signoff-slice-14, 28 checks) and on
-revision B's (signoff-revb-slice-7, 29 checks; again with the files of
-099db83, signoff-revb-slice-8). The top was built to its final layout
-(final-top-8) and the sign-off command gave SIGNOFF PASS on it
-(signoff-top-10, 29 checks, files of b37ce42). Every figure
+gds`` at e99128d, and revision B by the ECO stage on them. Both levels
+are signed off in both revisions. The sign-off command gave SIGNOFF PASS on
+revision A's final slice layout (signoff-slice-14, 28 checks; again with
+the files of b37ce42, signoff-slice-15), on revision B's slice
+(signoff-revb-slice-7, 29 checks; again with the files of 099db83,
+signoff-revb-slice-8), on revision A's final top layout final-top-8
+(signoff-top-10, 29 checks, files of b37ce42) and on revision B's top
+(signoff-revb-top-3, 30 checks, files of 099db83). The project's flat
+timing of slices and top together does not pass (section Open items).
+Every figure
 names the run that produced it, and figures that no run has produced are
 marked as not measured. The open items are listed at the end.
 
@@ -456,10 +459,16 @@ under bumps of 50 um pitch.
      - ir-sum-a-1
    * - ``icefield_rdm``, revision B
      - eco-revb-top-4
-     - not measured
-     - not measured
-     - not measured
+     - 290.84
+     - 1.299% of 2% (9.09 mV)
+     - 1.142% of 2% (8.00 mV)
+     - signoff-revb-top-3
+   * - Sum of both levels, revision B
      -
+     -
+     - 1.583% of 3% (worst rail of each level)
+     -
+     - ir-sum-revb-2
 
 The top's power counts each slice with the 33.98 mW of its own sign-off run
 (271.87 mW for the eight) and 20.57 mW of top logic, at TT on the
@@ -590,7 +599,13 @@ B's slice views were written one corner a session, like revision A's.
      - 0
 
 The top's ECO changes 2 cells on the ring's capture and routes 21 nets again
-with no violation; the fill check passes (eco-revb-top-4). Its sign-off run (signoff-revb-top-2) had not ended when this was written.
+with no violation; the fill check passes (eco-revb-top-4). Sign-off gives
+SIGNOFF PASS on it with 30 checks (signoff-revb-top-3, files of 099db83):
+the frozen check finds no change to revision A's ports, pins, outline,
+clock tree or placement beyond the ring cell that the ECO replaces, which
+its configuration lists, the ECO goal passes with 2 cells of 30, and setup
+(+8.8 ps), hold (+2.5 ps), port skew (24.7 ps at SS) and slew are revision
+A's.
 
 
 SRAM model
@@ -693,14 +708,15 @@ Two points need care when the files are written or read:
    * - B, ``rdm_slice``
      - eco-revb-17
      - GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the mode SDCs
-       written. Signed off (signoff-revb-slice-7)
+       written. Signed off (signoff-revb-slice-7, signoff-revb-slice-8)
    * - B, ``icefield_rdm``
      - eco-revb-top-4
-     - GDS and netlist written. No views: the Makefile has no target for
-       revision B's top views. Sign-off run signoff-revb-top-2 had not ended
+     - GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the mode SDCs
+       written from the ECO's final database on revision B's slice views
+       (views-revb-top-1). Signed off (signoff-revb-top-3)
 
-The manifest has not been written for both revisions, because revision B's
-top has no views. Revision A's manifest lists its 18 files (``make views-manifest MANIFEST_REVISIONS=A``).
+Revision B's views lie in ``build/revb/<level>/views/``. The manifest lists
+the 36 files of both revisions (views-revb-top-1).
 
 
 Open items
@@ -709,7 +725,6 @@ Open items
 The items below come from the sign-off's pending list and the run records.
 Every top item refers to the layout of final-top-8.
 
-- Revision B's top. Its ECO completes (eco-revb-top-4); its sign-off run had not ended when this was written.
 - Flat timing. The project's flat timing has not run on these layouts: it
   was stopped for memory beside signoff-top-9 (checks-top-1) and beside
   signoff-revb-top-2 (flat-timing-6). On earlier
@@ -718,5 +733,6 @@ Every top item refers to the layout of final-top-8.
 - Slice utilization is 52.21% against 52% (checks-slice-9).
 - The composed scan port budgets of slice and top are not derived again
   (Design review, section Changes after the RTL freeze, findings L1 and L3).
-- Revision B's top views and the two-revision manifest have not been
-  written, and the mode SDCs are not self-contained.
+- The mode SDCs are not self-contained: they read the level's common
+  constraints by repository path and use the sign-off command's SDC
+  procedures.

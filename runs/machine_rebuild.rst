@@ -60,3 +60,40 @@ final layout final-slice-13 comes from it. The top's clock tree and routes
 read the slice's global-route views, which are equal, so the top repeats up
 to its detailed route; its closure stage reads the final slice views of
 final-slice-13.
+
+Sign-off on the rebuilt layouts
+===============================
+
+The top's sign-off needs up to about 17 GB in its own process and 33 GB on
+the machine with its tools; two top sign-off runs side by side, or one
+beside a top ECO, were killed by the kernel for lack of memory
+(signoff-top-9). Runs of this section were started one top run at a time,
+with slice runs and the project's checks beside them at a raised
+``oom_score_adj``, so that the kernel would stop those first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 22 50
+
+   * - Configuration
+     - Run, files of
+     - Result
+   * - Revision A slice
+     - signoff-slice-14, e99128d; signoff-slice-15, b37ce42
+     - SIGNOFF PASS, 28 checks, both runs; setup +9.4 ps, hold +7.8 ps,
+       33.984 mW; mutant survivor 6 alone (proved)
+   * - Revision B slice
+     - signoff-revb-slice-7, e99128d; signoff-revb-slice-8, 099db83
+     - SIGNOFF PASS, 29 checks, both runs; setup +6.4 ps, hold +7.9 ps,
+       33.801 mW; mutant survivors 7 and 5 in the first run, 7 alone
+       (proved) with the ``newdata`` block of -128 sums
+   * - Revision A top
+     - signoff-top-10, b37ce42
+     - SIGNOFF PASS, 29 checks in 6,039 s; setup +8.8 ps, hold +2.5 ps,
+       port skew 24.7 ps, 292.44 mW, drop 1.306% of 2%
+   * - Revision B top
+     - signoff-revb-top-3, 099db83
+     - SIGNOFF PASS, 30 checks in 6,470 s; frozen passes with the ring cell
+       that the ECO replaces under its except, ECO goal 2 of 30 cells;
+       setup +8.8 ps, hold +2.5 ps, port skew 24.7 ps, 290.84 mW, drop
+       1.299% of 2%

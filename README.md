@@ -30,8 +30,10 @@ built again to its final layout (final-top-8) and is signed off: SIGNOFF
 PASS with 29 checks passing, setup +8.8 ps, hold +2.5 ps, port skew
 24.7 ps, 292.44 mW (signoff-top-10, files of b37ce42). Revision B's top ECO
 completed on it (eco-revb-top-4: 2 cells added, 1 removed, none moved) and
-its views are written (views-revb-top-1); its whole sign-off run
-(signoff-revb-top-3, files of 099db83) had not ended at this commit. Release 1.0 has not been made; the open items are
+its views are written (views-revb-top-1); SIGNOFF PASS with 30 checks
+passing, frozen and the ECO goal among them, setup +8.8 ps, hold +2.5 ps,
+290.84 mW (signoff-revb-top-3, files of 099db83). All four configurations
+are signed off on the layouts of this machine. Release 1.0 has not been made; the open items are
 listed below and in [signoff/pending](signoff/pending). Every figure names
 the run that made it (records in [runs/](runs/runs.rst)) and the commit
 whose files the run read.
@@ -80,7 +82,7 @@ fix-top-8).
 | Revision B slice ECO | at most 300 cells added or moved | 256 added, 0 moved, 14 data cells on paths within 3 ps one flavour faster after routing, no violation, fill check passes, 0.0 ps in the stage's view | eco-revb-17 | e99128d |
 | Sign-off, revision B slice | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks passing (frozen, goals with 256 cells, slack +6.4 ps, hold +7.9 ps, electrical, clocks, equivalence, RTL check, DRC, LVS, routing, power 33.801 mW among them); again with the `newdata` block of -128 sums, mutants 29 of 30 with survivor 7 alone | signoff-revb-slice-7, signoff-revb-slice-8 | e99128d, 099db83 |
 | Revision B top ECO | at most 30 cells | on final-top-8 with revision B's slice views: 2 added, 1 removed, 0 moved, 21 nets routed with no violation, fill check passes, 0.0 ps in the stage's view | eco-revb-top-4 | 95ef31f |
-| Sign-off, revision B top | SIGNOFF PASS | every check that ended passed (slack, electrical, clocks, frozen, LVS, routing, IR among them), with DRC, levels and goals still running at this commit, so no verdict; a first run failed the frozen check on the ring cell that the ECO replaces, now listed under its except | signoff-revb-top-2 (signoff-revb-top-1) | a6ff8d2 |
+| Sign-off, revision B top | SIGNOFF PASS | **SIGNOFF PASS**, 30 checks passing (frozen, ECO goal with 2 cells, slack +8.8 ps, hold +2.5 ps, electrical, clocks with port skew 24.7 ps, DRC, LVS, routing, power 290.84 mW, IR 1.299% of 2%, mutants 29 of 30 and 18 of 20, levels among them); a first run failed the frozen check on the ring cell that the ECO replaces, now listed under its except, and a second stopped with its session | signoff-revb-top-3 (signoff-revb-top-1, signoff-revb-top-2) | 099db83 (a6ff8d2) |
 | CI time | 20 min | 1,092 s in a fresh clone with an empty HOME on a new machine, beside the first stages of `make gds`; 6 passed, 0 failed | ci-fresh-7 | e99128d |
 
 ## Closed and open
@@ -163,7 +165,11 @@ Closed, with the runs that show it:
   b37ce42), run alone after a first run beside another top sign-off was
   killed for lack of memory (signoff-top-9). The sum of both levels' drop
   is 1.592% of 3% (ir-sum-a-1).
-- Revision B's top views are written (`make views-revb-top`,
+- Revision B's top is signed off: the ECO on final-top-8 with revision
+  B's slice views adds 2 cells, removes 1 and moves none, with no
+  violation and the fill check passing (eco-revb-top-4); SIGNOFF PASS with
+  30 checks passing, frozen and the ECO goal among them (signoff-revb-top-3,
+  files of 099db83). Its views are written (`make views-revb-top`,
   views-revb-top-1), and the manifest of both revisions lists its 36 files.
 - Extraction no longer rewrites a stage's routing: `extract_parasitics`
   encodes every wire anew and drops the router's patches, and the top's
@@ -178,12 +184,6 @@ Open, with figures in [signoff/pending](signoff/pending):
   layout keeps about 7,560 buffers of synthesis. Removed ahead of
   placement, placement's repair put 8,493 back (rmbuf-slice-1), so the
   flow was not changed.
-- Revision B's top: the ECO completes on final-top-8 with revision B's
-  slice views (eco-revb-top-4: 2 added, 1 removed, 0 moved, no violation,
-  fill check passes); its sign-off run (signoff-revb-top-3) had not
-  ended at this commit. An earlier run (signoff-revb-top-2) passed every
-  check that ended and stopped with the session before DRC, levels and
-  goals.
 - Flat timing has not run on the rebuilt layouts: it was stopped for memory
   beside signoff-top-9 (checks-top-1) and again beside signoff-revb-top-2
   (flat-timing-6). On the layouts before the rebuild (flat-timing-5, on
