@@ -725,11 +725,15 @@ Open items
 The items below come from the sign-off's pending list and the run records.
 Every top item refers to the layout of final-top-8.
 
-- Flat timing. The project's flat timing has not run on these layouts: it
-  was stopped for memory beside signoff-top-9 (checks-top-1) and beside
-  signoff-revb-top-2 (flat-timing-6). On earlier
-  layouts (flat-timing-5) ``func`` at slow failed by 10.9 ps between
-  registers and ``func`` at fast on hold by 2.1 ps.
+- Flat timing. The project's flat timing of slices and top in one session
+  fails (flat-timing-7): ``func`` at slow by 17.4 ps of setup between
+  registers (``u_dispatch`` ``bc_word[58]`` into ``u_slice7``), ``func``
+  and ``shift`` at fast by 15.1 ps of hold (``bc_llr[22]`` into
+  ``u_slice3``). Sign-off times these paths on the slice views at +8.8 ps
+  and +2.5 ps. Between registers 21 setup endpoints fail at slow (TNS
+  -132.1 ps) and 8 hold endpoints at fast (TNS -20.2 ps) (flat-timing-8);
+  only the worst of each was listed. The cause of the difference was not
+  traced, and no ECO was made for it.
 - Slice utilization is 52.21% against 52% (checks-slice-9).
 - The composed scan port budgets of slice and top are not derived again
   (Design review, section Changes after the RTL freeze, findings L1 and L3).

@@ -168,6 +168,18 @@ if {[catch {
   }
   puts [format "%s %s, between registers: setup WNS %s ps, hold WNS %s ps" $mode $corner \
     [ps $setup_wns] [ps $hold_wns]]
+
+  # how many register endpoints fail, one path each
+  foreach delay {max min} label {setup hold} {
+    set failing [find_timing_paths -path_delay $delay -from $registers -to $captures \
+      -slack_max -1e-15 -group_path_count 1000000 -endpoint_path_count 1]
+    set total 0.0
+    foreach end $failing {
+      set total [expr {$total + [$end slack]}]
+    }
+    puts [format "%s %s, between registers: %d %s endpoints fail, TNS %s ps" $mode $corner \
+      [llength $failing] $label [ps $total]]
+  }
   report_checks -path_delay max -from $registers -to $captures -digits 1
   report_checks -path_delay min -from $registers -to $captures -digits 1
 } message]} {

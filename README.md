@@ -83,7 +83,7 @@ fix-top-8).
 | Sign-off, revision B slice | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks passing (frozen, goals with 256 cells, slack +6.4 ps, hold +7.9 ps, electrical, clocks, equivalence, RTL check, DRC, LVS, routing, power 33.801 mW among them); again with the `newdata` block of -128 sums, mutants 29 of 30 with survivor 7 alone | signoff-revb-slice-7, signoff-revb-slice-8 | e99128d, 099db83 |
 | Revision B top ECO | at most 30 cells | on final-top-8 with revision B's slice views: 2 added, 1 removed, 0 moved, 21 nets routed with no violation, fill check passes, 0.0 ps in the stage's view | eco-revb-top-4 | 95ef31f |
 | Sign-off, revision B top | SIGNOFF PASS | **SIGNOFF PASS**, 30 checks passing (frozen, ECO goal with 2 cells, slack +8.8 ps, hold +2.5 ps, electrical, clocks with port skew 24.7 ps, DRC, LVS, routing, power 290.84 mW, IR 1.299% of 2%, mutants 29 of 30 and 18 of 20, levels among them); a first run failed the frozen check on the ring cell that the ECO replaces, now listed under its except, and a second stopped with its session | signoff-revb-top-3 (signoff-revb-top-1, signoff-revb-top-2) | 099db83 (a6ff8d2) |
-| CI time | 20 min | 1,092 s in a fresh clone with an empty HOME on a new machine, beside the first stages of `make gds`; 6 passed, 0 failed | ci-fresh-7 | e99128d |
+| CI time | 20 min | about 15 min in a fresh clone with an empty HOME, beside a flat timing session; 6 passed, 0 failed (earlier 1,092 s beside the first stages of `make gds`) | ci-fresh-8 (ci-fresh-7) | f38664a (e99128d) |
 
 ## Closed and open
 
@@ -184,22 +184,36 @@ Open, with figures in [signoff/pending](signoff/pending):
   layout keeps about 7,560 buffers of synthesis. Removed ahead of
   placement, placement's repair put 8,493 back (rmbuf-slice-1), so the
   flow was not changed.
-- Flat timing has not run on the rebuilt layouts: it was stopped for memory
-  beside signoff-top-9 (checks-top-1) and again beside signoff-revb-top-2
-  (flat-timing-6). On the layouts before the rebuild (flat-timing-5, on
-  fix-top-6 with fix-slice-15) it failed func slow by 10.9 ps between
-  registers (hold +22.0 ps) and func fast on hold by 2.1 ps across the slice
-  boundary; func typical and shift were not run. The IR sum of both levels
-  passes for both revisions (ir-sum-a-1, ir-sum-revb-1). The other lines of `make checks` ran
-  level by level: on the slice all pass but utilization (checks-slice-9,
-  trace-netlist-2); on the top the floorplan check (after its latch rule,
-  600a807), SLVT share, hold buffers and clock report pass (checks-top-1),
-  the scan flush passes through all 37 chains of final-top-8
-  (scan-flush-top-1), and the reset checks and the four-state check pass
-  (reset-check-3, xcheck-2).
+- The project's flat timing, slices and top in one session, fails on the
+  final layouts (flat-timing-7): in func slow by 17.4 ps of setup between
+  registers (`u_dispatch` `bc_word[58]` into `u_slice7`), and in func fast
+  and shift fast by 15.1 ps of hold (`bc_llr[22]` into `u_slice3`); func
+  typical, shift slow and shift typical pass. Between registers 21 setup
+  endpoints fail at func slow (TNS -132.1 ps) and 8 hold endpoints at func
+  fast (TNS -20.2 ps) (flat-timing-8). On the two worst paths
+  sign-off, which times the top on the slice views, reads +8.8 ps and
+  +2.5 ps, so the views are 17.6 to 26.2 ps more optimistic than the flat
+  netlist there. The cause was not traced; by reasoning, the views stand
+  for the slice's clock tree with fixed arcs written with an ideal clock at
+  the slice pin, so the top sees neither that tree's derate nor its input
+  slew. No ECO was made for it. The IR sum of both levels passes for both
+  revisions (ir-sum-a-1, ir-sum-revb-2). The other lines of `make checks`
+  ran level by level: on the slice all pass but utilization
+  (checks-slice-9, trace-netlist-2); on the top the floorplan check (after
+  its latch rule, 600a807), SLVT share, hold buffers and clock report pass
+  (checks-top-1, clock-report-top-2), the scan flush passes through all 37
+  chains of final-top-8 (scan-flush-top-1), and the reset checks and the
+  four-state check pass (reset-check-3, xcheck-2).
 - The composed scan port budgets of slice and top (design review L1 and
   L3) are not derived again.
 - The top bench takes about 49 to 63 s against the 40 s guidance.
+- The project's clock report on final-top-8 (clock-report-top-2) passes,
+  but its session also prints a worst slack of -474.5 ps (setup) and
+  -494.3 ps (hold) at SS, which the script does not judge and which
+  disagrees with sign-off's +8.8 ps and +2.5 ps; the script reads the SDC
+  without marking the clock tree as built, which probably leaves the port
+  budgets off the registers' mean in its session, but the paths were not
+  traced.
 
 ## RTL freeze
 
