@@ -17,7 +17,7 @@ to 127 and reads 1 in the ring's REVISION field; it is a functional ECO on
 revision A's routed databases (see the specification's section Revisions
 and the integration notes).
 
-The slice `rdm_slice` is signed off in both revisions. Every layout was
+Both levels are signed off in both revisions. Every layout was
 built again from committed files on a new machine (`make gds` at e99128d,
 runs/machine_rebuild.rst). `signoff` gives SIGNOFF PASS on revision A's
 final slice layout, with 28 checks passing, setup +9.4 ps, hold +7.8 ps and
@@ -33,8 +33,12 @@ completed on it (eco-revb-top-4: 2 cells added, 1 removed, none moved) and
 its views are written (views-revb-top-1); SIGNOFF PASS with 30 checks
 passing, frozen and the ECO goal among them, setup +8.8 ps, hold +2.5 ps,
 290.84 mW (signoff-revb-top-3, files of 099db83). All four configurations
-are signed off on the layouts of this machine. Release 1.0 has not been made; the open items are
-listed below and in [signoff/pending](signoff/pending). Every figure names
+are signed off on the layouts of this machine. The project's own flat
+timing of slices and top together fails by 17.4 ps of setup and 15.1 ps of
+hold (flat-timing-7, flat-timing-8), and the slice's utilization is 52.21%
+against 52%, so release 1.0 (`signoff run --release`, with nothing open)
+has not been made; the open items are listed below and in
+[signoff/pending](signoff/pending). Every figure names
 the run that made it (records in [runs/](runs/runs.rst)) and the commit
 whose files the run read.
 
