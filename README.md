@@ -287,6 +287,14 @@ sign-off command `signoff` (1.6d), Yosys with `read_slang`, OpenROAD, OpenSTA,
 Verilator 5, Icarus Verilog, KLayout, Python 3.11, GNU make, and the ASAP7
 platform of OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`.
 
+Scripts that the current layouts do not need stay in the tree, outside
+`make gds` and CI: `scripts/rename_clashing_nets.tcl` renamed four bank
+clock nets in the routed slice at cdf7bfe, before the clock-tree stage
+named them apart; `scripts/route_probe.tcl` judged floorplans by a global
+route before the clock tree at 09b07d7; `flow/eco.tcl`, the repair stage on
+the routed layout (`make eco-slice`, `FINAL_SOURCE_slice=eco`), last made a
+layout at 67b81e3 (eco-slice-7), before the closure stage replaced it.
+
 ## Layout of the repository
 
 | folder | contents |
