@@ -97,3 +97,52 @@ with slice runs and the project's checks beside them at a raised
        that the ECO replaces under its except, ECO goal 2 of 30 cells;
        setup +8.8 ps, hold +2.5 ps, port skew 24.7 ps, 290.84 mW, drop
        1.299% of 2%
+
+Own checks on the rebuilt layouts
+=================================
+
+- IR sum of both levels: 1.592% of 3% for revision A (ir-sum-a-1) and
+  1.583% for revision B (ir-sum-revb-2).
+- The top's clock report passes at all three corners (clock-report-top-2).
+  Without derate the top's registers lead the slices' registers by
+  148.4 ps at SS, against the specification's estimate of about 200 ps.
+- Flat timing, the slice netlist linked into the top's with both levels'
+  parasitics, fails (flat-timing-7, flat-timing-8). Between registers:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Mode and corner
+       - Setup WNS (ps)
+       - Hold WNS (ps)
+     * - func slow
+       - -17.4 (21 endpoints, TNS -132.1 ps)
+       - +27.9
+     * - func typical
+       - +183.3
+       - +15.6
+     * - func fast
+       - +253.1
+       - -15.1 (8 endpoints, TNS -20.2 ps)
+     * - shift slow
+       - +4,618.3
+       - +30.6
+     * - shift typical
+       - +4,753.1
+       - +16.4
+     * - shift fast
+       - +4,828.0
+       - -15.1
+
+  The worst setup path runs from ``u_dispatch/bc_word[58]`` into
+  ``u_slice7/bc_word_q[58]`` and the worst hold path from
+  ``u_dispatch/bc_llr[22]`` into ``u_slice3/bc_llr_q[22]``. Sign-off, which
+  times the top on the slice views, reads +8.8 ps and +2.5 ps on the same
+  two paths (signoff-top-10). The gap of 26.2 ps (setup) and 17.6 ps
+  (hold) was not traced. By reasoning, the views represent the slice's
+  clock tree by fixed arcs, written in a session with an ideal clock at the
+  slice pin, so the top sees neither the 5% derate of about 320 ps of slice
+  tree nor the slew of the top's spine at the slice pin. The port paths of
+  the flat session are reported against budgets counted from the mean of
+  every register, slices included (721.8 ps at SS), not from the top's
+  registers as in sign-off, and are not part of the verdict.
