@@ -86,7 +86,7 @@ fix-top-8).
 | Revision B slice ECO | at most 300 cells added or moved | 256 added, 0 moved, 14 data cells on paths within 3 ps one flavour faster after routing, no violation, fill check passes, 0.0 ps in the stage's view | eco-revb-17 | e99128d |
 | Sign-off, revision B slice | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks passing (frozen, goals with 256 cells, slack +6.4 ps, hold +7.9 ps, electrical, clocks, equivalence, RTL check, DRC, LVS, routing, power 33.801 mW among them); again with the `newdata` block of -128 sums, mutants 29 of 30 with survivor 7 alone | signoff-revb-slice-7, signoff-revb-slice-8 | e99128d, 099db83 |
 | Revision B top ECO | at most 30 cells | on final-top-8 with revision B's slice views: 2 added, 1 removed, 0 moved, 21 nets routed with no violation, fill check passes, 0.0 ps in the stage's view | eco-revb-top-4 | 95ef31f |
-| Sign-off, revision B top | SIGNOFF PASS | **SIGNOFF PASS**, 30 checks passing (frozen, ECO goal with 2 cells, slack +8.8 ps, hold +2.5 ps, electrical, clocks with port skew 24.7 ps, DRC, LVS, routing, power 290.84 mW, IR 1.299% of 2%, mutants 29 of 30 and 18 of 20, levels among them); a first run failed the frozen check on the ring cell that the ECO replaces, now listed under its except, and a second stopped with its session | signoff-revb-top-3 (signoff-revb-top-1, signoff-revb-top-2) | 099db83 (a6ff8d2) |
+| Sign-off, revision B top | SIGNOFF PASS | **SIGNOFF PASS**, 30 checks passing (frozen, ECO goal with 2 cells, slack +8.8 ps, hold +2.5 ps, electrical, clocks with port skew 24.7 ps, DRC, LVS, routing, power 290.84 mW, IR 1.299% of 2%, mutants 29 of 30 and 18 of 20, levels among them); a first run failed the frozen check on the ring cell that the ECO replaces, now listed under its except, and a second was stopped before DRC, levels and goals ended | signoff-revb-top-3 (signoff-revb-top-1, signoff-revb-top-2) | 099db83 (a6ff8d2) |
 | CI time | 20 min | about 15 min in a fresh clone with an empty HOME, beside a flat timing session; 6 passed, 0 failed (earlier 1,092 s beside the first stages of `make gds`) | ci-fresh-8 (ci-fresh-7) | f38664a (e99128d) |
 
 ## Closed and open
