@@ -138,8 +138,13 @@ Own checks on the rebuilt layouts
   ``u_slice7/bc_word_q[58]`` and the worst hold path from
   ``u_dispatch/bc_llr[22]`` into ``u_slice3/bc_llr_q[22]``. Sign-off, which
   times the top on the slice views, reads +8.8 ps and +2.5 ps on the same
-  two paths (signoff-top-10). The gap of 26.2 ps (setup) and 17.6 ps
-  (hold) was not traced. By reasoning, the views represent the slice's
+  two paths (signoff-top-10). For the hold path the gap lies in the slice
+  view: the FF view gives ``bc_llr[22]`` a scalar hold constraint of
+  153.6 ps (rise) against the slice's ``clk`` pin, while the flat path's
+  parts inside the slice add up to 175.6 ps (clock 270.4 ps with the late
+  derate, less data 89.5 ps with the early derate, less 5.3 ps of library
+  hold), read from flat-timing-7's report and the view file. Which part of
+  the slice's session makes the 22.0 ps was not traced. By reasoning, the views represent the slice's
   clock tree by fixed arcs, written in a session with an ideal clock at the
   slice pin, so the top sees neither the 5% derate of about 320 ps of slice
   tree nor the slew of the top's spine at the slice pin. The port paths of
