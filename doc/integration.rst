@@ -732,8 +732,12 @@ Every top item refers to the layout of final-top-8.
   ``u_slice3``). Sign-off times these paths on the slice views at +8.8 ps
   and +2.5 ps. Between registers 21 setup endpoints fail at slow (TNS
   -132.1 ps) and 8 hold endpoints at fast (TNS -20.2 ps) (flat-timing-8);
-  only the worst of each was listed. The cause of the difference was not
-  traced, and no ECO was made for it.
+  only the worst of each was listed. For the hold path the slice views'
+  timing model is written without the 5% derates of its session (153.6 ps
+  of hold constraint at ``bc_llr[22]`` against 170.7 ps with them,
+  view-gap-probe-1), so a top timed on these views sees the slice's inside
+  paths without on-chip variation. A chip team timing on the views should
+  allow for it; no ECO was made for it.
 - Slice utilization is 52.21% against 52% (checks-slice-9).
 - The composed scan port budgets of slice and top are not derived again
   (Design review, section Changes after the RTL freeze, findings L1 and L3).

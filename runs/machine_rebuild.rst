@@ -143,8 +143,17 @@ Own checks on the rebuilt layouts
   153.6 ps (rise) against the slice's ``clk`` pin, while the flat path's
   parts inside the slice add up to 175.6 ps (clock 270.4 ps with the late
   derate, less data 89.5 ps with the early derate, less 5.3 ps of library
-  hold), read from flat-timing-7's report and the view file. Which part of
-  the slice's session makes the 22.0 ps was not traced. By reasoning, the views represent the slice's
+  hold), read from flat-timing-7's report and the view file. The probe
+  ``scripts/view_gap_probe.tcl`` times the same path in the session that
+  writes the views (view-gap-probe-1): clock 262.8 ps with the late
+  derate, data 86.8 ps with the early derate, so 170.7 ps with the
+  derates; without them the same figures give 262.8 / 1.05 - 86.8 / 0.95
+  - 5.3 = 153.6 ps, the view's value. The timing model is thus written
+  without the session's 5% derates, and the top, which derates only its
+  own cells, times the slice's inside paths without on-chip variation:
+  17.1 ps of the 17.6 ps hold gap. With the probe's clock driven by
+  BUFx16f the pin's slew adds 2.1 ps of clock. Before this probe the
+  reasoning was: the views represent the slice's
   clock tree by fixed arcs, written in a session with an ideal clock at the
   slice pin, so the top sees neither the 5% derate of about 320 ps of slice
   tree nor the slew of the top's spine at the slice pin. The port paths of
