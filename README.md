@@ -202,7 +202,8 @@ Open, with figures in [signoff/pending](signoff/pending):
   without the session's 5% derates (153.6 ps of hold constraint at
   `bc_llr[22]` instead of 170.7 ps), so sign-off's top timing on the views
   sees the slice's inside paths without on-chip variation; the setup path
-  was not traced. Neither the views nor the layout were changed for it. The IR sum of both levels passes for both
+  was not traced. Neither the views nor the layout were changed for it.
+  The IR sum of both levels passes for both
   revisions (ir-sum-a-1, ir-sum-revb-2). The other lines of `make checks`
   ran level by level: on the slice all pass but utilization
   (checks-slice-9, trace-netlist-2); on the top the floorplan check (after
