@@ -688,8 +688,9 @@ Two points need care when the files are written or read:
   and use the sign-off command's SDC procedures (``at_mean_arrival``), so
   they are read from the repository root on a machine with that command.
 - The Liberty views are written without the 5% on-chip variation derates
-  of the session that writes them (view-gap-probe-1): their constraint and
-  delay arcs stand for the level's inside paths underated. A parent that
+  of the session that writes them (view-gap-probe-1, one hold constraint
+  probed; the delay arcs were not probed): their constraint arcs stand for
+  the level's inside paths underated. A parent that
   times on them sees less variation than the flat netlist has (section
   Open items, flat timing).
 
