@@ -688,8 +688,8 @@ Two points need care when the files are written or read:
   and use the sign-off command's SDC procedures (``at_mean_arrival``), so
   they are read from the repository root on a machine with that command.
 - The Liberty views are written without the 5% on-chip variation derates
-  of the session that writes them (view-gap-probe-1, one hold constraint
-  probed; the delay arcs were not probed): their constraint arcs stand for
+  of the session that writes them (view-gap-probe-1 and -2, one hold and
+  one setup constraint probed; the delay arcs were not probed): their constraint arcs stand for
   the level's inside paths underated. A parent that
   times on them sees less variation than the flat netlist has (section
   Open items, flat timing).
@@ -738,10 +738,11 @@ Every top item refers to the layout of final-top-8.
   ``u_slice3``). Sign-off times these paths on the slice views at +8.8 ps
   and +2.5 ps. Between registers 21 setup endpoints fail at slow (TNS
   -132.1 ps) and 8 hold endpoints at fast (TNS -20.2 ps) (flat-timing-8);
-  only the worst of each was listed. For the hold path the slice views'
-  timing model is written without the 5% derates of its session (153.6 ps
-  of hold constraint at ``bc_llr[22]`` against 170.7 ps with them,
-  view-gap-probe-1), so a top timed on these views sees the slice's inside
+  only the worst of each was listed. The slice views' timing model is
+  written without the 5% derates of its session (hold constraint 153.6 ps
+  at ``bc_llr[22]`` against 170.7 ps with them, setup constraint -127.8 ps
+  at ``bc_word[58]`` against -96.0 ps; view-gap-probe-1,
+  view-gap-probe-2), so a top timed on these views sees the slice's inside
   paths without on-chip variation. A chip team timing on the views should
   allow for it; no ECO was made for it.
 - Slice utilization is 52.21% against 52% (checks-slice-9).

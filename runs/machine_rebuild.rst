@@ -152,7 +152,11 @@ Own checks on the rebuilt layouts
   without the session's 5% derates, and the top, which derates only its
   own cells, times the slice's inside paths without on-chip variation:
   17.1 ps of the 17.6 ps hold gap. With the probe's clock driven by
-  BUFx16f the pin's slew adds 2.1 ps of clock. Before this probe the
+  BUFx16f the pin's slew adds 2.1 ps of clock. For the setup path at SS
+  (view-gap-probe-2) the session gives data 255.8 ps and clock 372.7 ps
+  with the derates and 20.9 ps of library setup, a constraint of -96.0 ps;
+  underated the same figures give -127.8 ps, the SS view's value, 31.8 ps
+  looser, against the flat gap of 26.2 ps. Before these probes the
   reasoning was: the views represent the slice's
   clock tree by fixed arcs, written in a session with an ideal clock at the
   slice pin, so the top sees neither the 5% derate of about 320 ps of slice

@@ -1,12 +1,14 @@
 # usage: DB=build/rdm_slice/6_final.odb SPEF=build/rdm_slice/6_final.spef PORT=bc_llr[22]
-#        REGISTER=bc_llr_q[22]$_DFF_P_ [CLOCK_DRIVER=BUFx16f_ASAP7_75t_L]
+#        REGISTER=bc_llr_q[22]$_DFF_P_ [CORNER=SS|FF] [CLOCK_DRIVER=BUFx16f_ASAP7_75t_L]
 #        openroad -exit -no_init scripts/view_gap_probe.tcl
 # A probe, outside the build and CI: the hold path from a slice input to its
-# register at FF, in the session that writes the slice views (the flow SDC,
+# register at FF or SS, in the session that writes the slice views (the flow SDC,
 # ideal clock at the pin), then with CLOCK_DRIVER driving the clock pin, so
 # that the clock's input slew at the slice pin shows in the clock path.
 source flow/settings_slice.tcl
-foreach lib $::env(FAST_LIBS) {
+# CORNER=SS reads the slow libraries, otherwise the fast ones
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "FF"}]
+foreach lib [expr {$corner eq "SS" ? $::env(SLOW_LIBS) : $::env(FAST_LIBS)}] {
   read_liberty $lib
 }
 read_liberty $::env(RAM_LIB)

@@ -197,12 +197,13 @@ Open, with figures in [signoff/pending](signoff/pending):
   fast (TNS -20.2 ps) (flat-timing-8). On the two worst paths
   sign-off, which times the top on the slice views, reads +8.8 ps and
   +2.5 ps, so the views are 17.6 to 26.2 ps more optimistic than the flat
-  netlist there. For the hold path the cause is traced (view-gap-probe-1,
-  runs/machine_rebuild.rst): the slice views' timing model is written
-  without the session's 5% derates (153.6 ps of hold constraint at
-  `bc_llr[22]` instead of 170.7 ps), so sign-off's top timing on the views
-  sees the slice's inside paths without on-chip variation; the setup path
-  was not traced. Neither the views nor the layout were changed for it.
+  netlist there. The cause is traced on both paths (view-gap-probe-1,
+  view-gap-probe-2, runs/machine_rebuild.rst): the slice views' timing
+  model is written without the session's 5% derates (hold constraint
+  153.6 ps at `bc_llr[22]` instead of 170.7 ps, setup constraint -127.8 ps
+  at `bc_word[58]` instead of -96.0 ps), so sign-off's top timing on the
+  views sees the slice's inside paths without on-chip variation. Neither
+  the views nor the layout were changed for it.
   The IR sum of both levels passes for both
   revisions (ir-sum-a-1, ir-sum-revb-2). The other lines of `make checks`
   ran level by level: on the slice all pass but utilization
